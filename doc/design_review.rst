@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design
+work. R1 to R15 are the findings of the plan's design review, each with the
+case that failed and the fix now in the specification and the interface
+document. R16 to R18 are later cases in the register port and the power
+plan, with the fix adopted for each.
+
+Bench runs are named by their ``+test=`` argument. Flow runs that have a
+record are kept in ``runs/``. Runs marked "not run yet" have not been made,
+so the finding is open until they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 9 28 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. A clear under traffic leaves entries and loses writes.
+     - A clear that only closed the ingress let an entry taken in one cycle
+       earlier reach stage 6 after its row was cleared, and the walk and a
+       lane update needed the one write port in the same cycle.
+     - Serious
+     - A clear closes the ingress, drops and counts every lane entry in
+       flight in every stage, drains for 8 cycles and gives the walk the
+       write port for 128 cycles.
+     - ``+test=clear`` (clear at full rate, every row reads zero, no record
+       from before the clear)
+   * - R2. The register port crossing breaks when one domain is reset
+       alone.
+     - With toggle synchronizers, a core reset alone gave the front end a
+       false acknowledge or replayed the last key write, and a front-end
+       reset alone made the core act on reset-valued fields.
+     - Serious
+     - Four-phase level handshake, each reset state synchronized into the
+       other domain, both sides idle when either is reset, ``reg_ack`` low
+       while the core is in reset or clearing.
+     - ``+test=core_reset``, ``+test=reg_reset`` (reset mid-access and
+       mid-traffic, access in the first cycle after the reset)
+   * - R3. The SRAM hold time has no room on the one-cycle loop.
+     - With the loop ending at the macro's write-data pins, the shortest FF
+       path (about 39 ps) missed 50 ps of hold plus 8 ps of uncertainty,
+       and padding on the loop cost 50 to 125 ps at SS on 512 pins.
+     - Serious
+     - The loop ends at a write-back register, which writes the macro in S5
+       and is the forwarding source. The bank forwards the last two
+       updates.
+     - Placement of ``hht_stage`` at SS with at least 100 ps of loop slack
+       (``runs/``), routed hold at FF on every SRAM pin (not run yet),
+       ``+test=repeat``
+   * - R4. The throughput figure was unmet or trivial, and one flow could
+       race itself.
+     - Four random lanes reach 3.31 of eight banks on average, so bank
+       updates cannot reach 4 per cycle. One flow on two lanes always lost
+       to itself.
+     - Moderate
+     - The figure counts descriptors taken in per cycle, with the stage-1
+       grant rate and each stage's contention beside it. The ingress
+       merges equal digests into the lowest lane.
+     - ``+test=workload``, ``+test=repeat`` (one flow on all four pipes)
+   * - R5. A plain XOR fold of the key merges real flows.
+     - Keys that differ in bits j and j+40 gave one digest.
+     - Moderate
+     - The digest is the CRC-40 of x^40 + x^26 + x^23 + x^17 + x^3 + 1.
+     - ``+test=digest``
+   * - R6. Traffic ran under reset keys, and key writes were not atomic.
+     - All stages reset to one key and took traffic at once. A 13-word key
+       write let a stage hash with a half-written key.
+     - Moderate
+     - ``CTRL.ENABLE`` is low after reset and refused descriptors are
+       counted. Key writes while enabled are ignored and flag
+       ``KEY_REFUSED``. ``STATUS.CORE_RESET`` records a core reset.
+     - ``+test=keys``
+   * - R7. The 2-bit epoch stamp of the aging revision wraps.
+     - A row untouched for four epochs read zero elapsed epochs and kept its
+       full count. The aging count had no saturation point of its own.
+     - Moderate
+     - An aging walk on the priority requester restamps every row once per
+       epoch. The minimum epoch period covers one walk. The aging count
+       saturates at 2^22-1.
+     - Bench of the aging revision (not written yet)
+   * - R8. Table reads could tear.
+     - A 12-bit word address cannot map 6,144 two-word entries, and two bank
+       reads of one entry could straddle an update.
+     - Moderate
+     - Indirect access through ``TABLE_ADDR``, with one 64-bit bank read
+       into a holding register.
+     - ``+test=table_race``
+   * - R9. A table read during the clear after reset returned old data.
+     - A read in the first register cycle after reset met the walk at row 8
+       and returned the old entry or X.
+     - Moderate
+     - A table read waits until the walk ends.
+     - ``+test=core_reset``, ``+test=clear``
+   * - R10. 100 ps of skew breaks hold on the lane hops.
+     - A hop has no logic (about 57 ps at FF) against 8 ps of uncertainty
+       and about 25 ps of OCV on the non-common clock paths, so skew
+       above about 24 ps fails on 1,820 bits that no partition timing
+       sees.
+     - Moderate
+     - The top reaches the partition clock pins within 20 ps, and the lane
+       ports of ``hht_stage`` carry at least 27 ps of hold inside each
+       side.
+     - Flat timing across the hierarchy with hold at FF (not run yet),
+       insertion and skew script (not run yet)
+   * - R11. The insertion split left no room for the derate.
+     - 300 + 280 = 580 ps became 609 ps with the 5% derate, over 595 ps.
+     - Moderate
+     - 285 + 280 = 565 ps, 593 ps with the derate, read at SS.
+     - Insertion and skew script on the flat routed design (not run yet)
+   * - R12. The cell limits read as ceilings three times the estimate.
+     - The limit allows 1.5 times a cell figure that is twice the estimate.
+     - Moderate
+     - No change. Synthesis settings alone move the count by half, so the
+       ceiling catches only a gross error. The planned size is held by the
+       cell count at each synthesis, the stage count rule and the outline at
+       44%.
+     - Cell count at each synthesis (``runs/``), floorplan check script
+       (utilization)
+   * - R13. The latency goal failed under load.
+     - With a low threshold the FIFO held a record up to 16 cycles, so a
+       loaded run read about 57 cycles.
+     - Minor
+     - Latency is measured for a lone descriptor on an idle table with the
+       FIFO empty.
+     - ``+test=latency``
+   * - R14. The die height did not add up.
+     - 216 + 2 × 24 = 264 um gave a ratio of 1.88.
+     - Minor
+     - North strip 20 um and south strip 12 um, so the die is about
+       497 × 248 um.
+     - Floorplan check script (outline and ratio)
+   * - R15. M5 cannot carry lanes across the macro columns.
+     - M5 runs north to south and the macros block M1 to M4.
+     - Minor
+     - Lanes cross on M6 and through the gaps on M2 and M4, with sparse M6
+       power straps over the columns.
+     - Congestion map of the first partition placement and global route
+   * - R16. A reset of one domain corrupts an access that the other domain
+       is sampling.
+     - A front-end reset in mid-access cleared the crossing address and
+       write data while the core was acting on them, so the core wrote a
+       reset-valued address. A core reset did the same to the read data.
+     - Serious
+     - The crossing address, write-data and read-data registers have no
+       reset and are held until the receiving side reports idle.
+     - ``+test=reg_reset``, ``+test=core_reset``
+   * - R17. An ``ENABLE`` write held over a core reset starts the table with
+       identical keys.
+     - An access pending across a core reset is performed after it, so an
+       ``ENABLE`` write opened the ingress with every stage on the reset
+       key, and every flow went to bank 0, row 0.
+     - Moderate
+     - An ``ENABLE`` write while ``STATUS.CORE_RESET`` is set is ignored and
+       flags ``ENABLE_REFUSED``. Software clears ``CORE_RESET`` before it
+       loads keys.
+     - ``+test=core_reset``, ``+test=keys``
+   * - R18. The top's IR-drop check has no stated load for the partitions.
+     - The top saw ``hht_stage`` without power, so its 2.5% share was
+       checked without the six partitions' load (96 mW of SRAM alone).
+     - Moderate
+     - ``hht_stage`` is given to the top's power check as a macro power of
+       its measured logic and clock power plus 16 mW of SRAM, updated for
+       each revision.
+     - Static IR drop of the top at sign-off (not run yet)

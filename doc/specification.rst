@@ -1,0 +1,581 @@
+Specification
+=============
+
+The heavy-hitter table ``hht`` counts the largest flows of four packet pipes
+for the telemetry slice of a switch. It is built in ASAP7 at 1.06 GHz
+(943 ps) as a top level and six copies of the hardened stage partition
+``hht_stage`` (``u_stage1`` to ``u_stage6``). Each stage holds eight banks of
+128 rows in ``fakeregfile_128x64`` macros behind the wrapper
+``hht_bank_ram``, so the table holds 6,144 entries in 48 macros. The
+ports, registers and behaviour that you see from outside are fixed in the
+interface document. This page is the plan behind them, with its
+floorplan, clocking and the budgets that the implementation must meet. It
+follows the architecture plan and the fixes of the plan's design review,
+which the design review table lists.
+
+Function
+--------
+
+Every cycle each pipe can present one descriptor with a 104-bit flow key.
+The ingress folds each key into a 40-bit digest with the CRC-40 network and
+merges lanes that carry one digest in the same cycle into the lowest of them.
+Each pipe then owns one lane through the table. A lane carries 65 bits
+(valid, digest and a 24-bit count).
+
+Each stage hashes a lane's digest with its own 410-bit key into a bank and a
+row, arbitrates the banks, and updates the row by the rules in the
+interface document. Stage 1 always takes in the new flow and carries out
+the entry that it displaces. Later stages add a matching count, or keep the
+larger of the stored and carried entries and carry the other on. Entries
+that leave stage 6 above ``THRESHOLD`` go through a 16-entry FIFO to the
+64-bit export stream. The core side of the register block drives a
+registered configuration bus (``cfg_``) to every stage for the keys, the
+stage counters and table reads.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - I0
+     - ingress
+     - descriptor registers at the west pins
+   * - I1
+     - ingress
+     - CRC-40 digest, merge of equal digests, lane registers
+   * - S0
+     - stage
+     - lane input registers at the west pins
+   * - S1
+     - stage
+     - keyed fold, registered bank and row
+   * - S2
+     - stage
+     - arbitration, lane-to-bank crossbar, read address register
+   * - S3
+     - stage
+     - read address carried to the macro, which samples it at the end of S3
+   * - S4
+     - stage
+     - compare and update into the write-back register, carried entry
+   * - S5
+     - stage
+     - SRAM write from the write-back register, bank-to-lane crossbar, lane
+       output registers at the east pins
+   * - E0, E1
+     - export
+     - lane registers, threshold test, FIFO, record on ``exp_valid``
+
+Stages S0 to S5 repeat in each partition. A lane that loses arbitration is
+delayed alongside the bank pipeline, so it leaves the stage in the same
+cycle as the entries carried out in its cycle.
+
+Bank loop
+---------
+
+The compare and update of a bank closes in one cycle, because a flow that
+repeats on consecutive cycles must see its own count. In S4 the bank
+selects the SRAM read data or a forwarded entry, compares digest and count
+with the winning lane, and writes the result into the write-back register.
+In S5 that register writes the macro and is also the forwarding source, so
+the loop runs from the macro or the write-back register back to the
+write-back register.
+
+The macro samples a read at the same edge that commits the update made two
+cycles earlier, and its result for a read and a write of one row at one edge
+is not relied on. The bank therefore keeps the last two updates (the
+write-back register and a one-cycle copy of it) with their rows,
+and forwards the newer one that matches. The row compares for both sources
+are made in S3 and registered, so only the data select sits on the loop.
+Table reads, the clear walk and, in the aging revision, the aging walk use
+the same path and see forwarded entries too.
+
+The loop ends at a flop because of the macro's 50 ps hold time. Had it ended
+at the macro's write-data pins, the shortest path there at FF (about 39 ps
+for a clock-to-output and one mux) would miss the 50 ps hold plus 8 ps of
+uncertainty, and the hold buffers would sit on the loop itself. That would
+cost 50 to 125 ps at SS on 512 pins per partition (8 banks of 64 bits). With
+the write-back register, the padding goes on the branch from that register to
+the macro pins, after the tap that feeds the forwarding select. Keep it off
+the common net ahead of that tap.
+
+Arbitration
+-----------
+
+Each bank has five requesters: the four lanes and a priority requester. The
+priority requester serves table reads from the register port, the clear walk
+and, in the aging revision, the aging walk. It wins over the lanes, and
+among the lanes the lowest wins. Two lanes on one bank are resolved this way
+whether or not they name the same row. A losing lane passes through
+unchanged and is counted in ``LANE_LOSSES``.
+
+Clear
+-----
+
+A clear starts on a write of ``CTRL.CLEAR`` and after every core reset. The
+ingress closes, and every lane entry in flight in every stage is dropped and
+counted. Each stage then lets its pipeline drain for 8 cycles and walks its
+128 rows, writing zero to one row of all eight banks per cycle, with the walk
+holding the write port. A clear therefore takes about 136 cycles of ``clk``
+(128 ns). A table read waits for the walk to end, and the register port holds
+its acknowledge until then.
+
+Aging hooks
+-----------
+
+The aging revision stamps each entry with a 2-bit epoch taken from two count
+bits, so its count saturates at 2^22-1. A top timer advances the epoch at a
+period set through the register port, and an entry from an older epoch has
+its count halved once per elapsed epoch, up to three times, inside the bank
+loop. An aging walk on the priority requester restamps every row at least
+once per epoch, because the 2-bit stamp wraps after four epochs.
+
+The base revision already contains everything that the aging revision needs
+at its boundaries, so the outline, pins and partition outlines stay the same:
+
+* the ``epoch[1:0]`` port of ``hht_stage``, driven low and unread in the base
+* the ``EPOCH_PERIOD`` register address, which reads zero in the base
+* the priority requester, used by table reads, the clear walk and the aging
+  walk
+* at least 100 ps of slack on the bank loop, for the halving
+* partitions sized at 44% utilization, which about 8% more logic raises to
+  about 46% (estimate), close to the 47% that the customer's requirements,
+  Final RTL drop, expect
+
+The aging revision is built from the base sources with a patch under
+``eco/``.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Ingress
+     - 2
+   * - Stages, 6 each
+     - 36
+   * - Export, FIFO empty
+     - 2
+   * - Total, 6·STAGES+4
+     - 40
+   * - Budget, 6·STAGES+6
+     - 42
+
+The latency is measured for a lone descriptor on an idle table with the FIFO
+empty. Under load a low threshold can hold a record in the FIFO for up to 16
+cycles, so a loaded measurement is not a latency figure.
+
+The table takes four descriptors every cycle and never stalls, so the
+throughput figure is the number of descriptors taken in per cycle in the
+sustained workload. It must be at least 4. Bank updates are not the figure,
+because four random lanes reach on average 3.31 of the eight banks, so about
+0.69 lanes per cycle lose at stage 1 and pass through. The bench reports the
+stage-1 grant rate and the contention of each stage beside the figure.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Domain
+   * - ``clk``
+     - ``func``
+     - 943 ps
+     - ingress, stages, export, core side of the register block
+   * - ``reg_clk``
+     - ``func``
+     - 4 ns, asynchronous to ``clk``
+     - register port front end
+   * - ``clk``, ``reg_clk``
+     - ``shift``
+     - 10 ns
+     - scan chains
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+28 ps of setup uncertainty and 8 ps of hold uncertainty. The SRAM has a
+typical-only timing view, so its arcs carry a further 10% derate and every
+figure that rests on them is an estimate.
+
+The register port crosses into ``clk`` through a four-phase handshake with
+two-flop level synchronizers on request and acknowledge. Address, write data
+and read data are held stable while the handshake is active and are
+qualified by it. These crossing registers have no reset and change only while
+the receiving side reports idle, so a reset of one domain does not change them
+under the other.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and each passes
+through a two-flop synchronizer of its own domain. Every register uses a
+synchronous reset from that synchronizer, because the ASAP7 scan flops have
+no asynchronous reset. Clocks must therefore run during a reset.
+``hht_stage`` receives the synchronized core reset and delays it by two more
+registers before it fans out.
+
+Each domain's reset state is synchronized into the other. The handshake of
+both sides returns to idle when either is reset, and ``reg_ack`` stays low
+while the core is in reset or clearing. Each reset can be asserted alone, in
+mid-traffic or mid-access, and the outcome of every case is given in the
+interface document, Resets. An ``ENABLE`` write that is held over a core
+reset is refused while ``STATUS.CORE_RESET`` is set, so the table cannot
+start with the identical reset keys.
+
+Test
+----
+
+The design is full scan. At scan insertion after synthesis every flop
+becomes an SDFH scan flop of the ASAP7 library and the chains are stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Stitched in
+   * - 0 to 23, four per stage
+     - ``clk``
+     - ``hht_stage``, at its south scan pins
+   * - 24 to 26
+     - ``clk``
+     - top
+   * - 27
+     - ``reg_clk``
+     - top
+
+No chain mixes clocks. The top has 28 ``scan_in`` and 28 ``scan_out`` pins
+and ``scan_en`` on the south edge. Every clock gate is an ICG behind a
+wrapper whose test enable is ``scan_en``, so gated flops shift.
+
+Partitions and floorplan
+------------------------
+
+The six partitions stand in one row from west to east in stage order, with
+channels of at most 12 um. Every lane hop is a straight run across one
+channel from a partition's ``lane_out_`` pins to the next partition's
+``lane_in_`` pins at the same height. The top's own logic sits in four
+strips around the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width
+     - Contents
+   * - West
+     - 24 um (estimate)
+     - ingress, beside the ``desc_`` pins
+   * - East
+     - 24 um (estimate)
+     - export unit, beside the ``exp_`` pins
+   * - North
+     - 20 um (estimate)
+     - register block, configuration bus, clock trunk, clock and reset pins
+   * - South
+     - 12 um (estimate)
+     - scan routing and ``scan_`` pins
+
+The sizes below are derived from the estimates of the customer's
+requirements, Estimates, and are reset by trial synthesis. The outline is
+fixed at RTL freeze. Utilization counts the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Partition cells
+     - 26,000 (estimate)
+     - customer's estimate
+   * - Partition cell area
+     - 3,900 um² (estimate)
+     - 0.15 um² per cell
+   * - Partition macro area
+     - 2,250 um²
+     - 8 × 8.36 × 33.6 um
+   * - Partition area
+     - 14,000 um² (estimate)
+     - 6,150 um² at 44%
+   * - Partition outline
+     - 64.8 × 216 um (estimate)
+     - 14,000 um²
+   * - Die width
+     - 497 um (estimate)
+     - 24 + 6 × 64.8 + 5 × 12 + 24
+   * - Die height
+     - 248 um (estimate)
+     - 20 + 216 + 12
+   * - Aspect ratio
+     - 2.0 (estimate)
+     - 497 / 248
+
+Inside a partition the eight macros stand near the middle in two columns of
+four, back to back (16.7 um wide and 134.4 um tall without gaps). Banks 0 to
+3 form the west column with their pins facing west toward the hash and the
+arbiter. Banks 4 to 7 form the east column facing east toward the output
+crossbar. The macros block M1 to M4 and M5 runs north to south, so the lanes
+cross the columns on M6 and through the gaps between macros on M2 and M4.
+The congestion map of the first placement decides whether this
+arrangement stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``hht_stage`` ports
+     - Pins
+     - Average pitch
+   * - West
+     - ``lane_in_``
+     - 260
+     - 0.83 um (estimate)
+   * - East
+     - ``lane_out_``
+     - 260
+     - 0.83 um (estimate)
+   * - North
+     - ``clk``, ``rst_n``, ``stage_first``, ``epoch``, ``cfg_``
+     - 118
+     - 0.55 um (estimate)
+   * - South
+     - ``scan_``
+     - 9
+     - 7.2 um (estimate)
+
+The ``clk`` pin sits at the same place on every partition's north edge.
+``lane_out_`` pins sit at the same heights as the ``lane_in_`` pins of the
+same lane and bit.
+
+Partitions route signals up to M6 and the top up to M7. M8 and M9 carry the
+top's power grid, which reaches the M6 power pins of each partition. The M6
+power straps inside a partition are kept sparse over the macro columns to
+leave tracks for the lanes.
+
+Clock insertion and skew
+------------------------
+
+Insertion delay is at most 595 ps from a clock pin to every flop and SRAM, and
+skew over the flattened design is at most 100 ps, because the pipes and the
+collector are balanced to the same insertion. Both are read at SS with the 5%
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - With 5% derate
+   * - Top ``clk`` pin to partition clock pins
+     - 280 ps
+     - 294 ps
+   * - Partition clock pin to flops and macros
+     - 285 ps
+     - 299 ps
+   * - Total
+     - 565 ps
+     - 593 ps
+   * - Specification's limit
+     -
+     - 595 ps
+
+The top's tree reaches the six partition clock pins within 20 ps of each
+other, which leaves 80 ps of the flat skew for each partition's own tree.
+The top's registers are balanced to the same 565 ps. The ingress lane
+registers and the export input registers end lane hops too, so they are held
+to the same 20 ps as the partition clock pins.
+
+Bank-loop budget
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 943
+   * - Setup uncertainty
+     - −28
+   * - SRAM clock to output at SS, 218 typical with 10% derate
+     - −240 (estimate)
+   * - Flop setup
+     - about −25 (estimate)
+   * - Left for select, compare and update
+     - about 650 (estimate)
+   * - Slack kept for the aging revision
+     - at least 100
+   * - Logic budget in the base revision
+     - about 550 (estimate)
+
+The logic delay is read with 5% OCV. The loop from the write-back register
+starts with a flop's clock-to-output instead of the macro's, so the path from
+the macro is the one that sets the budget.
+
+Lane hops and partition port budgets
+------------------------------------
+
+A lane hop runs from a ``lane_out_`` register across a channel to the next
+``lane_in_`` register with no logic between. No partition's own timing sees
+the whole hop, and there are seven hops of 260 bits (ingress to stage 1,
+five between stages, stage 6 to export), 1,820 bits in all. Hold decides the
+skew budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF
+     - ps
+   * - Shortest hop, no logic
+     - about 57 (estimate)
+   * - Hold uncertainty
+     - −8
+   * - OCV on the non-common clock paths
+     - about −25 (estimate)
+   * - Skew that the hop tolerates
+     - about 24 (estimate)
+   * - Skew budget at the partition clock pins
+     - 20
+
+For setup a hop has 943 − 28 − 20 − 25 = 870 ps. Each partition keeps
+300 ps of it, from a lane register's clock pin to the ``lane_out_`` pin or
+from the ``lane_in_`` pin to a lane register with its setup. The remaining
+270 ps cover a straight run of at most 12 um, so most of it is margin. For
+hold, each side must carry at least 27 ps at FF, half of the 53 ps
+(8 + 25 + 20) that the hop needs. The side is the register's clock-to-output
+and route to the ``lane_out_`` pin, or the route from the ``lane_in_`` pin
+to the register less its hold time. Any hold padding is then placed
+inside the partitions and none is needed in the channel.
+
+Every other port of ``hht_stage`` is registered on both sides too. The
+``cfg_``, ``epoch`` and ``rst_n`` inputs come from top registers in the north
+strip and the ``cfg_`` outputs go to top registers there, so they get the
+same 300 ps inside and the top keeps 570 ps for its register and route.
+``stage_first`` is tied at the top and has no budget.
+
+In the partition's constraints the port delays are taken from the mean clock
+arrival at the partition's registers. That arrival also stands for the far
+register's clock, because the top balances every register to the same total
+insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max delay
+     - Min delay
+   * - ``lane_in_``
+     - input 615 ps
+     - input −19 ps
+   * - ``lane_out_``
+     - output 615 ps
+     - output −19 ps
+   * - ``cfg_`` inputs, ``epoch``, ``rst_n``
+     - input 615 ps
+     - input 0
+   * - ``cfg_`` outputs
+     - output 615 ps
+     - output 0
+
+The max delay is the outside share plus the skew and OCV of the hop
+(570 + 20 + 25 = 615 ps), so 943 − 615 − 28 = 300 ps remain inside. The lane
+min delay of −19 ps makes the partition's hold check, with its 8 ps of
+uncertainty, demand 27 ps inside each side. Hold on the ``cfg_``, ``epoch``
+and ``rst_n`` paths is fixed at the top instead, because top registers are
+balanced only within the 100 ps flat skew, not the 20 ps of the partition
+clock pins. Flat timing across the hierarchy checks both kinds of path.
+
+Power and threshold voltage
+---------------------------
+
+The static IR-drop limit of 3% per rail is divided between the levels,
+because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - IR-drop share
+     - Load
+   * - ``hht_stage``
+     - 0.5%
+     - 8 macros at 2 mW each, and the partition's logic and clock
+   * - ``hht``
+     - 2.5%
+     - six partitions as macro powers, and the top's logic and clock
+
+The top's check sees each partition as a macro power of 16 mW of SRAM plus
+the partition's measured logic and clock power, which is updated for each
+revision. The 48 macros alone are taken as 96 mW.
+
+LVT is the primary threshold voltage. SLVT is used only for timing repair
+and is limited to 28% of the cells at each level, about 7,280 cells in a
+partition and 3,920 at the top (estimates).
+
+Stage count
+-----------
+
+The stage count ``STAGES`` is a package parameter, planned at 6. After trial
+synthesis it is set between 6 and 8 to the value that brings the placed
+cell count (top plus ``STAGES`` partitions) nearest to 170,000. With the
+estimates, 14,000 + 6 × 26,000 = 170,000. Each added stage adds 1,024
+entries, eight macros and six cycles of latency and leaves the throughput
+unchanged.
+
+Note that 7 or 8 stages would place 56 or 64 macros, against the 48 of the
+customer's requirements, Scope. They would also widen the die to about 574 or
+650 um (ratio 2.3 or 2.6), so the partition outline must then be re-derived
+to keep the die near 2:1.
+
+Trial synthesis
+---------------
+
+This table holds the estimates only. The other columns are filled from the
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Trial synthesis
+     - Placed
+   * - ``hht_stage`` cells
+     - 26,000
+     - not run yet
+     - not run yet
+   * - Top cells of its own
+     - 14,000
+     - not run yet
+     - not run yet
+   * - Total cells, six stages
+     - 170,000
+     - not run yet
+     - not run yet
+   * - ``hht_stage`` utilization
+     - 44%
+     - not run yet
+     - not run yet
+   * - Partition outline
+     - 64.8 × 216 um
+     - not run yet
+     - not run yet
+   * - Die
+     - 497 × 248 um
+     - not run yet
+     - not run yet
+   * - ``STAGES``
+     - 6
+     - not run yet
+     - not run yet
