@@ -1,0 +1,160 @@
+// Export FIFO and stream
+module hht_export
+  import hht_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         flush,
+  input  logic [COUNT_BITS-1:0]        threshold,
+  input  logic [LANES-1:0]             lane_valid,
+  input  logic [LANES*DIGEST_BITS-1:0] lane_digest,
+  input  logic [LANES*COUNT_BITS-1:0]  lane_count,
+  output logic                         exp_valid,
+  input  logic                         exp_ready,
+  output logic [WORD_BITS-1:0]         exp_data,
+  output logic                         export_sent,
+  output logic [2:0]                   export_dropped,
+  output logic [4:0]                   export_flushed
+);
+
+  localparam int POINTER_BITS = 4;
+  localparam int LEVEL_BITS = POINTER_BITS + 1;
+
+  logic [COUNT_BITS-1:0]   threshold_q;
+  logic [WORD_BITS-1:0]    word [LANES];
+  logic [LANES-1:0]        above;
+  logic [LANES-1:0]        accept;
+  logic [1:0]              rank [LANES];
+  logic [2:0]              accept_count;
+  logic [2:0]              above_count;
+  logic [LEVEL_BITS-1:0]   room;
+  logic [LEVEL_BITS-1:0]   level_q;
+  logic [POINTER_BITS-1:0] write_q;
+  logic [POINTER_BITS-1:0] read_q;
+  logic [LANES-1:0]        bank_select [LANES];
+  logic [WORD_BITS-1:0]    bank_data [LANES];
+  logic [1:0]              bank_offset [LANES];
+  logic [POINTER_BITS-1:0] bank_entry [LANES];
+  logic [FIFO_DEPTH-1:0]   entry_write;
+  logic [WORD_BITS-1:0]    entry [FIFO_DEPTH];
+  logic                    pop;
+  logic                    exp_clk;
+
+  // copy the threshold next to the compare
+  always_ff @(posedge clk) begin
+    threshold_q <= threshold;
+  end
+
+  // compare the last stage's lanes
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      word[l] = {lane_digest[l*DIGEST_BITS +: DIGEST_BITS], lane_count[l*COUNT_BITS +: COUNT_BITS]};
+      above[l] = lane_valid[l] && lane_count[l*COUNT_BITS +: COUNT_BITS] > threshold_q;
+    end
+  end
+
+  // admit the lowest lanes that fit
+  assign room = LEVEL_BITS'(FIFO_DEPTH) - level_q;
+
+  always_comb begin
+    accept_count = '0;
+    above_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      rank[l] = above_count[1:0];
+      accept[l] = above[l] && !flush && LEVEL_BITS'(above_count) < room;
+      above_count = above_count + 3'(above[l]);
+      accept_count = accept_count + 3'(accept[l]);
+    end
+  end
+
+  // steer accepted lanes to consecutive entries
+  // Entry e sits in bank e mod 4, so each bank takes at most one lane a cycle
+  // and only the bank inputs need a data mux.
+  always_comb begin
+    for (int b = 0; b < LANES; b++) begin
+      bank_data[b] = '0;
+      bank_offset[b] = 2'(b) - write_q[1:0];
+      bank_entry[b] = write_q + POINTER_BITS'(bank_offset[b]);
+      for (int l = 0; l < LANES; l++) begin
+        bank_select[b][l] = accept[l] && rank[l] == bank_offset[b];
+        bank_data[b] = bank_data[b] | ({WORD_BITS{bank_select[b][l]}} & word[l]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      entry_write[e] = |bank_select[e % LANES] && bank_entry[e % LANES][POINTER_BITS-1:2] == 2'(e / LANES);
+    end
+  end
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic                 entry_clk;
+    logic [WORD_BITS-1:0] record;
+
+    hht_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      record <= bank_data[e % LANES];
+    end
+
+    assign entry[e] = record;
+  end
+
+  // move the head to the output register
+  assign pop = level_q != '0 && !flush && (!exp_valid || exp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_q <= '0;
+      write_q <= '0;
+      read_q <= '0;
+      exp_valid <= 1'b0;
+    end else begin
+      write_q <= write_q + POINTER_BITS'(accept_count);
+      if (flush) begin
+        level_q <= '0;
+        read_q <= write_q;
+      end else begin
+        level_q <= level_q + LEVEL_BITS'(accept_count) - LEVEL_BITS'(pop);
+        read_q <= read_q + POINTER_BITS'(pop);
+      end
+      if (pop) begin
+        exp_valid <= 1'b1;
+      end else if (exp_ready) begin
+        exp_valid <= 1'b0;
+      end
+    end
+  end
+
+  hht_clock_gate u_exp_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (exp_clk)
+  );
+
+  always_ff @(posedge exp_clk) begin
+    exp_data <= entry[read_q];
+  end
+
+  // report sent, dropped and flushed entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      export_sent <= 1'b0;
+      export_dropped <= '0;
+      export_flushed <= '0;
+    end else begin
+      export_sent <= exp_valid && exp_ready;
+      export_dropped <= flush ? 3'd0 : above_count - accept_count;
+      export_flushed <= flush ? 5'(above_count) + 5'(level_q) : 5'd0;
+    end
+  end
+
+endmodule
