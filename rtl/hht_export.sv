@@ -55,7 +55,8 @@ module hht_export
   end
 
   // admit the lowest lanes that fit
-  assign room = LEVEL_BITS'(FIFO_DEPTH) - level_q;
+  // The record held on exp_valid is one of the sixteen entries.
+  assign room = LEVEL_BITS'(FIFO_DEPTH) - level_q - LEVEL_BITS'(exp_valid);
 
   always_comb begin
     accept_count = '0;
