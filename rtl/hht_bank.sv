@@ -148,14 +148,12 @@ module hht_bank
   // source then picks one set of results, so only an AND-OR and the final
   // mux sit between the adders and the write-back register.
   logic [CANDIDATES-1:0]                 candidate_match;
-  logic [CANDIDATES-1:0]                 candidate_empty;
   logic [CANDIDATES-1:0]                 candidate_larger;
   logic [CANDIDATES-1:0][COUNT_BITS:0]   candidate_total;
   logic [CANDIDATES-1:0][COUNT_BITS-1:0] candidate_sum;
 
   for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
     assign candidate_match[k] = candidate_digest[k] == update_digest;
-    assign candidate_empty[k] = candidate_count[k] == '0;
     assign candidate_larger[k] = candidate_count[k] >= update_count;
     assign candidate_total[k] = {1'b0, candidate_count[k]} + {1'b0, update_count};
     assign candidate_sum[k] = candidate_total[k][COUNT_BITS] ? COUNT_MAX : candidate_total[k][COUNT_BITS-1:0];
@@ -166,7 +164,6 @@ module hht_bank
   logic [COUNT_BITS-1:0]  stored_count;
   logic [COUNT_BITS-1:0]  stored_sum;
   logic                   stored_match;
-  logic                   stored_empty;
   logic                   stored_larger;
 
   always_comb begin
@@ -174,14 +171,12 @@ module hht_bank
     stored_count = '0;
     stored_sum = '0;
     stored_match = 1'b0;
-    stored_empty = 1'b0;
     stored_larger = 1'b0;
     for (int k = 0; k < CANDIDATES; k++) begin
       stored_digest |= {DIGEST_BITS{source[k]}} & candidate_digest[k];
       stored_count |= {COUNT_BITS{source[k]}} & candidate_count[k];
       stored_sum |= {COUNT_BITS{source[k]}} & candidate_sum[k];
       stored_match |= source[k] && candidate_match[k];
-      stored_empty |= source[k] && candidate_empty[k];
       stored_larger |= source[k] && candidate_larger[k];
     end
   end
@@ -198,16 +193,18 @@ module hht_bank
 
   assign update_lane = update_valid && !update_read && !update_clear;
 
-  // An empty row also takes the sum, because 0 + c is c.
-  assign add_counts = update_lane && (stored_match || stored_empty);
-  assign keep_stored = update_read || (update_lane && !first_stage && !stored_match && !stored_empty && stored_larger);
-  assign take_incoming = update_lane && !stored_match && !stored_empty && (first_stage || !stored_larger);
+  // The written entry needs no empty test: an empty row is never larger
+  // than an incoming count of at least 1, and 0 + c is c. The carried
+  // entry drops an empty row one cycle later, off the loop.
+  assign add_counts = update_lane && stored_match;
+  assign keep_stored = update_read || (update_lane && !first_stage && !stored_match && stored_larger);
+  assign take_incoming = update_lane && !stored_match && (first_stage || !stored_larger);
 
   // A matching row has the incoming digest, so the digest needs no compare.
-  assign keep_digest = update_read || (update_lane && !first_stage && !stored_empty && stored_larger);
+  assign keep_digest = update_read || (update_lane && !first_stage && stored_larger);
   assign take_digest = update_lane && !keep_digest;
 
-  assign displace = update_lane && !stored_match && !stored_empty;
+  assign displace = update_lane && !stored_match;
   assign carry_stored = update_read || first_stage || !stored_larger;
 
   logic [DIGEST_BITS-1:0] write_digest_next;
@@ -266,13 +263,17 @@ module hht_bank
     .gated_clk   (carry_clock)
   );
 
+  logic carry_displace;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      carry_valid <= 1'b0;
+      carry_displace <= 1'b0;
     end else begin
-      carry_valid <= displace;
+      carry_displace <= displace;
     end
   end
+
+  assign carry_valid = carry_displace && carry_count != '0;
 
   always_ff @(posedge carry_clock) begin
     carry_digest <= carry_stored ? stored_digest : update_digest;
