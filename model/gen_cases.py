@@ -41,6 +41,7 @@ OP_CLEAR_LOG = 0x16
 OP_CLEAR_CHECK = 0x17
 OP_WATCHDOG = 0x19
 OP_MESSAGE_PART = 0x1A
+OP_SEGMENT_HOLD = 0x1B
 
 ALL_ONES = 0xFFFFFFFF
 
@@ -140,6 +141,7 @@ class Case:
         self.flows = [0]
         self.flow_ids = {0: 0}
         self.stim = []
+        self.held = 0
         self.prog = []
         self.offers = []
         self.extra = []
@@ -166,7 +168,7 @@ class Case:
 
     def write_files(self, folder):
         self._close_offer()
-        estimate_ns = len(self.stim) * 1.0 + self.accesses * 80
+        estimate_ns = self.cycle * 1.0 + self.accesses * 80
         self.prog.insert(0, (OP_WATCHDOG << 120) | int(estimate_ns * 3 + 50000))
         self.op(OP_END)
         stim_lines = []
@@ -272,23 +274,42 @@ class Case:
             self.offers.append(tuple(self.open_offer[:3]))
             self.open_offer = None
 
-    def step(self, row):
+    # The stim file has one line a cycle, except that a held segment repeats one line.
+    @property
+    def cycle(self):
+        return self.model.cycle
+
+    def _advance(self, row):
         rst_n, ready, valid, lanes = row
         cycle = self.model.cycle
-        assert cycle == len(self.stim)
         offer = self.model.step(rst_n, ready, valid, tuple(self.flows[flow] for flow in lanes))
         self._note_offer(cycle, offer)
+
+    def step(self, row):
+        assert self.cycle == len(self.stim) + self.held
+        self._advance(row)
         self.stim.append(row)
 
     def segment(self, rows, background=False, settle=True, ready=1):
-        start = len(self.stim)
+        start = self.cycle
         for row in rows:
             self.step(row)
         if settle:
             self.settle(ready)
-        length = len(self.stim) - start
+        length = self.cycle - start
         self.op(OP_SEGMENT_BACKGROUND if background else OP_SEGMENT, 0, start, length)
         return start
+
+    # Drive one row for many cycles from a single stim line, then settle.
+    def hold(self, row, cycles):
+        assert self.cycle == len(self.stim) + self.held
+        start = self.cycle
+        for _ in range(cycles):
+            self._advance(row)
+        self.stim.append(row)
+        self.held += cycles - 1
+        self.op(OP_SEGMENT_HOLD, 0, start, cycles)
+        self.segment([])
 
     # Run idle cycles until nothing is in flight, so the gap after the segment changes nothing.
     def settle(self, ready=1):
@@ -389,15 +410,29 @@ def single_row_keys(case):
     return [single_row_key(case.rng.getrandbits(hm.INDEX_BITS)) for _ in range(hm.STAGES)]
 
 
+# Read an empty row in the one bank that each stage uses. A table read writes its row back, so the
+# next update of that bank must still compare against its own row.
+def read_empty_rows(case, keys):
+    for stage, key in enumerate(keys, start=1):
+        index = hm.stage_index(0, key) ^ (1 << (hm.ROW_BITS - 1))
+        assert case.model.entry(stage, index >> 7, index & 0x7F) == 0
+        case.read_entry(stage, index >> 7, index & 0x7F)
+
+
 def case_latency():
     case = Case("latency", 102)
-    case.start(single_row_keys(case), 0)
+
+    # one row in each stage, in bank s of stage s
+    keys = [single_row_key((stage << hm.ROW_BITS) | case.rng.getrandbits(hm.ROW_BITS))
+            for stage in range(1, hm.STAGES + 1)]
+    case.start(keys, 0)
     case.message("prefill")
     prefill_rows(case)
     case.read_counters()
+    read_empty_rows(case, keys)
     case.message("lone descriptor")
     lone = case.flow(case.random_flow_key())
-    case.op(OP_LATENCY_ARM, 0, len(case.stim))
+    case.op(OP_LATENCY_ARM, 0, case.cycle)
     case.segment([case.row(1, (lone, 0, 0, 0))])
     case.op(OP_LATENCY_PRINT)
     case.read_counters()
@@ -405,13 +440,32 @@ def case_latency():
 
     # lone descriptors on the other pipes
     for lane in range(1, hm.LANES):
+        read_empty_rows(case, keys)
         flow = case.flow(case.random_flow_key())
         lanes = [0, 0, 0, 0]
         lanes[lane] = flow
         case.segment([case.row(1 << lane, lanes)])
     case.read_counters()
     case.read_rows(1)
+
+    # Later stages keep the larger entry, so residents of falling counts in stages 2 to 6 let a
+    # smaller count pass every stage to the export.
+    case.message("large count")
+    flows = [case.flow(case.random_flow_key()) for _ in range(hm.STAGES + 1)]
+    rows = []
+    for order, flow in enumerate(flows[:-1]):
+        rows += [case.row(0xF, (flow,) * 4) for _ in range(CARRY_CYCLES + hm.STAGES - 1 - order)]
+    rows.append(case.row(1, (flows[-1], 0, 0, 0)))
+    case.segment(rows)
+    for stage in range(2, hm.STAGES + 1):
+        count = 4 * (CARRY_CYCLES + hm.STAGES + 1 - stage)
+        assert case.model.banks[stage - 1][hm.stage_index(0, keys[stage - 1])] & hm.COUNT_MAX == count
+    case.read_counters()
+    case.read_rows(1)
     return case
+
+
+CARRY_CYCLES = 0x1FF
 
 
 def case_repeat():
@@ -466,9 +520,37 @@ def case_repeat():
     second = case.flow(case.flow_at(stage_one, 0x1F0, extra))
     rows = [case.row(1, ((first, second)[cycle % 2], 0, 0, 0)) for cycle in range(150)]
     case.segment(rows)
+
+    # Leave every bank idle between updates, so that an idle bank must not touch its row 0.
+    case.message("row zero")
+    flows = [at(bank << hm.ROW_BITS) for bank in range(hm.BANKS)]
+    rows = []
+    for gap in (1, 2, 5):
+        rows += [case.row(1, (flow, 0, 0, 0)) for flow in flows]
+        rows += [case.row() for _ in range(gap)]
+    case.segment(rows)
+    for bank in range(hm.BANKS):
+        case.read_entry(1, bank, 0)
+
+    # Merged lanes of count 4 take the stage-1 count past 2**20, which no shorter run reaches.
+    case.message("long run")
+    index = 0x14D
+    flow = at(index)
+    case.hold(case.row(0xF, (flow,) * 4), LONG_RUN_CYCLES)
+    assert case.model.entry(1, index >> 7, index & 0x7F) & hm.COUNT_MAX >= 1 << 20
+    case.read_entry(1, index >> 7, index & 0x7F)
+
+    # displace the large count into stage 2
+    case.segment([case.row(1, (at(index), 0, 0, 0))])
+    case.read_entry(1, index >> 7, index & 0x7F)
+    later = hm.stage_index(hm.digest(case.flows[flow]), keys[1])
+    case.read_entry(2, later >> 7, later & 0x7F)
     case.read_counters()
     case.read_rows(4)
     return case
+
+
+LONG_RUN_CYCLES = (1 << 18) + 0x1FF
 
 
 def case_digest():
@@ -657,7 +739,7 @@ def case_core_reset():
     case.message("reset in traffic")
     case.segment(case.traffic_rows(300, pool, weights, ready_probability=0.85))
     case.read_counters()
-    start = len(case.stim)
+    start = case.cycle
     fall = start + 200
     rise = fall + 9
     rows = case.traffic_rows(rise + 11 - start, pool, weights, ready_probability=0.85)
@@ -678,7 +760,7 @@ def case_core_reset():
     case.start(keys, 0)
     case.segment(case.traffic_rows(100, pool, weights, ready_probability=0.9))
     case.read_counters()
-    start = len(case.stim)
+    start = case.cycle
     issue = start + 30
     fall = issue + 6
     rise = fall + 6
@@ -718,6 +800,27 @@ def case_core_reset():
         case.read(hm.REG_TABLE_HI)
         case.read(hm.REG_TABLE_ADDR)
 
+    # rst_n low for one cycle at full rate, so the descriptors taken just before the reset are still
+    # in the ingress when it acts. No lane is above the threshold, so the export stays idle around it.
+    case.message("short reset")
+    case.start(keys, hm.COUNT_MAX)
+    case.segment(case.traffic_rows(100, pool, weights))
+    case.read_counters()
+    start = case.cycle
+    fall = start + 60
+    rise = fall + 1
+    rows = case.traffic_rows(rise + 11 - start, pool, weights)
+    rows = reset_rows(rows, start, fall, rise) + [case.row() for _ in range(60)]
+    case.segment(rows, background=True)
+    case.op(OP_WAIT_CYCLE, 0, rise + 3)
+    case.op(OP_ISSUE, hm.REG_DESC_TAKEN, 0, 0)
+    case.op(OP_COMPLETE, 0, 0, ALL_ONES)
+    case.op(OP_SEGMENT_WAIT)
+    case.accesses += 1
+    assert case.model.reg_read(hm.REG_DESC_TAKEN) == 0
+    case.read_registers()
+    case.read_counters()
+
     case.message("traffic after")
     keys = case.distinct_keys(hm.STAGES, row_bits=3)
     case.start(keys, 0)
@@ -729,7 +832,7 @@ def case_core_reset():
 
 # a write in flight while rst_n pulses on an idle table
 def idle_reset(case, address, data, fall=6):
-    start = len(case.stim)
+    start = case.cycle
     rows = [case.row() for _ in range(fall + 14)]
     rows = reset_rows(rows, start, start + fall, start + fall + 6)
     case.segment(rows, background=True)
@@ -952,7 +1055,7 @@ def case_clear():
     case.message("clear in traffic")
     rows = case.traffic_rows(470, pool, weights, ready_probability=0.3)
     rows += [case.row() for _ in range(330)]
-    segment_start = len(case.stim)
+    segment_start = case.cycle
     request = segment_start + 400
     assert case.open_offer is None and not case.model.fifo
     held = [[index for index, entry in enumerate(case.model.banks[stage]) if entry] for stage in range(hm.STAGES)]
@@ -1014,7 +1117,7 @@ def case_table_race():
         for lane in range(1, hm.LANES):
             lanes.append(flow if case.rng.random() < 0.25 else case.rng.choice(losers))
         rows.append(case.row(0xF, lanes))
-    start = len(case.stim)
+    start = case.cycle
     history = [(0, 0)]
     for row in rows:
         before = case.model.banks[0][target]
@@ -1024,7 +1127,7 @@ def case_table_race():
         if after != before:
             history.append((cycle, after))
     case.settle()
-    case.op(OP_SEGMENT_BACKGROUND, 0, start, len(case.stim) - start)
+    case.op(OP_SEGMENT_BACKGROUND, 0, start, case.cycle - start)
     end = start + len(rows)
     case.extra = [(len(history) << 32) | end]
     for cycle, entry in history:
@@ -1048,7 +1151,7 @@ def case_table_race():
     # table read in the first register cycle after a core reset
     case.message("read after reset")
     rows = [case.row() for _ in range(24)]
-    start = len(case.stim)
+    start = case.cycle
     fall = start + 4
     rise = fall + 6
     for cycle in range(fall, rise):

@@ -40,6 +40,7 @@ module hht_tb;
   localparam logic [7:0] OP_CLEAR_CHECK = 8'h17;
   localparam logic [7:0] OP_WATCHDOG = 8'h19;
   localparam logic [7:0] OP_MESSAGE_PART = 8'h1A;
+  localparam logic [7:0] OP_SEGMENT_HOLD = 8'h1B;
 
   // register map
   localparam logic [11:0] REG_STAGES = 12'h004;
@@ -110,7 +111,9 @@ module hht_tb;
 
   // core side state
   int unsigned cur_m = 0;
+  int unsigned stim_skip = 0;
   bit seg_on = 1'b0;
+  bit seg_hold = 1'b0;
   int unsigned seg_end = 0;
   bit check_on = 1'b0;
   int unsigned offer_ptr = 0;
@@ -214,18 +217,23 @@ module hht_tb;
       fail($sformatf("exp_data %h, expected %h", exp_data, offer[63:0]));
   endtask
 
+  // A held segment drives its one stim row in every cycle.
   always @(negedge clk) begin
     logic [71:0] row;
     if (check_on) check_export();
     if (seg_on) begin
-      row = stim[cur_m];
+      row = stim[cur_m - stim_skip];
       rst_n = row[69];
       exp_ready = row[68];
       desc_valid = row[67:64];
       for (int pipe = 0; pipe < 4; pipe++)
         desc_key[104*pipe +: 104] = flows[row[16*pipe +: 16]];
       cur_m++;
-      if (cur_m == seg_end) seg_on = 1'b0;
+      if (seg_hold && cur_m != seg_end) stim_skip++;
+      if (cur_m == seg_end) begin
+        seg_on = 1'b0;
+        seg_hold = 1'b0;
+      end
     end else begin
       desc_valid = '0;
       exp_ready = 1'b0;
@@ -438,13 +446,14 @@ module hht_tb;
         OP_END: return;
         OP_WRITE: reg_access(1'b1, a[11:0], b, rdata);
         OP_READ: reg_read_check(a[11:0], b, c[31:0]);
-        OP_SEGMENT, OP_SEGMENT_BACKGROUND: begin
+        OP_SEGMENT, OP_SEGMENT_BACKGROUND, OP_SEGMENT_HOLD: begin
           if (seg_on) @(negedge clk);
           if (b != cur_m) fail($sformatf("segment starts at %0d, bench is at %0d", b, cur_m));
           seg_end = b + c[31:0];
+          seg_hold = op == OP_SEGMENT_HOLD;
           seg_on = 1'b1;
           reg_edge = 1'b0;
-          if (op == OP_SEGMENT) wait (!seg_on);
+          if (op != OP_SEGMENT_BACKGROUND) wait (!seg_on);
         end
         OP_SEGMENT_WAIT: begin
           wait (!seg_on);
