@@ -420,7 +420,7 @@ transfer.
      - Every core register, key, counter and the FIFO reset, ``CORE_RESET``
        is set, every lane in flight is lost, and the clear walk runs after
        the reset. ``desc_valid`` is ignored and not counted, ``exp_valid`` is
-       low. The front end keeps working, and an access issued meanwhile
+       low. The front end keeps working, and an access started meanwhile
        waits with ``reg_ack`` low.
    * - ``rst_n`` during an access
      - If ``reg_ack`` has not risen, the access is performed once after the
@@ -574,6 +574,6 @@ reset, and the stage delays it by two more registers.
      - south
      - chain outputs, low in the RTL
 
-The top issues a new ``cfg_valid`` only after the ``cfg_done`` of the one
+The top sends a new ``cfg_valid`` only after the ``cfg_done`` of the one
 before. A table read waits while ``cfg_busy`` is high. A stage in reset
 ignores its ``cfg_`` and ``lane_in_`` inputs.

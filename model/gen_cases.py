@@ -24,7 +24,7 @@ OP_SEGMENT_BACKGROUND = 0x04
 OP_SEGMENT_WAIT = 0x05
 OP_WAIT_REG = 0x07
 OP_WAIT_CYCLE = 0x08
-OP_ISSUE = 0x09
+OP_REQUEST = 0x09
 OP_COMPLETE = 0x0A
 OP_REG_RESET = 0x0B
 OP_MESSAGE = 0x0C
@@ -746,7 +746,7 @@ def case_core_reset():
     rows = reset_rows(rows, start, fall, rise) + [case.row() for _ in range(60)]
     case.segment(rows, background=True)
     case.op(OP_WAIT_CYCLE, 0, rise + 3)
-    case.op(OP_ISSUE, hm.REG_DESC_REFUSED, 0, 0)
+    case.op(OP_REQUEST, hm.REG_DESC_REFUSED, 0, 0)
     case.op(OP_COMPLETE, 0, case.model.reg_read(hm.REG_DESC_REFUSED), ALL_ONES)
     case.op(OP_SEGMENT_WAIT)
     case.accesses += 1
@@ -761,14 +761,14 @@ def case_core_reset():
     case.segment(case.traffic_rows(100, pool, weights, ready_probability=0.9))
     case.read_counters()
     start = case.cycle
-    issue = start + 30
-    fall = issue + 6
+    request = start + 30
+    fall = request + 6
     rise = fall + 6
     rows = case.traffic_rows(rise + 4 - start, pool, weights, ready_probability=0.9)
     rows = reset_rows(rows, start, fall, rise) + [case.row() for _ in range(40)]
     case.segment(rows, background=True)
-    case.op(OP_WAIT_CYCLE, 0, issue)
-    case.op(OP_ISSUE, hm.REG_THRESHOLD, 0x000005, 1)
+    case.op(OP_WAIT_CYCLE, 0, request)
+    case.op(OP_REQUEST, hm.REG_THRESHOLD, 0x000005, 1)
     case.op(OP_COMPLETE, 0, 0, 0)
     case.op(OP_SEGMENT_WAIT)
     case.accesses += 1
@@ -813,7 +813,7 @@ def case_core_reset():
     rows = reset_rows(rows, start, fall, rise) + [case.row() for _ in range(60)]
     case.segment(rows, background=True)
     case.op(OP_WAIT_CYCLE, 0, rise + 3)
-    case.op(OP_ISSUE, hm.REG_DESC_TAKEN, 0, 0)
+    case.op(OP_REQUEST, hm.REG_DESC_TAKEN, 0, 0)
     case.op(OP_COMPLETE, 0, 0, ALL_ONES)
     case.op(OP_SEGMENT_WAIT)
     case.accesses += 1
@@ -837,7 +837,7 @@ def idle_reset(case, address, data, fall=6):
     rows = reset_rows(rows, start, start + fall, start + fall + 6)
     case.segment(rows, background=True)
     case.op(OP_WAIT_CYCLE, 0, start)
-    case.op(OP_ISSUE, address, data, 1)
+    case.op(OP_REQUEST, address, data, 1)
     case.op(OP_COMPLETE, 0, 0, 0)
     case.op(OP_SEGMENT_WAIT)
     case.accesses += 1
@@ -869,12 +869,12 @@ def case_reg_reset():
     for offset in range(14):
         value = case.rng.randrange(QUIET_THRESHOLD, 1 << 24) | (case.rng.getrandbits(8) << 24)
         values.append(value)
-        case.op(OP_ISSUE, hm.REG_THRESHOLD, value, 1)
+        case.op(OP_REQUEST, hm.REG_THRESHOLD, value, 1)
         case.op(OP_WAIT_REG, offset)
         case.op(OP_REG_RESET)
         case.op(OP_READ_EITHER, hm.REG_THRESHOLD, value & hm.COUNT_MAX)
         case.op(OP_READ, hm.REG_STATUS, 0, ALL_ONES)
-        case.op(OP_ISSUE, hm.REG_DESC_TAKEN, 0, 0)
+        case.op(OP_REQUEST, hm.REG_DESC_TAKEN, 0, 0)
         case.op(OP_WAIT_REG, 13 - offset)
         case.op(OP_REG_RESET)
         case.op(OP_READ, hm.REG_STAGES, hm.STAGES, ALL_ONES)
@@ -897,7 +897,7 @@ def case_reg_reset():
         stage = 1 + offset % hm.STAGES
         word = case.rng.randrange(hm.KEY_WORDS - 1)
         value = case.rng.getrandbits(32)
-        case.op(OP_ISSUE, hm.key_address(stage, word), value, 1)
+        case.op(OP_REQUEST, hm.key_address(stage, word), value, 1)
         case.op(OP_WAIT_REG, offset)
         case.op(OP_REG_RESET)
         case.op(OP_READ_EITHER, hm.key_address(stage, word), value)
@@ -1073,7 +1073,7 @@ def case_clear():
     case.op(OP_CLEAR_LOG, 0, segment_start, segment_start + len(rows))
     case.op(OP_SEGMENT_BACKGROUND, 0, segment_start, len(rows))
     case.op(OP_WAIT_CYCLE, 0, request)
-    case.op(OP_ISSUE, hm.REG_CTRL, hm.CTRL_ENABLE | hm.CTRL_CLEAR, 1)
+    case.op(OP_REQUEST, hm.REG_CTRL, hm.CTRL_ENABLE | hm.CTRL_CLEAR, 1)
     case.op(OP_COMPLETE, 0, 0, 0)
     case.op(OP_SEGMENT_WAIT)
     case.op(OP_CLEAR_CHECK)
@@ -1158,7 +1158,7 @@ def case_table_race():
         rows[cycle - start] = case.row(rst_n=0)
     case.segment(rows, background=True)
     case.op(OP_WAIT_CYCLE, 0, rise + 3)
-    case.op(OP_ISSUE, hm.REG_TABLE_ADDR, (1 << 10) | target, 1)
+    case.op(OP_REQUEST, hm.REG_TABLE_ADDR, (1 << 10) | target, 1)
     case.op(OP_COMPLETE, 0, 0, 0)
     case.op(OP_SEGMENT_WAIT)
     case.accesses += 1

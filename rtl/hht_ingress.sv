@@ -41,6 +41,7 @@ module hht_ingress
   logic [DESC_KEY_BITS-1:0] key_q [LANES];
   logic [LANES-1:0]         refused;
   logic [LANES-1:0]         merged;
+  logic [LANES-1:0]         lane_taken;
   logic [DIGEST_BITS-1:0]   digest [LANES];
   logic [LANES-1:0]         equal [LANES];
   logic [LANES-1:0]         merge_valid;
@@ -115,7 +116,9 @@ module hht_ingress
 
   // count descriptors for the top counters
   assign refused = desc_valid & {LANES{!ingress_open}};
-  assign merged = valid_q & ~merge_valid;
+  // Merges are counted a cycle later from the lane registers, to keep the
+  // count off the digest compare.
+  assign merged = lane_taken & ~lane_valid;
 
   always_comb begin
     refused_count = '0;
@@ -132,11 +135,13 @@ module hht_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
+      lane_taken <= '0;
       desc_taken <= '0;
       desc_refused <= '0;
       desc_merged <= '0;
     end else begin
       lane_valid <= merge_valid;
+      lane_taken <= valid_q;
       desc_taken <= taken_count;
       desc_refused <= refused_count;
       desc_merged <= merged_count;

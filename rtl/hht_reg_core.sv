@@ -98,8 +98,8 @@ module hht_reg_core
   logic                       table_valid;
   logic                       perform;
   logic                       local_done;
-  logic                       stage_issue;
-  logic                       table_issue;
+  logic                       stage_start;
+  logic                       table_start;
   logic                       clear_start;
   logic                       stage_done;
   logic [WORD_BITS-1:0]       stage_rdata;
@@ -159,10 +159,10 @@ module hht_reg_core
 
   // choose how the access is performed
   assign perform = state == IDLE && request && front_up && !clearing;
-  assign table_issue = perform && front_write && front_addr == ADDR_TABLE_ADDR && table_valid;
-  assign stage_issue = perform && ((stage_counter && !front_write) || (stage_key && !(front_write && enable)));
+  assign table_start = perform && front_write && front_addr == ADDR_TABLE_ADDR && table_valid;
+  assign stage_start = perform && ((stage_counter && !front_write) || (stage_key && !(front_write && enable)));
   assign clear_start = perform && front_write && front_addr == ADDR_CTRL && front_wdata[1];
-  assign local_done = perform && !table_issue && !stage_issue && !clear_start;
+  assign local_done = perform && !table_start && !stage_start && !clear_start;
 
   // step the access
   always_ff @(posedge clk) begin
@@ -173,14 +173,14 @@ module hht_reg_core
       cfg_valid <= 1'b0;
       cfg_clear <= 1'b0;
     end else begin
-      cfg_valid <= stage_issue || table_issue;
+      cfg_valid <= stage_start || table_start;
       cfg_clear <= clear_start;
       case (state)
         IDLE: begin
           if (perform) begin
             core_active <= 1'b1;
           end
-          if (stage_issue || table_issue) begin
+          if (stage_start || table_start) begin
             state <= STAGE;
           end else if (clear_start) begin
             state <= CLEAR;
@@ -213,7 +213,7 @@ module hht_reg_core
   end
 
   // drive the configuration bus
-  assign cfg_load = stage_issue || table_issue;
+  assign cfg_load = stage_start || table_start;
 
   hht_clock_gate u_cfg_gate (
     .clk         (clk),
@@ -223,10 +223,10 @@ module hht_reg_core
   );
 
   always_ff @(posedge cfg_clk) begin
-    cfg_table <= table_issue;
-    cfg_write <= front_write && !table_issue;
+    cfg_table <= table_start;
+    cfg_write <= front_write && !table_start;
     cfg_wdata <= front_wdata;
-    if (table_issue) begin
+    if (table_start) begin
       cfg_sel <= table_select;
       cfg_addr <= front_wdata[INDEX_BITS-1:0];
     end else begin
@@ -298,6 +298,34 @@ module hht_reg_core
     end
   end
 
+  // take the events next to the counters
+  // The ingress and export sit in the west and east strips, so each event
+  // is registered again here before it reaches an adder.
+  logic [2:0] desc_taken_q;
+  logic [2:0] desc_refused_q;
+  logic [1:0] desc_merged_q;
+  logic       export_sent_q;
+  logic [2:0] export_dropped_q;
+  logic [4:0] export_flushed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_taken_q <= '0;
+      desc_refused_q <= '0;
+      desc_merged_q <= '0;
+      export_sent_q <= 1'b0;
+      export_dropped_q <= '0;
+      export_flushed_q <= '0;
+    end else begin
+      desc_taken_q <= desc_taken;
+      desc_refused_q <= desc_refused;
+      desc_merged_q <= desc_merged;
+      export_sent_q <= export_sent;
+      export_dropped_q <= export_dropped;
+      export_flushed_q <= export_flushed;
+    end
+  end
+
   // count the top's events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,12 +336,12 @@ module hht_reg_core
       export_dropped_count <= '0;
       export_flushed_count <= '0;
     end else begin
-      desc_taken_count <= desc_taken_count + 32'(desc_taken);
-      desc_refused_count <= desc_refused_count + 32'(desc_refused);
-      desc_merged_count <= desc_merged_count + 32'(desc_merged);
-      export_sent_count <= export_sent_count + 32'(export_sent);
-      export_dropped_count <= export_dropped_count + 32'(export_dropped);
-      export_flushed_count <= export_flushed_count + 32'(export_flushed);
+      desc_taken_count <= desc_taken_count + 32'(desc_taken_q);
+      desc_refused_count <= desc_refused_count + 32'(desc_refused_q);
+      desc_merged_count <= desc_merged_count + 32'(desc_merged_q);
+      export_sent_count <= export_sent_count + 32'(export_sent_q);
+      export_dropped_count <= export_dropped_count + 32'(export_dropped_q);
+      export_flushed_count <= export_flushed_count + 32'(export_flushed_q);
     end
   end
 

@@ -23,7 +23,7 @@ module hht_tb;
   localparam logic [7:0] OP_SEGMENT_WAIT = 8'h05;
   localparam logic [7:0] OP_WAIT_REG = 8'h07;
   localparam logic [7:0] OP_WAIT_CYCLE = 8'h08;
-  localparam logic [7:0] OP_ISSUE = 8'h09;
+  localparam logic [7:0] OP_REQUEST = 8'h09;
   localparam logic [7:0] OP_COMPLETE = 8'h0A;
   localparam logic [7:0] OP_REG_RESET = 8'h0B;
   localparam logic [7:0] OP_MESSAGE = 8'h0C;
@@ -128,7 +128,7 @@ module hht_tb;
 
   // register side state
   bit reg_edge = 1'b0;
-  int unsigned issue_m = 0;
+  int unsigned request_m = 0;
   int unsigned ack_m = 0;
   bit req_at_edge = 1'b0;
   logic ack_before = 1'b0;
@@ -254,14 +254,14 @@ module hht_tb;
     reg_edge = 1'b1;
   endtask
 
-  task automatic reg_issue(bit write, logic [11:0] address, logic [31:0] data);
+  task automatic reg_request(bit write, logic [11:0] address, logic [31:0] data);
     reg_sync();
     if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b before a request to %h", reg_ack, address));
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
-    issue_m = cur_m;
+    request_m = cur_m;
   endtask
 
   task automatic reg_complete(output logic [31:0] rdata);
@@ -289,7 +289,7 @@ module hht_tb;
   endtask
 
   task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata);
-    reg_issue(write, address, data);
+    reg_request(write, address, data);
     reg_complete(rdata);
   endtask
 
@@ -350,11 +350,11 @@ module hht_tb;
     logic [31:0] high;
     int unsigned states;
     int unsigned traffic_end;
-    int unsigned read_issue;
+    int unsigned read_request;
     int unsigned read_ack;
     bit found = 1'b0;
-    reg_issue(1'b1, REG_TABLE_ADDR, 32'(table_address));
-    read_issue = issue_m;
+    reg_request(1'b1, REG_TABLE_ADDR, 32'(table_address));
+    read_request = request_m;
     reg_complete(unused);
     read_ack = ack_m;
     reg_read(REG_TABLE_LO, low);
@@ -366,7 +366,7 @@ module hht_tb;
     for (int index = race_index; index < int'(states); index++) begin
       int unsigned state_from = extra[1 + 2*index][31:0];
       int unsigned state_until = index + 1 < int'(states) ? extra[3 + 2*index][31:0] : 32'hFFFF_FFF0;
-      if (extra[2 + 2*index] == {high, low} && state_from <= read_ack + RACE_SLACK && state_until + RACE_SLACK >= read_issue) begin
+      if (extra[2 + 2*index] == {high, low} && state_from <= read_ack + RACE_SLACK && state_until + RACE_SLACK >= read_request) begin
         found = 1'b1;
         race_index = index;
         break;
@@ -374,10 +374,10 @@ module hht_tb;
     end
     race_count++;
     if (found)
-      $display("hht_tb: table read %0d (cycles %0d to %0d) gave %h, state %0d", race_count, read_issue, read_ack,
+      $display("hht_tb: table read %0d (cycles %0d to %0d) gave %h, state %0d", race_count, read_request, read_ack,
                {high, low}, race_index);
     else
-      fail($sformatf("table read (cycles %0d to %0d) gave %h, not a state of the row then", read_issue, read_ack,
+      fail($sformatf("table read (cycles %0d to %0d) gave %h, not a state of the row then", read_request, read_ack,
                      {high, low}));
   endtask
 
@@ -467,7 +467,7 @@ module hht_tb;
           wait (cur_m > b);
           reg_edge = 1'b0;
         end
-        OP_ISSUE: reg_issue(c[0], a[11:0], b);
+        OP_REQUEST: reg_request(c[0], a[11:0], b);
         OP_COMPLETE: begin
           reg_complete(rdata);
           if ((rdata & c[31:0]) !== (b & c[31:0]))

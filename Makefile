@@ -1,0 +1,128 @@
+# HHT build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+REVISION ?= base
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS = $(WORK_HOME)/results/asap7
+STAGE_RESULTS = $(RESULTS)/hht_stage/$(REVISION)
+TOP_RESULTS = $(RESULTS)/hht/$(REVISION)
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's
+# command line. DFFHQx4 has no scan twin. SLVT is kept out of synthesis and
+# left to repair.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) \
+	NUM_CORES=$(NUM_CORES) HHT_ROOT=$(CURDIR)
+STAGE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht_stage/config.mk
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
+
+.PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-abstract
+.PHONY: top-synth top-floorplan top-place
+.PHONY: stage-timing stage-congestion top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image ci-flow early-stage early-top
+
+# stage partition, from synthesis to its views
+stage:
+	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-abstract
+
+stage-synth:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-1_synth
+	python3 scripts/cell_count.py $(WORK_HOME)/reports/asap7/hht_stage/$(REVISION)/synth_stat.txt
+
+stage-floorplan:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+stage-global-place:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+stage-place:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
+# Write the partition's views from the placed database, one corner a session.
+stage-abstract:
+	for corner in slow fast typical; do \
+	  $(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner ABSTRACT_CORNER=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/hht_stage/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# top level, with the partition's views
+top:
+	$(MAKE) top-synth top-floorplan top-place
+
+top-synth:
+	$(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-1_synth
+	python3 scripts/cell_count.py $(WORK_HOME)/reports/asap7/hht/$(REVISION)/synth_stat.txt
+
+top-floorplan:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+top-place:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
+# checks
+FLOW_CHECK_ODB ?= $(STAGE_RESULTS)/3_3_place_gp.odb
+FLOW_CHECK_SDC ?= $(CURDIR)/constraints/hht_stage.func.sdc $(CURDIR)/constraints/hht_stage.shift.sdc
+flow-check:
+	for sdc in $(FLOW_CHECK_SDC); do \
+	  $(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" FLOW_CHECK_ODB=$(FLOW_CHECK_ODB) FLOW_CHECK_SDC=$$sdc \
+	    RUN_SCRIPT=$(CURDIR)/scripts/flow_check.tcl RUN_LOG_NAME_STEM=flow_check_$$(basename $$sdc .sdc) run || exit 1; \
+	done
+
+flow-cases:
+	scripts/flow_cases.sh
+
+REPORT_ODB ?= $(STAGE_RESULTS)/3_place.odb
+stage-timing:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(REPORT_ODB) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(basename $(REPORT_ODB))) run
+
+stage-congestion:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(REPORT_ODB) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(notdir $(basename $(REPORT_ODB))) run
+
+# Draw a database to a PNG through a DEF, since the OpenROAD picture needs a display.
+IMAGE_ODB ?= $(STAGE_RESULTS)/3_place.odb
+IMAGE_PNG ?= $(basename $(IMAGE_ODB)).png
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS ?= $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+layout-image:
+	echo 'read_db $(IMAGE_ODB); write_def $(basename $(IMAGE_PNG)).def' | openroad -no_init -no_splash -exit
+	klayout -zz -r scripts/layout_image.py -rd layout_def=$(basename $(IMAGE_PNG)).def -rd png=$(IMAGE_PNG) \
+	  -rd lefs="$(IMAGE_LEFS)" $(IMAGE_SIZE)
+
+FLOORPLAN_ODB ?= $(STAGE_RESULTS)/3_place.odb
+check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/hht_stage/config.mk --odb $(FLOORPLAN_ODB) \
+	  --synth-stat $(WORK_HOME)/reports/asap7/hht_stage/$(REVISION)/synth_stat.txt $(FLOORPLAN_ARGS)
+
+TOP_FLOORPLAN_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_REPORT_ODB ?= $(TOP_RESULTS)/3_place.odb
+top-timing:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_REPORT_ODB) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(basename $(TOP_REPORT_ODB))) run
+
+top-congestion:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_REPORT_ODB) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(notdir $(basename $(TOP_REPORT_ODB))) run
+
+check-floorplan-top:
+	python3 scripts/check_floorplan.py --config flow/hht/config.mk --odb $(TOP_FLOORPLAN_ODB)
+
+# The partition from a clean checkout through global placement, held to its
+# constraints, macros, supplies and floorplan.
+ci-flow:
+	$(MAKE) stage-synth stage-floorplan stage-global-place
+	$(MAKE) flow-check
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(STAGE_RESULTS)/3_3_place_gp.odb FLOORPLAN_ARGS=--global-placement
+
+early-stage:
+	signoff run signoff/hht_stage.toml --early $(STAGE_RESULTS)/3_3_place_gp.odb --out build/signoff/hht_stage.early
+
+early-top:
+	signoff run signoff/hht.toml --early $(TOP_RESULTS)/3_3_place_gp.odb --out build/signoff/hht.early

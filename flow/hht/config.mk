@@ -1,0 +1,60 @@
+# Top level flow settings
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = hht
+export DESIGN_NICKNAME = hht
+export HHT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export HHT_BLOCK_DIR = $(HHT_ROOT)/flow/hht
+# The partition's own sources stay out, so hht_stage is known only by its
+# Liberty view. The package and the clock gate wrapper serve both levels.
+export VERILOG_FILES := $(shell python3 $(HHT_ROOT)/scripts/sources.py hht --without hht_stage --keep rtl/hht_pkg.sv rtl/hht_clock_gate.sv)
+export SDC_FILE = $(HHT_ROOT)/constraints/hht.func.sdc
+export HHT_SDC = $(SDC_FILE)
+export HHT_SCAN_FREE = 1
+
+# libraries
+# The stage partition comes as its abstract, written from its placed database.
+export HHT_STAGE_VIEWS = $(WORK_HOME)/results/asap7/hht_stage/$(FLOW_VARIANT)
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(HHT_STAGE_VIEWS)/hht_stage.lef
+export ADDITIONAL_LIBS = $(HHT_STAGE_VIEWS)/hht_stage_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(HHT_STAGE_VIEWS)/hht_stage_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HHT_STAGE_VIEWS)/hht_stage_fast.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+
+# floorplan
+# Six partitions of 70.416 x 216 um stand in a row with 10.8 um channels,
+# between strips of 24.192 um west and east, 20.304 um north and 12.096 um
+# south.
+export DIE_AREA = 0 0 524.88 248.4
+export CORE_AREA = 1.08 1.08 523.8 247.32
+export FOOTPRINT_TCL = $(HHT_BLOCK_DIR)/io.tcl
+export POST_FLOORPLAN_TCL = $(HHT_BLOCK_DIR)/floorplan.tcl
+# Rows stop half a channel from each partition's east and west edges, so the
+# channels, which carry only the lane hops, get no rows and no cells.
+export MACRO_ROWS_HALO_X = 5.4
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(HHT_BLOCK_DIR)/pdn.tcl
+
+# placement and repair
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HHT_ROOT)/flow/common/dont_use.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(HHT_BLOCK_DIR)/rc.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,57 @@
+# Stage partition flow settings
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = hht_stage
+export DESIGN_NICKNAME = hht_stage
+export HHT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export HHT_BLOCK_DIR = $(HHT_ROOT)/flow/hht_stage
+export VERILOG_FILES := $(shell python3 $(HHT_ROOT)/scripts/sources.py hht_stage)
+export SDC_FILE = $(HHT_ROOT)/constraints/hht_stage.func.sdc
+export HHT_SDC = $(SDC_FILE)
+export HHT_SCAN_FREE = 1
+
+# libraries
+# LVT comes first and SLVT is left to repair. The SRAM has only a typical
+# view, which serves both corners.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL ?= 0
+
+# floorplan
+# The core holds the first synthesis (4,125 um2 of cells and 2,247 um2 of
+# SRAM) at 44% utilization. The width is a multiple of 0.432 um, the site
+# and M5 pitch, and the height fills the top's partition row.
+export DIE_AREA = 0 0 70.416 216
+export CORE_AREA = 1.08 1.08 69.336 214.92
+export FOOTPRINT_TCL = $(HHT_BLOCK_DIR)/io.tcl
+export POST_FLOORPLAN_TCL = $(HHT_BLOCK_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(HHT_BLOCK_DIR)/pdn.tcl
+
+# placement and repair
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HHT_ROOT)/flow/common/dont_use.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
+
+# finishing
+export GDS_ALLOW_EMPTY = fake.*
