@@ -126,3 +126,27 @@ early-stage:
 
 early-top:
 	signoff run signoff/hht.toml --early $(TOP_RESULTS)/3_3_place_gp.odb --out build/signoff/hht.early
+
+# continuous integration
+# The README's test command. Every signoff run gets its own folder, since a
+# run empties the folder it writes to.
+CI_JOBS ?= 8
+.PHONY: ci ci-cases ci-function ci-early
+
+ci: ci-cases ci-function
+	$(MAKE) NUM_CORES=$(CI_JOBS) ci-flow
+	$(MAKE) NUM_CORES=$(CI_JOBS) ci-early
+
+ci-cases:
+	python3 model/gen_cases.py --check
+
+ci-function:
+	signoff run signoff/hht_stage.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/hht_stage
+	signoff run signoff/hht.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/hht
+
+# The top is held to its constraints on its synthesized netlist, which needs
+# the partition's abstract.
+ci-early:
+	signoff run signoff/hht_stage.toml --early $(STAGE_RESULTS)/3_3_place_gp.odb --out build/ci/hht_stage.early
+	$(MAKE) stage-place stage-abstract top-synth
+	signoff run signoff/hht.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/hht.early
