@@ -167,3 +167,40 @@ so the finding is open until they are.
        its measured logic and clock power plus 16 mW of SRAM, updated for
        each revision.
      - Static IR drop of the top at sign-off (not run yet)
+
+Weaknesses found since
+----------------------
+
+These were found by the bench, its mutants or by reading the RTL, and are
+open unless a fix is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Weakness
+     - Case
+     - State
+   * - Export FIFO held 17 records.
+     - The record offered on ``exp_valid`` was not counted as room, so
+       ``exp_ready`` held low let a seventeenth record in (``+test=overflow``).
+     - Fixed in the export unit
+   * - Lanes in flight across a one-cycle core reset are counted.
+     - After a core reset exactly one cycle long, a lane that leaves stage 6
+       just after the top's reset, above the old threshold, is counted in
+       ``EXPORT_FLUSHED``. The stages take the reset two cycles after the
+       top. The reference model does not cover it and the bench avoids it.
+     - Open
+   * - A ``CORE_RESET`` clear can straddle a core reset.
+     - An access is performed again after a core reset that interrupts it,
+       so a write of 1 to ``CORE_RESET`` clears the bit that the reset set.
+       The interface document tells software to read ``STATUS`` first.
+     - Accepted, documented
+   * - Count saturation is not reached by the bench.
+     - Saturation at 16,777,215 needs 2^24 updates of one flow. The sum's
+       saturation arm is the one uncovered branch.
+     - Open
+   * - Seven mutants survive.
+     - Each changes nothing at the ports, by the reasoning in the run record
+       of the bench and mutants.
+     - Open

@@ -448,26 +448,31 @@ skew budget.
    * - Skew budget at the partition clock pins
      - 20
 
-For setup a hop has 943 − 28 − 20 − 25 = 870 ps. Each partition keeps
-300 ps of it, from a lane register's clock pin to the ``lane_out_`` pin or
-from the ``lane_in_`` pin to a lane register with its setup. The remaining
-270 ps cover a straight run of at most 12 um, so most of it is margin. For
-hold, each side must carry at least 27 ps at FF, half of the 53 ps
-(8 + 25 + 20) that the hop needs. The side is the register's clock-to-output
-and route to the ``lane_out_`` pin, or the route from the ``lane_in_`` pin
-to the register less its hold time. Any hold padding is then placed
-inside the partitions and none is needed in the channel.
+For setup a hop has 943 − 28 = 915 ps. Each partition keeps at most 265 ps
+of it, from a lane register's clock pin to the ``lane_out_`` pin or from the
+``lane_in_`` pin to a lane register with its setup, so the two sides take
+530 ps. The remaining 385 ps cover a straight run of at most 12 um, the
+20 ps of skew between partition clock pins and about 25 ps of OCV on the
+clock paths that the two partitions do not share, so most of it is margin.
+
+For hold the hop must exceed the hold time by 53 ps (8 ps of uncertainty,
+20 ps of skew and 25 ps of OCV). The sending partition is held to deliver
+its ``lane_out_`` pin at least 33 ps after its mean clock arrival, its own
+8 ps of uncertainty included, and the receiving partition covers its hold
+time plus 28 ps from the ``lane_in_`` pin. Together that is 61 ps, so any
+padding is placed inside the partitions and none is needed in the channel.
 
 Every other port of ``hht_stage`` is registered on both sides too. The
 ``cfg_``, ``epoch`` and ``rst_n`` inputs come from top registers in the north
-strip and the ``cfg_`` outputs go to top registers there, so they get the
-same 300 ps inside and the top keeps 570 ps for its register and route.
-``stage_first`` is tied at the top and has no budget.
+strip and the ``cfg_`` outputs go to top registers there, up to about 260 um
+away. The top keeps 500 ps for its register and the buffered route, and the
+partition 415 ps. ``stage_first`` is tied at the top. The scan ports are
+given half the cycle in functional mode and 3 ns in shift.
 
 In the partition's constraints the port delays are taken from the mean clock
 arrival at the partition's registers. That arrival also stands for the far
 register's clock, because the top balances every register to the same total
-insertion.
+insertion. The budgets are set in the partition's sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -475,26 +480,35 @@ insertion.
    * - Ports
      - Max delay
      - Min delay
+     - Left to the partition
    * - ``lane_in_``
-     - input 615 ps
-     - input −19 ps
+     - input 650 ps
+     - input −20 ps
+     - 265 ps
    * - ``lane_out_``
-     - output 615 ps
-     - output −19 ps
-   * - ``cfg_`` inputs, ``epoch``, ``rst_n``
-     - input 615 ps
+     - output 650 ps
+     - output −25 ps
+     - 265 ps, at least 33 ps at FF
+   * - ``cfg_`` inputs, ``epoch``, ``rst_n``, ``stage_first``
+     - input 500 ps
      - input 0
+     - 415 ps
    * - ``cfg_`` outputs
-     - output 615 ps
+     - output 500 ps
      - output 0
+     - 415 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 470 ps
+     - 0
+     - 445 ps
 
-The max delay is the outside share plus the skew and OCV of the hop
-(570 + 20 + 25 = 615 ps), so 943 − 615 − 28 = 300 ps remain inside. The lane
-min delay of −19 ps makes the partition's hold check, with its 8 ps of
-uncertainty, demand 27 ps inside each side. Hold on the ``cfg_``, ``epoch``
-and ``rst_n`` paths is fixed at the top instead, because top registers are
-balanced only within the 100 ps flat skew, not the 20 ps of the partition
-clock pins. Flat timing across the hierarchy checks both kinds of path.
+Hold on the ``cfg_``, ``epoch`` and ``rst_n`` paths is fixed at the top,
+because top registers are balanced only within the 100 ps flat skew, not the
+20 ps of the partition clock pins. Flat timing across the hierarchy checks
+both kinds of path. These figures were checked on the placed views of the
+partition, which have ideal internal clocks, so they are estimates:
+``lane_out_`` clock to output 102 to 171 ps at SS and 52 to 85 ps at FF,
+``lane_in_`` setup 77 to 112 ps, ``cfg_`` setup 43 to 68 ps.
 
 Power and threshold voltage
 ---------------------------
