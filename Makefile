@@ -1,5 +1,7 @@
 # HHT build
 
+.DEFAULT_GOAL := all
+
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 REVISION ?= base
@@ -22,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
 .PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-abstract
 .PHONY: top-synth top-floorplan top-place
-.PHONY: stage-timing stage-congestion top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image ci-flow early-stage early-top
+.PHONY: stage-timing stage-congestion stage-power top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image layout-images ci-flow early-stage early-top
 
 # stage partition, from synthesis to its views
 stage:
@@ -85,6 +87,10 @@ stage-congestion:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(REPORT_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(notdir $(basename $(REPORT_ODB))) run
 
+stage-power:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" CORNERS=typical REPORT_ODB=$(REPORT_ODB) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/power_report.tcl RUN_LOG_NAME_STEM=power_$(notdir $(basename $(REPORT_ODB))) run
+
 # Draw a database to a PNG through a DEF, since the OpenROAD picture needs a display.
 IMAGE_ODB ?= $(STAGE_RESULTS)/3_place.odb
 IMAGE_PNG ?= $(basename $(IMAGE_ODB)).png
@@ -95,6 +101,16 @@ layout-image:
 	echo 'read_db $(IMAGE_ODB); write_def $(basename $(IMAGE_PNG)).def' | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_image.py -rd layout_def=$(basename $(IMAGE_PNG)).def -rd png=$(IMAGE_PNG) \
 	  -rd lefs="$(IMAGE_LEFS)" $(IMAGE_SIZE)
+
+# pictures of both placed levels for runs/
+PLACED_STEM = 3_6_place_repair_timing
+layout-images:
+	$(MAKE) layout-image IMAGE_ODB=$(STAGE_RESULTS)/$(PLACED_STEM).odb IMAGE_PNG=$(STAGE_RESULTS)/hht_stage_place.png \
+	  IMAGE_SIZE="-rd width=340 -rd height=1000"
+	$(MAKE) layout-image IMAGE_ODB=$(TOP_RESULTS)/$(PLACED_STEM).odb IMAGE_PNG=$(TOP_RESULTS)/hht_place.png \
+	  IMAGE_SIZE="-rd width=1000 -rd height=480" IMAGE_LEFS="$(IMAGE_LEFS) $(STAGE_RESULTS)/hht_stage.lef"
+	mkdir -p runs
+	cp $(STAGE_RESULTS)/hht_stage_place.png $(TOP_RESULTS)/hht_place.png runs/
 
 FLOORPLAN_ODB ?= $(STAGE_RESULTS)/3_place.odb
 check-floorplan:
@@ -126,6 +142,17 @@ early-stage:
 
 early-top:
 	signoff run signoff/hht.toml --early $(TOP_RESULTS)/3_3_place_gp.odb --out build/signoff/hht.early
+
+# every result of the trial netlist, from a clean checkout: both levels
+# placed, their timing, power, pictures and floorplan checks, and --early
+.PHONY: all
+all:
+	$(MAKE) stage
+	$(MAKE) top
+	$(MAKE) stage-timing top-timing stage-power
+	$(MAKE) layout-images
+	$(MAKE) check-floorplan check-floorplan-top
+	$(MAKE) early-stage early-top
 
 # continuous integration
 # The README's test command. Every signoff run gets its own folder, since a

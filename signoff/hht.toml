@@ -30,3 +30,62 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched in placement"
+
+# The partition's load on the top's grid is an estimate from its placed
+# database. make stage-power gave 29.0 mW of logic and clock at the typical
+# corner at 943 ps, with OpenROAD's default activity and the clock still
+# ideal. The eight SRAMs add 2 mW each, as the specification takes them.
+[power]
+macro_mw.hht_stage = 45.0
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta*"]
+modes = ["func"]
+reason = "The core reset pin is asynchronous and is sampled as data by the two-flop synchronizer u_core_reset, because the scan flops have no asynchronous reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_front_reset.meta*"]
+modes = ["func"]
+reason = "The register port reset pin is asynchronous and is sampled as data by the two-flop synchronizer u_front_reset, because the scan flops have no asynchronous reset."
+
+# register port handshake, reg_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.front_req*", "u_front_reset.rst_n*"]
+to = ["u_reg_core.u_front_sync.meta*"]
+reason = "The level request and the front end's reset state enter the core through the two-flop synchronizer u_front_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.front_addr*", "u_reg_front.front_write*", "u_reg_front.front_wdata*"]
+reason = "Address, write flag and write data are loaded before the request rises and held until the acknowledge returns, and the core uses them only while the synchronized request is high."
+
+# register port handshake, clk to reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_ack*", "u_reg_core.core_active*", "u_reg_core.core_clearing*", "u_core_reset.rst_n*"]
+to = ["u_reg_front.u_core_sync.meta*"]
+reason = "The level acknowledge, the core's active and clearing flags and its reset state enter the front end through the two-flop synchronizer u_core_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata*"]
+reason = "Read data is held from before the acknowledge rises until the request falls, and the front end captures it through a clock gate that the synchronized acknowledge opens."
+
+# shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "In shift every flop takes its scan input, so the raw resets reach no register. The tester holds both resets inactive while it shifts."
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_front.front_req*", "u_front_reset.rst_n*", "u_reg_front.front_addr*", "u_reg_front.front_write*", "u_reg_front.front_wdata*", "u_reg_core.core_ack*", "u_reg_core.core_active*", "u_reg_core.core_clearing*", "u_core_reset.rst_n*", "u_reg_core.core_rdata*"]
+modes = ["shift"]
+reason = "In shift every flop takes its scan input and no chain mixes clk and reg_clk, so the register port crossings capture nothing. The tester drives the two clocks independently."
