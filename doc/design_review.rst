@@ -190,7 +190,8 @@ open unless a fix is named.
        just after the top's reset, above the old threshold, is counted in
        ``EXPORT_FLUSHED``. The stages take the reset two cycles after the
        top. The reference model does not cover it and the bench avoids it.
-     - Open
+     - Settled in the interface document, Resets: hold a reset for at
+       least three cycles, and a shorter pulse can count such a lane
    * - A ``CORE_RESET`` clear can straddle a core reset.
      - An access is performed again after a core reset that interrupts it,
        so a write of 1 to ``CORE_RESET`` clears the bit that the reset set.

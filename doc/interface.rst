@@ -411,6 +411,12 @@ falls until the third rising edge after it rises. Clocks must run during a
 reset. While a domain is in reset, no port of that domain accepts a
 transfer.
 
+Hold each reset low for at least three rising edges of its clock. The
+stages take the core reset two cycles after the rest of the core, so a
+shorter ``rst_n`` pulse can let a lane that was leaving the last stage reach
+the export unit after its reset, where the clear that follows drops it and
+counts it in ``EXPORT_FLUSHED``.
+
 .. list-table::
    :header-rows: 1
 

@@ -555,8 +555,15 @@ to keep the die near 2:1.
 Trial synthesis
 ---------------
 
-This table holds the estimates only. The other columns are filled from the
-runs.
+The first synthesis of the partition and the first placements of both
+levels reset the estimates. Synthesis and placed figures are from the runs
+in the run table (``runs/``). The partition's own cells came out 16% over
+the estimate and the top's 22% under it, so the whole design is about
+192,500 cells as placed. Seven stages would give about 222,000, so the stage
+count stays at 6, the lowest allowed and the nearest to 170,000. The
+partition outline was sized from the first synthesis at 44% and stays at
+70.416 × 216 um, which makes the die 524.88 × 248.4 um with channels of
+10.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -567,29 +574,29 @@ runs.
      - Placed
    * - ``hht_stage`` cells
      - 26,000
-     - not run yet
-     - not run yet
+     - 30,823 with 8 macros and 5,107 flops
+     - 30,265, taps aside
    * - Top cells of its own
      - 14,000
-     - not run yet
-     - not run yet
+     - 9,856 with 6 partitions
+     - 10,863
    * - Total cells, six stages
      - 170,000
-     - not run yet
-     - not run yet
+     - about 194,800
+     - about 192,500
    * - ``hht_stage`` utilization
      - 44%
-     - not run yet
-     - not run yet
+     - 43.8% (4,125 um² of cells, 2,247 um² of SRAM)
+     - 46.7%
    * - Partition outline
      - 64.8 × 216 um
-     - not run yet
-     - not run yet
+     - 70.416 × 216 um
+     - 70.416 × 216 um
    * - Die
      - 497 × 248 um
-     - not run yet
-     - not run yet
+     - 524.88 × 248.4 um (2.11:1)
+     - 524.88 × 248.4 um
    * - ``STAGES``
      - 6
-     - not run yet
-     - not run yet
+     - 6
+     - 6

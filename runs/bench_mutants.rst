@@ -74,10 +74,11 @@ They stay listed, since no test catches them.
      - Only a core reset during a stage register read reaches it, and the
        access is then performed again after the clear.
 
-One disagreement with the interface document was found and is open: after
+One disagreement with the interface document was found: after
 a core reset exactly one cycle long, a lane that leaves stage 6 in the cycle
 after the top's reset, with a count above the old threshold, is counted in
 ``EXPORT_FLUSHED``, where the reset row of the interface document expects
 every counter at zero. The stages take the reset two cycles after the top.
 The model does not cover it, and the core-reset run keeps the threshold at
-its maximum around its one-cycle reset.
+its maximum around its one-cycle reset. The interface document now asks for
+a reset of at least three cycles and states what a shorter pulse does.
