@@ -162,6 +162,7 @@ CI_JOBS ?= 8
 
 ci: ci-cases ci-function
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-flow
+	NUM_CORES=$(CI_JOBS) $(MAKE) flow-cases
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-early
 
 ci-cases:
