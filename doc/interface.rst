@@ -372,8 +372,9 @@ Where accesses meet
      - ``ENABLE`` stays 0, ``ENABLE_REFUSED`` is set, and the write is
        acknowledged. A ``CLEAR`` bit in the same write still acts.
    * - Table read racing updates of its row
-     - Returns one whole entry, as it stands after the updates of that bank
-       that reached the arbiter before the read and before the later ones.
+     - Returns one whole entry: the row after every update of that bank
+       that reached the arbiter before the read, and after none of the
+       later ones.
    * - Table read during a clear
      - Held until the clear ends, then reads zero.
    * - Two lanes on one bank in one cycle
