@@ -38,41 +38,5 @@ foreach entry $stages {
   set x [expr {$x + $stage_width + $channel}]
 }
 
-# Hold each strip unit's registers in its strip. Flat synthesis names only
-# the registers after their unit, and the rest of each unit's logic follows
-# them. Without the fences the placer drew the export unit's count registers
-# into the north strip beside the register core, so the threshold compare
-# crossed the north strip twice.
-set core [$block getCoreArea]
-set row_east [expr {$west + $row_width}]
-set row_north [expr {$south + double([$master getHeight]) / $dbu}]
-set halo 5.4
-proc fence {name pattern x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {!$members} {
-    utl::error FLW 534 "No registers match $pattern for the $name fence"
-  }
-  utl::info FLW 535 "Fence $name holds $members registers in $x0 $y0 $x1 $y1"
-}
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y1 [expr {double([$core yMax]) / $dbu}]
-fence ingress_strip {^u_ingress\.} $core_x0 $core_y0 [expr {$west - $halo}] $core_y1
-fence export_strip {^u_export\.} [expr {$row_east + $halo}] $core_y0 $core_x1 $core_y1
-fence register_strip {^u_reg_(core|front)\.} $core_x0 [expr {$row_north + 1.08}] $core_x1 $core_y1
-
 # swap in scan flops
 source $::env(HHT_ROOT)/flow/common/scan_swap.tcl
