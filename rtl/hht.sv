@@ -28,14 +28,14 @@ module hht
   logic [LANES*DIGEST_BITS-1:0] lane_digest [STAGES+1];
   logic [LANES*COUNT_BITS-1:0]  lane_count [STAGES+1];
   logic                         ingress_open;
-  logic [2:0]                   desc_taken;
-  logic [2:0]                   desc_refused;
-  logic [1:0]                   desc_merged;
+  logic [31:0]                  desc_taken_count;
+  logic [31:0]                  desc_refused_count;
+  logic [31:0]                  desc_merged_count;
   logic                         core_clearing;
   logic [COUNT_BITS-1:0]        threshold;
-  logic                         export_sent;
-  logic [2:0]                   export_dropped;
-  logic [4:0]                   export_flushed;
+  logic [31:0]                  export_sent_count;
+  logic [31:0]                  export_dropped_count;
+  logic [31:0]                  export_flushed_count;
   logic                         front_req;
   logic                         front_write;
   logic [11:0]                  front_addr;
@@ -84,9 +84,9 @@ module hht
     .lane_valid   (lane_valid[0]),
     .lane_digest  (lane_digest[0]),
     .lane_count   (lane_count[0]),
-    .desc_taken   (desc_taken),
-    .desc_refused (desc_refused),
-    .desc_merged  (desc_merged)
+    .desc_taken_count (desc_taken_count),
+    .desc_refused_count (desc_refused_count),
+    .desc_merged_count (desc_merged_count)
   );
 
   // stages
@@ -261,9 +261,9 @@ module hht
     .exp_valid      (exp_valid),
     .exp_ready      (exp_ready),
     .exp_data       (exp_data),
-    .export_sent    (export_sent),
-    .export_dropped (export_dropped),
-    .export_flushed (export_flushed)
+    .export_sent_count (export_sent_count),
+    .export_dropped_count (export_dropped_count),
+    .export_flushed_count (export_flushed_count)
   );
 
   // register port
@@ -303,12 +303,12 @@ module hht
     .core_rdata     (core_rdata),
     .ingress_open   (ingress_open),
     .threshold      (threshold),
-    .desc_taken     (desc_taken),
-    .desc_refused   (desc_refused),
-    .desc_merged    (desc_merged),
-    .export_sent    (export_sent),
-    .export_dropped (export_dropped),
-    .export_flushed (export_flushed),
+    .desc_taken_count (desc_taken_count),
+    .desc_refused_count (desc_refused_count),
+    .desc_merged_count (desc_merged_count),
+    .export_sent_count (export_sent_count),
+    .export_dropped_count (export_dropped_count),
+    .export_flushed_count (export_flushed_count),
     .cfg_sel        (cfg_sel),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),

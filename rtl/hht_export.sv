@@ -13,15 +13,19 @@ module hht_export
   output logic                         exp_valid,
   input  logic                         exp_ready,
   output logic [WORD_BITS-1:0]         exp_data,
-  output logic                         export_sent,
-  output logic [2:0]                   export_dropped,
-  output logic [4:0]                   export_flushed
+  output logic [31:0]                  export_sent_count,
+  output logic [31:0]                  export_dropped_count,
+  output logic [31:0]                  export_flushed_count
 );
 
   localparam int POINTER_BITS = 4;
   localparam int LEVEL_BITS = POINTER_BITS + 1;
 
+  logic [COUNT_BITS-1:0]   threshold_near;
   logic [COUNT_BITS-1:0]   threshold_q;
+  logic                    export_sent;
+  logic [2:0]              export_dropped;
+  logic [4:0]              export_flushed;
   logic [WORD_BITS-1:0]    word [LANES];
   logic [LANES-1:0]        above;
   logic [LANES-1:0]        accept;
@@ -42,8 +46,11 @@ module hht_export
   logic                    exp_clk;
 
   // copy the threshold next to the compare
+  // Two registers, because the threshold comes from the register block across
+  // the die and the compare feeds the FIFO admission in the same cycle.
   always_ff @(posedge clk) begin
-    threshold_q <= threshold;
+    threshold_near <= threshold;
+    threshold_q <= threshold_near;
   end
 
   // compare the last stage's lanes
@@ -155,6 +162,19 @@ module hht_export
       export_sent <= exp_valid && exp_ready;
       export_dropped <= flush ? 3'd0 : above_count - accept_count;
       export_flushed <= flush ? 5'(above_count) + 5'(level_q) : 5'd0;
+    end
+  end
+
+  // count records beside the export
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      export_sent_count <= '0;
+      export_dropped_count <= '0;
+      export_flushed_count <= '0;
+    end else begin
+      export_sent_count <= export_sent_count + 32'(export_sent);
+      export_dropped_count <= export_dropped_count + 32'(export_dropped);
+      export_flushed_count <= export_flushed_count + 32'(export_flushed);
     end
   end
 

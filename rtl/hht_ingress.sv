@@ -11,9 +11,9 @@ module hht_ingress
   output logic [LANES-1:0]               lane_valid,
   output logic [LANES*DIGEST_BITS-1:0]   lane_digest,
   output logic [LANES*COUNT_BITS-1:0]    lane_count,
-  output logic [2:0]                     desc_taken,
-  output logic [2:0]                     desc_refused,
-  output logic [1:0]                     desc_merged
+  output logic [31:0]                    desc_taken_count,
+  output logic [31:0]                    desc_refused_count,
+  output logic [31:0]                    desc_merged_count
 );
 
   localparam int MERGE_BITS = 3;
@@ -50,6 +50,9 @@ module hht_ingress
   logic [2:0]               taken_count;
   logic [1:0]               merged_count;
   logic [MERGE_BITS-1:0]    count_q [LANES];
+  logic [2:0]               desc_taken;
+  logic [2:0]               desc_refused;
+  logic [1:0]               desc_merged;
 
   // register the pins
   always_ff @(posedge clk) begin
@@ -145,6 +148,21 @@ module hht_ingress
       desc_taken <= taken_count;
       desc_refused <= refused_count;
       desc_merged <= merged_count;
+    end
+  end
+
+  // count descriptors beside the ingress
+  // The counters stay in the ingress strip so that only their settled values
+  // travel to the register block.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_taken_count <= '0;
+      desc_refused_count <= '0;
+      desc_merged_count <= '0;
+    end else begin
+      desc_taken_count <= desc_taken_count + 32'(desc_taken);
+      desc_refused_count <= desc_refused_count + 32'(desc_refused);
+      desc_merged_count <= desc_merged_count + 32'(desc_merged);
     end
   end
 

@@ -16,12 +16,12 @@ module hht_reg_core
   output logic [31:0]                 core_rdata,
   output logic                        ingress_open,
   output logic [COUNT_BITS-1:0]       threshold,
-  input  logic [2:0]                  desc_taken,
-  input  logic [2:0]                  desc_refused,
-  input  logic [1:0]                  desc_merged,
-  input  logic                        export_sent,
-  input  logic [2:0]                  export_dropped,
-  input  logic [4:0]                  export_flushed,
+  input  logic [31:0]                 desc_taken_count,
+  input  logic [31:0]                 desc_refused_count,
+  input  logic [31:0]                 desc_merged_count,
+  input  logic [31:0]                 export_sent_count,
+  input  logic [31:0]                 export_dropped_count,
+  input  logic [31:0]                 export_flushed_count,
   output logic [STAGES-1:0]           cfg_sel,
   output logic                        cfg_valid,
   output logic                        cfg_write,
@@ -81,12 +81,6 @@ module hht_reg_core
   logic                       status_enable_refused;
   logic [TABLE_ADDR_BITS-1:0] table_addr;
   logic [WORD_BITS-1:0]       table_entry;
-  logic [31:0]                desc_taken_count;
-  logic [31:0]                desc_refused_count;
-  logic [31:0]                desc_merged_count;
-  logic [31:0]                export_sent_count;
-  logic [31:0]                export_dropped_count;
-  logic [31:0]                export_flushed_count;
   logic [5:0]                 window;
   logic [5:0]                 offset;
   logic [3:0]                 table_stage;
@@ -295,53 +289,6 @@ module hht_reg_core
       table_entry <= '0;
     end else begin
       table_entry <= stage_rdata;
-    end
-  end
-
-  // take the events next to the counters
-  // The ingress and export sit in the west and east strips, so each event
-  // is registered again here before it reaches an adder.
-  logic [2:0] desc_taken_q;
-  logic [2:0] desc_refused_q;
-  logic [1:0] desc_merged_q;
-  logic       export_sent_q;
-  logic [2:0] export_dropped_q;
-  logic [4:0] export_flushed_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      desc_taken_q <= '0;
-      desc_refused_q <= '0;
-      desc_merged_q <= '0;
-      export_sent_q <= 1'b0;
-      export_dropped_q <= '0;
-      export_flushed_q <= '0;
-    end else begin
-      desc_taken_q <= desc_taken;
-      desc_refused_q <= desc_refused;
-      desc_merged_q <= desc_merged;
-      export_sent_q <= export_sent;
-      export_dropped_q <= export_dropped;
-      export_flushed_q <= export_flushed;
-    end
-  end
-
-  // count the top's events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      desc_taken_count <= '0;
-      desc_refused_count <= '0;
-      desc_merged_count <= '0;
-      export_sent_count <= '0;
-      export_dropped_count <= '0;
-      export_flushed_count <= '0;
-    end else begin
-      desc_taken_count <= desc_taken_count + 32'(desc_taken_q);
-      desc_refused_count <= desc_refused_count + 32'(desc_refused_q);
-      desc_merged_count <= desc_merged_count + 32'(desc_merged_q);
-      export_sent_count <= export_sent_count + 32'(export_sent_q);
-      export_dropped_count <= export_dropped_count + 32'(export_dropped_q);
-      export_flushed_count <= export_flushed_count + 32'(export_flushed_q);
     end
   end
 
