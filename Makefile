@@ -149,7 +149,7 @@ early-top:
 all:
 	$(MAKE) stage
 	$(MAKE) top
-	$(MAKE) stage-timing top-timing stage-power
+	$(MAKE) stage-timing top-timing stage-power stage-congestion top-congestion
 	$(MAKE) layout-images
 	$(MAKE) check-floorplan check-floorplan-top
 	$(MAKE) early-stage early-top

@@ -152,6 +152,42 @@ module hht_export
     exp_data <= entry[read_q];
   end
 
+  // hold the admission result for counting
+  // The counters are read from the register block across the die and the
+  // placer draws them toward it, so the threshold compare ends here and the
+  // counting follows a cycle later.
+  logic [LANES-1:0]      above_q;
+  logic [LANES-1:0]      accept_q;
+  logic                  flush_q;
+  logic [LEVEL_BITS-1:0] flush_level_q;
+  logic [2:0]            above_q_count;
+  logic [2:0]            accept_q_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_q <= '0;
+      accept_q <= '0;
+      flush_q <= 1'b0;
+    end else begin
+      above_q <= above;
+      accept_q <= accept;
+      flush_q <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_level_q <= level_q;
+  end
+
+  always_comb begin
+    above_q_count = '0;
+    accept_q_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      above_q_count = above_q_count + 3'(above_q[l]);
+      accept_q_count = accept_q_count + 3'(accept_q[l]);
+    end
+  end
+
   // report sent, dropped and flushed entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,8 +196,8 @@ module hht_export
       export_flushed <= '0;
     end else begin
       export_sent <= exp_valid && exp_ready;
-      export_dropped <= flush ? 3'd0 : above_count - accept_count;
-      export_flushed <= flush ? 5'(above_count) + 5'(level_q) : 5'd0;
+      export_dropped <= flush_q ? 3'd0 : above_q_count - accept_q_count;
+      export_flushed <= flush_q ? 5'(above_q_count) + 5'(flush_level_q) : 5'd0;
     end
   end
 
