@@ -555,11 +555,12 @@ to keep the die near 2:1.
 Trial synthesis
 ---------------
 
-The first synthesis of the partition and the first placements of both
-levels reset the estimates. Synthesis and placed figures are from the runs
-in the run table (``runs/``). The partition's own cells came out 16% over
+The first synthesis of the partition and the placements of both levels
+reset the estimates. The synthesis column is the partition's first
+synthesis, and the placed column is the clean rebuild of the run table
+(``runs/``). The partition's own cells came out 16% over
 the estimate and the top's 22% under it, so the whole design is about
-192,500 cells as placed. Seven stages would give about 222,000, so the stage
+192,400 cells as placed. Seven stages would give about 222,000, so the stage
 count stays at 6, the lowest allowed and the nearest to 170,000. The
 partition outline was sized from the first synthesis at 44% and stays at
 70.416 × 216 um, which makes the die 524.88 × 248.4 um with channels of
@@ -579,15 +580,15 @@ partition outline was sized from the first synthesis at 44% and stays at
    * - Top cells of its own
      - 14,000
      - 9,856 with 6 partitions
-     - 10,863
+     - 10,798
    * - Total cells, six stages
      - 170,000
      - about 194,800
-     - about 192,500
+     - about 192,400
    * - ``hht_stage`` utilization
      - 44%
      - 43.8% (4,125 um² of cells, 2,247 um² of SRAM)
-     - 46.7%
+     - 46.2%
    * - Partition outline
      - 64.8 × 216 um
      - 70.416 × 216 um

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is a run that decided something. Figures are at placement, with
+Each row is a run that decided something. The rows of commit fb9f6bc come
+from one ``make all`` on a clean clone and are the ones the README quotes.
+Figures are at placement, with
 ideal clocks and estimated parasitics, read at SS for setup and FF for hold,
 so they are estimates. The SRAM has a typical-only view, derated by 10%.
 Cells are placed instances without taps and end caps.
@@ -69,8 +71,48 @@ Cells are placed instances without taps and end caps.
      - 8.4% of the strip rows
      - 10,863
      - ``top_place_2.rst``
+   * - ``hht`` clean rebuild (``make all``)
+     - f12ff4a
+     - placement
+     - −125.2 ps
+     - −12,295.5 ps
+     - −0.5 ps, 33 endpoints
+     - not read
+     - 
+     - 
+     - ``top_place_3.rst``
+   * - ``hht``, counters beside their units
+     - 536e572
+     - placement
+     - −57.9 ps
+     - −144.4 ps
+     - −0.4 ps, 28 endpoints
+     - not read
+     - 
+     - 
+     - ``top_place_3.rst``
+   * - ``hht_stage``, ``make all`` on a clean clone
+     - fb9f6bc
+     - placement, global route
+     - +63.2 ps, loop 132.1 ps
+     - 0
+     - −20.5 ps, 541 lane inputs
+     - 0 (usage 28.1%)
+     - 46.2% of the core
+     - 30,265
+     - ``top_place_3.rst``
+   * - ``hht``, ``make all`` on a clean clone
+     - fb9f6bc
+     - placement, global route
+     - +1.0 ps
+     - 0
+     - −0.5 ps, 29 endpoints
+     - 0 (usage 5.2%)
+     - 8.4% of the strip rows
+     - 10,798
+     - ``top_place_3.rst``
    * - ``hht_stage`` power
-     - 1a56d46
+     - fb9f6bc
      - placement
      - 
      - 
@@ -80,7 +122,7 @@ Cells are placed instances without taps and end caps.
      - 
      - ``stage_power.rst``
    * - Bench, coverage, mutants
-     - 5562ee4
+     - fb9f6bc
      - RTL
      - 
      - 
@@ -90,8 +132,8 @@ Cells are placed instances without taps and end caps.
      - 
      - ``bench_mutants.rst``
 
-The whole design as placed is about 6 × 30,265 + 10,863 = 192,500 cells,
-taps aside. Seven stages would give about 222,000, so the stage count stays
+The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
+192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays
 at 6, the lowest that the requirements allow and the nearest to 170,000.
 
 Pictures of the placed partition (``hht_stage_place.png``) and top

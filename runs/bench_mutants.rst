@@ -34,10 +34,10 @@ reads ``DESC_TAKEN`` first. Five survivors are now caught.
      - 17 of 20 (bar 14)
      - 18 of 20 (bar 14)
    * - Line coverage
-     - 100% (497 of 497)
+     - 100% (520 of 520)
      - 100% (218 of 218)
    * - Branch coverage
-     - 99.3% (150 of 151)
+     - 99.4% (154 of 155)
      - 98.2% (54 of 55)
    * - Bench time, twelve runs
      - 15.4 s
@@ -46,7 +46,8 @@ reads ``DESC_TAKEN`` first. Five survivors are now caught.
 The branch not covered is the saturation arm of the bank's sum, which needs
 2^24 updates of one flow, far beyond the bench's 40 s.
 
-Seven survivors change nothing that the ports show, by the reasoning below.
+The figures above are from ``make ci`` on commit fb9f6bc, whose draw keeps
+the same seven survivors. Seven survivors change nothing that the ports show, by the reasoning below.
 They stay listed, since no test catches them.
 
 .. list-table::

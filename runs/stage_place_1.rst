@@ -58,7 +58,10 @@ through the 40-bit digest compare into the carried digest, whose select is
 buffered out to 64 flops. It is not part of the loop. The 32-bit stage
 counters follow at +108 to +121 ps. Global routing of the placed partition
 had no overflow (usage 28.2%, M3 46.5%, M6 7.1%). Hold at FF before the
-clock tree was −0.3 ps on 5 endpoints.
+clock tree was read as −0.3 ps on 5 endpoints in this run. The clean
+rebuild of commit fb9f6bc reads −20.5 ps on 541 endpoints, every one a
+``lane_in_`` input whose budget carries the lane-hop hold margin, so the
+partition must pad them when hold is repaired with the clock tree.
 
 The flow's post-placement repair did not apply the platform's list of
 unused cells and inserted HB4xp67 delay cells. ``flow/common/dont_use.tcl``

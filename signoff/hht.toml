@@ -32,11 +32,11 @@ stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched in placement"
 
 # The partition's load on the top's grid is an estimate from its placed
-# database. make stage-power gave 29.0 mW of logic and clock at the typical
+# database. make stage-power gave 28.8 mW of logic and clock at the typical
 # corner at 943 ps, with OpenROAD's default activity and the clock still
 # ideal. The eight SRAMs add 2 mW each, as the specification takes them.
 [power]
-macro_mw.hht_stage = 45.0
+macro_mw.hht_stage = 44.8
 
 # resets
 [[crossing]]

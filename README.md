@@ -18,30 +18,31 @@ not made yet.
 
 ## Targets and results
 
-Figures at placement use ideal clocks and estimated parasitics, and the SRAM
-has a typical-only view derated by 10%, so they are estimates. The run
-records are in `runs/`.
+Unless a row says otherwise, the figures come from one `make all` on a clean
+clone of commit fb9f6bc (8 threads). Figures at placement use ideal clocks
+and estimated parasitics, and the SRAM has a typical-only view derated by
+10%, so they are estimates. The run table and records are in `runs/`.
 
-| Target | Specification | Measured | Commit, run |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps | `hht_stage` +62.1 ps WNS, `hht` −2.8 ps WNS (−5.2 ps TNS), placed | 214e94d, `make stage-timing`, `make top-timing` |
+| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps | `hht_stage` +63.2 ps WNS, `hht` +1.0 ps WNS, TNS 0 at both, placed | `make stage-timing`, `make top-timing` |
 | Trial placement goal | WNS no worse than −47 ps | met at both levels | as above |
-| Bank loop slack at SS | at least 100 ps | 131.5 ps (SRAM read to write-back register), 208.8 ps (forwarding) | 214e94d, `make stage-timing` |
-| Hold at FF | no violation | −0.3 ps on 5 endpoints in `hht_stage`, 0 in `hht`, before the clock tree | 214e94d, `make stage-timing`, `make top-timing` |
-| Throughput | 4 updates per cycle | 4.0 (`FIGURE updates_per_cycle`) | a9c79f2, `make ci` |
-| Latency, lone descriptor | at most 6 × stages + 6 = 42 cycles | 40 (`FIGURE latency_cycles`) | a9c79f2, `make ci` |
-| Stage count | 6 to 8, nearest 170,000 placed cells | 6, about 192,500 placed cells | 214e94d, `runs/README.rst` |
-| Partition cells | estimate 26,000 | 30,265 placed, 30,823 at first synthesis | 214e94d, `make stage` |
-| Top cells of its own | estimate 14,000 | 10,863 placed | 214e94d, `make top` |
-| Partition utilization | 44% at the start | 43.8% at first synthesis, 46.7% placed (70.416 × 216 um) | 214e94d, `make check-floorplan` |
-| Die | about 2:1, channels at most 12 um | 524.88 × 248.4 um (2.11:1), channels 10.8 um | 214e94d, `make check-floorplan-top` |
-| SLVT share | at most 28% of cells | 0% in `hht_stage`, 0.7% in `hht`, placed | 214e94d, `make stage`, `make top` |
-| Global-route overflow | none before detailed routing | 0 at both levels | 214e94d, `make stage-congestion`, `make top-congestion` |
+| Bank loop slack at SS | at least 100 ps | 132.1 ps (SRAM read to write-back register), 209.7 ps (forwarding) | `make stage-timing` |
+| Hold at FF | no violation after the clock tree | before the tree: `hht_stage` −20.5 ps on 541 lane inputs, which carry the lane-hop margin; `hht` −0.5 ps on 29 endpoints. Hold is repaired with the tree, not yet built | `make stage-timing`, `make top-timing` |
+| Throughput | 4 updates per cycle | 4.0 (`FIGURE updates_per_cycle`) | `make ci` on fb9f6bc |
+| Latency, lone descriptor | at most 6 × stages + 6 = 42 cycles | 40 (`FIGURE latency_cycles`) | `make ci` on fb9f6bc |
+| Stage count | 6 to 8, nearest 170,000 placed cells | 6, about 192,400 placed cells | `runs/README.rst` |
+| Partition cells | estimate 26,000 | 28,455 at synthesis, 30,265 placed | `make stage` |
+| Top cells of its own | estimate 14,000 | 10,798 placed | `make top` |
+| Partition utilization | 44% at the start | 42.6% at synthesis, 46.2% placed, in 70.416 × 216 um | `make check-floorplan` |
+| Die | about 2:1, channels at most 12 um | 524.88 × 248.4 um (2.11:1), channels 10.8 um | `make check-floorplan-top` |
+| SLVT share | at most 28% of cells | 0 at both levels, placed | `make check-floorplan`, `make check-floorplan-top` |
+| Global-route overflow | none before detailed routing | 0 at both levels (usage 28.1% and 5.2%) | `make stage-congestion`, `make top-congestion` |
 | Clock insertion and skew | at most 595 ps, 100 ps | not run (no clock tree yet) | |
 | Static IR drop | 3% (0.5% partition, 2.5% top) | not run | |
-| Routing layers | M6 partition, M7 top, M8 and M9 power | set in the flow, not routed yet | |
-| Mutants caught | 26 of 30, 14 of 20 in control | `hht` 29 and 17, `hht_stage` 29 and 18 | a9c79f2, `make ci` |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.3% (`hht`), 98.2% (`hht_stage`) | a9c79f2, `make ci` |
+| Routing layers | M6 partition, M7 top, M8 and M9 power | set in the flow and held by the floorplan checks, not routed yet | `make check-floorplan` |
+| Mutants caught | 26 of 30, 14 of 20 in control | `hht` 29 and 17, `hht_stage` 29 and 18 | `make ci` on fb9f6bc |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.4% (`hht`, 154 of 155), 98.2% (`hht_stage`, 54 of 55) | `make ci` on fb9f6bc |
 
 Open items, weaknesses and mutants that survive are listed in the design
 review document (Weaknesses found since) and in `runs/bench_mutants.rst`.
