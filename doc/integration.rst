@@ -164,9 +164,10 @@ top of it.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each revision into
-``build/handoff/base`` and ``build/handoff/aging``. They are not kept in the
-repository.
+The views below are planned for each revision, built by make into
+``build/handoff/base`` and ``build/handoff/aging`` and not kept in the
+repository. They need the routed design, so the make target that writes
+them does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -198,5 +199,7 @@ Status
 
 The first full pass through sign-off has not been made, so no revision is
 signed off and the timing, power and physical figures above are budgets and
-estimates, not results. ``signoff/pending`` lists each target that is still
-missed, with its figure.
+estimates, not results. Both levels are placed, and the README gives the
+placed figures. The clock trees, scan chains, routing and GDS come next, and
+each target that a whole sign-off run then misses will be listed in
+``signoff/pending`` with its figure.
