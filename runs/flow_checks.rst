@@ -15,8 +15,9 @@ global placement of commit 5720759, and each failed with its own message::
     5 passed, 0 failed
 
 The run took 2 min 27 s with 8 threads. The same cases run in ``make ci``
-at every landing. A dry run of ``make ci`` from a clean clone of commit
-a9c79f2, with an empty home folder and 6 threads, passed in 22 min 12 s.
+at every landing. ``.ci/run`` on a clean clone of commit 33f6170, with an
+empty home folder and its default of 8 threads, passed in 24 min 4 s, the
+five cases included.
 
 Not covered yet: the scan chains, which are not stitched, so the floorplan
 check reports them as a note only.
