@@ -22,13 +22,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht_stage/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
-.PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-abstract
-.PHONY: top-synth top-floorplan top-place
+.PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-place-repair stage-cts stage-route stage-finish stage-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish
 .PHONY: stage-timing stage-congestion stage-power top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image layout-images ci-flow early-stage early-top
 
-# stage partition, from synthesis to its views
+# stage partition, from synthesis to GDS and its views
 stage:
-	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-abstract
+	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-abstract
 
 stage-synth:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
@@ -42,7 +42,21 @@ stage-global-place:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 stage-place:
-	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# timing repair on the placed database, for placement reports only: the
+# clock tree step starts from 3_place and repairs after the tree
+stage-place-repair:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_6_place_repair_timing
+
+stage-cts:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
+
+stage-route:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+stage-finish:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Write the partition's views from the placed database, one corner a session.
 stage-abstract:
@@ -53,7 +67,7 @@ stage-abstract:
 
 # top level, with the partition's views
 top:
-	$(MAKE) top-synth top-floorplan top-place
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish
 
 top-synth:
 	$(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
@@ -64,7 +78,16 @@ top-floorplan:
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
 top-place:
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-cts:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
+
+top-route:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-finish:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # checks
 FLOW_CHECK_ODB ?= $(STAGE_RESULTS)/3_3_place_gp.odb
@@ -153,6 +176,29 @@ all:
 	$(MAKE) layout-images
 	$(MAKE) check-floorplan check-floorplan-top
 	$(MAKE) early-stage early-top
+
+# sign-off: both levels from a clean checkout to GDS, the partition's views,
+# the signoff command at each level (partition first, since the top's levels
+# check reads its run) and the project's own checks of the routed design
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-stage signoff-top own-checks
+signoff:
+	$(MAKE) stage
+	$(MAKE) signoff-stage
+	$(MAKE) top
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+signoff-stage:
+	signoff run signoff/hht_stage.toml -j $(SIGNOFF_JOBS) --out build/signoff/hht_stage
+
+signoff-top:
+	signoff run signoff/hht.toml -j $(SIGNOFF_JOBS) --out build/signoff/hht
+
+own-checks:
+	$(MAKE) -k scan-sim-stage scan-sim-top xprop-sim check-layout-stage check-layout-top clock-tree flat-timing
+
+include $(wildcard mk/*.mk)
 
 # continuous integration
 # The README's test command. Every signoff run gets its own folder, since a

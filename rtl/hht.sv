@@ -56,9 +56,13 @@ module hht
   logic [STAGE_CHAINS-1:0]      stage_scan_out [STAGES];
   logic                         unused_scan;
 
-  // Scan chains are stitched after synthesis.
-  assign scan_out = '0;
-  assign unused_scan = ^{scan_in, stage_scan_out[0], stage_scan_out[1], stage_scan_out[2], stage_scan_out[3], stage_scan_out[4], stage_scan_out[5]};
+  // Scan: each partition's four chains run between their own scan_in and
+  // scan_out bits; the top's own chains (the last four bits, three on clk
+  // and one on reg_clk) are stitched after placement and read 0 until then.
+  assign scan_out = {{(TOP_CORE_CHAINS + TOP_REG_CHAINS){1'b0}},
+                     stage_scan_out[5], stage_scan_out[4], stage_scan_out[3],
+                     stage_scan_out[2], stage_scan_out[1], stage_scan_out[0]};
+  assign unused_scan = ^scan_in[SCAN_CHAINS-1:STAGES*STAGE_CHAINS];
 
   // synchronize the resets
   hht_reset_sync u_core_reset (
@@ -114,7 +118,7 @@ module hht
     .cfg_rdata       (cfg_rdata[0*WORD_BITS +: WORD_BITS]),
     .cfg_busy        (cfg_busy[0]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (scan_in[0*STAGE_CHAINS +: STAGE_CHAINS]),
     .scan_out        (stage_scan_out[0])
   );
 
@@ -140,7 +144,7 @@ module hht
     .cfg_rdata       (cfg_rdata[1*WORD_BITS +: WORD_BITS]),
     .cfg_busy        (cfg_busy[1]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (scan_in[1*STAGE_CHAINS +: STAGE_CHAINS]),
     .scan_out        (stage_scan_out[1])
   );
 
@@ -166,7 +170,7 @@ module hht
     .cfg_rdata       (cfg_rdata[2*WORD_BITS +: WORD_BITS]),
     .cfg_busy        (cfg_busy[2]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (scan_in[2*STAGE_CHAINS +: STAGE_CHAINS]),
     .scan_out        (stage_scan_out[2])
   );
 
@@ -192,7 +196,7 @@ module hht
     .cfg_rdata       (cfg_rdata[3*WORD_BITS +: WORD_BITS]),
     .cfg_busy        (cfg_busy[3]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (scan_in[3*STAGE_CHAINS +: STAGE_CHAINS]),
     .scan_out        (stage_scan_out[3])
   );
 
@@ -218,7 +222,7 @@ module hht
     .cfg_rdata       (cfg_rdata[4*WORD_BITS +: WORD_BITS]),
     .cfg_busy        (cfg_busy[4]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (scan_in[4*STAGE_CHAINS +: STAGE_CHAINS]),
     .scan_out        (stage_scan_out[4])
   );
 
@@ -244,7 +248,7 @@ module hht
     .cfg_rdata       (cfg_rdata[5*WORD_BITS +: WORD_BITS]),
     .cfg_busy        (cfg_busy[5]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (scan_in[5*STAGE_CHAINS +: STAGE_CHAINS]),
     .scan_out        (stage_scan_out[5])
   );
 

@@ -20,7 +20,9 @@ module hht_ingress
 
   // Build the CRC-40 matrix at elaboration. Row i selects the key bits whose
   // parity is digest bit i, found by running the Galois register on masks.
-  function automatic logic [DIGEST_BITS-1:0][DESC_KEY_BITS-1:0] crc_masks();
+  // The matrix is kept flat, row i at bits i*DESC_KEY_BITS and up, because
+  // Icarus takes no packed array parameter.
+  function automatic logic [DIGEST_BITS*DESC_KEY_BITS-1:0] crc_masks();
     logic [DIGEST_BITS-1:0][DESC_KEY_BITS-1:0] mask;
     logic [DESC_KEY_BITS-1:0] feedback;
     mask = '0;
@@ -35,7 +37,7 @@ module hht_ingress
     return mask;
   endfunction
 
-  localparam logic [DIGEST_BITS-1:0][DESC_KEY_BITS-1:0] CRC_MASK = crc_masks();
+  localparam logic [DIGEST_BITS*DESC_KEY_BITS-1:0] CRC_MASK = crc_masks();
 
   logic [LANES-1:0]         valid_q;
   logic [DESC_KEY_BITS-1:0] key_q [LANES];
@@ -85,7 +87,7 @@ module hht_ingress
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int i = 0; i < DIGEST_BITS; i++) begin
-        digest[l][i] = ^(key_q[l] & CRC_MASK[i]);
+        digest[l][i] = ^(key_q[l] & CRC_MASK[i*DESC_KEY_BITS +: DESC_KEY_BITS]);
       end
     end
   end

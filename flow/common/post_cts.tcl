@@ -11,6 +11,16 @@ if {[info commands hang_macro_clocks] ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(HHT_SDC)
 
+# Estimate the wires again, since the SRAM clock pins changed nets.
+estimate_parasitics -placement
+
+# keep the tree before repair, for analysis
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# The platform's *xp* pattern bars the HB delay cells too. Free them for hold
+# repair, because the SRAM inputs need about 50 ps of hold at each corner.
+unset_dont_use [get_lib_cells HB*]
+
 # repair and legalize
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement

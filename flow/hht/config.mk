@@ -50,6 +50,10 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HHT_ROOT)/flow/common/dont_use.tcl
 
+# scan: stitch the chains by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(HHT_ROOT)/flow/common/scan_stitch.tcl
+export HHT_SCAN_CHAINS = {clk 24 3} {reg_clk 27 1}
+
 # clock tree
 export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
