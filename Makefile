@@ -207,6 +207,7 @@ CI_JOBS ?= 8
 .PHONY: ci ci-cases ci-function ci-early
 
 ci: ci-cases ci-function
+	$(MAKE) xprop-sim xprop-case
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-flow
 	NUM_CORES=$(CI_JOBS) $(MAKE) flow-cases
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-early

@@ -36,10 +36,13 @@ set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr[*] re
 set_output_delay {*}$register -max 1600 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# scan, half a period on each clock's chains
-set_input_delay {*}$core -max 470 [get_ports {scan_in[0:26]}]
+# Scan ports on clk get 250 ps outside, so the partitions' chains keep
+# 220 ps for the top's wires to the partition scan pins, whose budgets are
+# 470 ps. Functional mode holds scan_en low, so these paths only matter
+# while the flow leaves scan_en free.
+set_input_delay {*}$core -max 250 [get_ports {scan_in[0:26]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0:26]}]
-set_output_delay {*}$core -max 470 [get_ports {scan_out[0:26]}]
+set_output_delay {*}$core -max 250 [get_ports {scan_out[0:26]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0:26]}]
 set_input_delay {*}$register -max 2000 [get_ports {scan_in[27]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[27]}]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan checks of a placed database against the flow settings."""
+"""Floorplan, layout and scan checks of a placed or routed database"""
 import argparse
 import json
 import os
@@ -33,8 +33,10 @@ TOP_ROUTING_LAYER = {"hht_stage": "M6", "hht": "M7"}
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.count = 0
 
     def expect(self, condition, message):
+        self.count += 1
         print(("  ok    " if condition else "  FAIL  ") + message)
         if not condition:
             self.failures += 1
@@ -59,7 +61,7 @@ def read_facts(odb, settings):
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
                                 env=env, capture_output=True, text=True)
         if result.returncode or not os.path.exists(facts):
-            sys.exit(f"reading {odb} failed:\n{result.stdout}\n{result.stderr}")
+            sys.exit(f"{result.stdout}\n{result.stderr}\nFAIL: reading {odb} failed")
         return json.load(open(facts))
 
 
@@ -160,12 +162,14 @@ def check_top_macros(check, facts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="the block's flow config.mk")
-    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--odb", required=True, help="placed or routed database")
     parser.add_argument("--synth-stat", help="Yosys statistics of the first synthesis")
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet, so only rows are held to the keep-outs")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.odb):
+        sys.exit(f"FAIL: no database at {args.odb}")
     settings = read_settings(args.config)
     level = settings["DESIGN_NAME"]
     print(f"Checking {args.odb} against {args.config}")
@@ -182,12 +186,20 @@ def main():
         sizing = (synthesized_cell_area(args.synth_stat) + area["macro"]) / core_area
         low, high = STAGE_SIZING_UTILIZATION
         check.expect(low <= sizing <= high, f"synthesis at {sizing:.1%} of the core, within {low:.0%} to {high:.0%}")
+    cell_area = area["logic"] + area["flop"] + area["physical"]
     if level == "hht_stage":
-        placed = (area["logic"] + area["flop"] + area["physical"] + area["macro"]) / core_area
-        check.expect(placed <= PLACED_UTILIZATION_MAX, f"placed utilization {placed:.1%}")
+        utilization = (cell_area + area["macro"]) / core_area
+        check.expect(utilization <= PLACED_UTILIZATION_MAX,
+                     f"utilization {utilization:.1%} of the core, at most {PLACED_UTILIZATION_MAX:.0%}")
+        print(f"  info  utilization is cells and SRAMs over the core: ({cell_area:.0f} + {area['macro']:.0f}) / {core_area:.0f} um2")
+        print(f"  info  cells alone fill {cell_area / facts['row_area']:.1%} of the {facts['row_area']:.0f} um2 of rows"
+              " (the core less SRAMs and keep-outs)")
     else:
-        placed = (area["logic"] + area["flop"] + area["physical"]) / facts["row_area"]
-        check.expect(placed <= TOP_STRIP_UTILIZATION_MAX, f"strip utilization {placed:.1%} of {facts['row_area']:.0f} um2 of rows")
+        utilization = cell_area / facts["row_area"]
+        check.expect(utilization <= TOP_STRIP_UTILIZATION_MAX,
+                     f"strip utilization {utilization:.1%} of {facts['row_area']:.0f} um2 of rows, at most {TOP_STRIP_UTILIZATION_MAX:.0%}")
+    if facts["count"]["fill"]:
+        print(f"  info  {facts['count']['fill']} filler and decap cells ({area['fill']:.0f} um2) left out")
     check.expect(facts["count"]["unplaced"] == 0, f"{facts['count']['unplaced']} unplaced cells")
 
     print("macros and keep-outs")
@@ -213,11 +225,15 @@ def main():
                  f"{count['scan_flop']} scan flops, {count['plain_flop']} without scan")
     check.expect(facts["scan_enable_open"] == 0, f"{facts['scan_enable_open']} scan flops with SE open")
     cells = count["logic"] + count["flop"]
-    check.expect(count["slvt"] <= SLVT_SHARE_MAX * cells, f"SLVT {count['slvt']} of {cells} cells")
+    check.expect(count["slvt"] <= SLVT_SHARE_MAX * cells,
+                 f"SLVT {count['slvt']} of {cells} cells ({count['slvt'] / max(cells, 1):.1%}), at most {SLVT_SHARE_MAX:.0%}")
     if facts["scan_in_unstitched"]:
         print(f"  note  {facts['scan_in_unstitched']} scan flops not yet on a chain (SI on its own QN or D)")
 
-    print(f"{check.failures} failed" if check.failures else "floorplan checks passed")
+    if check.failures:
+        print(f"FAIL: {check.failures} of {check.count} checks failed on {args.odb}")
+    else:
+        print(f"PASS: {check.count} checks on {args.odb}")
     sys.exit(1 if check.failures else 0)
 
 

@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
     lappend blocked [list [expr {[$b xMin] - $halo_x}] [expr {[$b yMin] - $halo_y}] [expr {[$b xMax] + $halo_x}] [expr {[$b yMax] + $halo_y}]]
   }
 }
-set area [dict create logic 0 flop 0 physical 0 macro 0]
-set count [dict create logic 0 flop 0 scan_flop 0 plain_flop 0 physical 0 macro 0 clock_gate 0 slvt 0 unplaced 0]
+set area [dict create logic 0 flop 0 physical 0 fill 0 macro 0]
+set count [dict create logic 0 flop 0 scan_flop 0 plain_flop 0 physical 0 fill 0 macro 0 clock_gate 0 slvt 0 unplaced 0]
 set in_halo {}
 set se_open 0
 set si_unstitched 0
@@ -53,7 +53,14 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![$inst isPlaced]} { dict incr count unplaced }
-  if {[$master isEndCap] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+
+  # Keep filler and decap cells apart, because they fill every free site once the design is routed.
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    dict incr count fill
+    dict set area fill [expr {[dict get $area fill] + $cell_area}]
+    continue
+  }
+  if {[$master isEndCap] || [string match TAPCELL* $name]} {
     dict incr count physical
     dict set area physical [expr {[dict get $area physical] + $cell_area}]
     continue

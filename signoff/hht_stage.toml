@@ -78,3 +78,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched in placement"
+
+# The base revision reads no epoch. The aging revision halves the counts by
+# it inside the bank loop, so the port stays in the partition's footprint.
+[[allow]]
+what = "unread_input"
+names = ["epoch"]
+reason = "epoch is the aging revision's input; the base revision ties it off at the top and leaves it unread in the partition"
