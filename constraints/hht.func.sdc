@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 if {![info exists ::env(HHT_SCAN_FREE)]} {
   # Hold scan_en low in functional mode. The flow sets HHT_SCAN_FREE so that shift paths get hold repair.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the flow only, scan_en is timed like a clk input, and the budget of
+  # the register port crossings ignores clock latency, so its path to the
+  # reg_clk flops would be charged the core clock's mean arrival twice. Shift
+  # mode times that path at sign-off.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # port environment and derates

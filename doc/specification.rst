@@ -258,6 +258,40 @@ No chain mixes clocks. The top has 28 ``scan_in`` and 28 ``scan_out`` pins
 and ``scan_en`` on the south edge. Every clock gate is an ICG behind a
 wrapper whose test enable is ``scan_en``, so gated flops shift.
 
+The scan ports stand in the RTL. The top connects bits 4k to 4k+3 to the
+partition ``u_stage(k+1)``, and its own four ``scan_out`` bits and every
+partition's ``scan_out`` read 0 until the layout stitches them. After the
+floorplan every DFFHQN flop is swapped for the SDFH flop of the same drive.
+After global placement the flops of each clock are ordered along a Hilbert
+curve over the die and cut into chains of equal length, which keeps each
+hop short (1.6 um on average in the partition). SDFH has only ``QN``, so
+every hop inverts. A chain never ends on a synchronizer's first stage. The
+stitcher writes the chain listing ``scan_chains.txt`` next to the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+   * - ``hht_stage``
+     - 0 to 3
+     - 1,280, 1,281, 1,281, 1,281
+   * - ``hht``, ``clk``
+     - 24 to 26
+     - 725, 725, 726
+   * - ``hht``, ``reg_clk``
+     - 27
+     - 95
+
+The scan shift simulation (``make scan-sim-stage``, ``make scan-sim-top``)
+flushes a random pattern through every chain of the routed netlist with
+``scan_en`` high and every functional input unknown. Each chain must return
+its pattern after exactly its listed length, inverted once per flop. A
+broken chain, an unknown ``scan_out``, a length that differs from the
+listing, or a scan flop on no chain fails the run. The top is simulated with
+the partition's routed netlist in all six instances.
+
 Partitions and floorplan
 ------------------------
 

@@ -1,8 +1,20 @@
 # Repair after the clock tree
 
-# hang the SRAMs on the register tree
+# trim the ungated tree's root delay, then hang the SRAMs on the register tree
+if {[info commands trim_root_delay] ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(HHT_SDC)
+  trim_root_delay
+}
 if {[info commands hang_macro_clocks] ne ""} {
   hang_macro_clocks
+}
+
+# hang the partitions' clock trunk on the top's tree
+if {[info commands hht_trunk::attach] ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(HHT_SDC)
+  hht_trunk::attach
 }
 
 # Read the constraints again now that the tree is built, so the port budgets

@@ -46,7 +46,12 @@ export PDN_TCL = $(HHT_BLOCK_DIR)/pdn.tcl
 # placement and repair
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export HOLD_SLACK_MARGIN = 10
+# Margins over sign-off: the first routed partition missed setup by 8.7 ps,
+# hold by 2.9 ps and the slew limit on 7 pins, each after the flow had met it.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HHT_ROOT)/flow/common/dont_use.tcl
 
