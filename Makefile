@@ -125,15 +125,15 @@ layout-image:
 	klayout -zz -r scripts/layout_image.py -rd layout_def=$(basename $(IMAGE_PNG)).def -rd png=$(IMAGE_PNG) \
 	  -rd lefs="$(IMAGE_LEFS)" $(IMAGE_SIZE)
 
-# pictures of both placed levels for runs/
-PLACED_STEM = 3_6_place_repair_timing
+# pictures of both routed levels for runs/
+FINAL_STEM = 6_final
 layout-images:
-	$(MAKE) layout-image IMAGE_ODB=$(STAGE_RESULTS)/$(PLACED_STEM).odb IMAGE_PNG=$(STAGE_RESULTS)/hht_stage_place.png \
+	$(MAKE) layout-image IMAGE_ODB=$(STAGE_RESULTS)/$(FINAL_STEM).odb IMAGE_PNG=$(STAGE_RESULTS)/hht_stage.png \
 	  IMAGE_SIZE="-rd width=340 -rd height=1000"
-	$(MAKE) layout-image IMAGE_ODB=$(TOP_RESULTS)/$(PLACED_STEM).odb IMAGE_PNG=$(TOP_RESULTS)/hht_place.png \
+	$(MAKE) layout-image IMAGE_ODB=$(TOP_RESULTS)/$(FINAL_STEM).odb IMAGE_PNG=$(TOP_RESULTS)/hht.png \
 	  IMAGE_SIZE="-rd width=1000 -rd height=480" IMAGE_LEFS="$(IMAGE_LEFS) $(STAGE_RESULTS)/hht_stage.lef"
 	mkdir -p runs
-	cp $(STAGE_RESULTS)/hht_stage_place.png $(TOP_RESULTS)/hht_place.png runs/
+	cp $(STAGE_RESULTS)/hht_stage.png $(TOP_RESULTS)/hht.png runs/
 
 FLOORPLAN_ODB ?= $(STAGE_RESULTS)/3_place.odb
 check-floorplan:
@@ -166,16 +166,13 @@ early-stage:
 early-top:
 	signoff run signoff/hht.toml --early $(TOP_RESULTS)/3_3_place_gp.odb --out build/signoff/hht.early
 
-# every result of the trial netlist, from a clean checkout: both levels
-# placed, their timing, power, pictures and floorplan checks, and --early
+# every result from a clean checkout: both levels to GDS and signed off,
+# the own checks, the routed levels' timing reports and pictures
 .PHONY: all
 all:
-	$(MAKE) stage
-	$(MAKE) top
-	$(MAKE) stage-timing top-timing stage-power stage-congestion top-congestion
+	$(MAKE) -k signoff
+	$(MAKE) stage-timing top-timing REPORT_ODB=$(STAGE_RESULTS)/6_final.odb TOP_REPORT_ODB=$(TOP_RESULTS)/6_final.odb
 	$(MAKE) layout-images
-	$(MAKE) check-floorplan check-floorplan-top
-	$(MAKE) early-stage early-top
 
 # sign-off: both levels from a clean checkout to GDS, the partition's views,
 # the signoff command at each level (partition first, since the top's levels

@@ -1,15 +1,23 @@
-# Timing summary of a placed database
+# Timing summary of a placed or routed database
 
 # Read the database with the sign-off constraints of functional mode, with
 # scan_en held low, and report slack at each corner, the worst endpoints and
-# the bank loop.
+# the bank loop. A routed database is read with its clock tree and the
+# flow's extracted parasitics, a placed one with estimates.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 unset -nocomplain ::env(HHT_SCAN_FREE)
-read_sdc $::env(HHT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $::env(REPORT_ODB)].spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(HHT_SDC)
+  read_spef $spef
+} else {
+  read_sdc $::env(HHT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # slack by corner
 foreach scene {slow fast} {
