@@ -430,6 +430,29 @@ The top's registers are balanced to the same 565 ps. The ingress lane
 registers and the export input registers end lane hops too, so they are held
 to the same 20 ps as the partition clock pins.
 
+The partition's tree is built by the flow's tree builder from the ``clk``
+pin. The SRAM clock pins are taken off the clock net while it runs, and each
+SRAM then gets a clock buffer of its own, fed from the net above the leaf
+buffer of the nearest ungated register. The builder delays the ungated
+registers' tree to meet the clock gates' branches and overshoots, so root
+delay buffers are removed while the ungated registers' mean arrival is more
+than 15 ps after the gated registers'.
+
+At the top the tree builder balances the partition clock pins against the
+top's registers without the partitions' internal insertion, so the six pins
+get a trunk of their own. A repeater stands over each partition in the north
+strip and a branch buffer over each pin. Buffers are added at the head of the
+earliest branch until the six arrivals lie within 12 ps at SS. The builder
+then makes the top's own tree with the trunk disconnected, keeping the
+clock gates' branches at the depth of the ungated tree. Finally the trunk is
+hung on ``clk`` behind delay buffers until the partitions' mean insertion
+(the pins' arrival plus the midpoint of the view's internal clock latency)
+reaches the mean arrival of the top's registers.
+
+Insertion and skew are read over the flattened routed design by ``make
+clock-tree``, at SS with the derates of the functional constraints, at every
+register and SRAM clock pin of the top and the six partitions.
+
 Bank-loop budget
 ----------------
 

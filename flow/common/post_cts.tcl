@@ -14,6 +14,7 @@ if {[info commands hang_macro_clocks] ne ""} {
 if {[info commands hht_trunk::attach] ne ""} {
   set ::clock_tree_built 1
   read_sdc $::env(HHT_SDC)
+  hht_trunk::retie_late_gates
   hht_trunk::attach
 }
 

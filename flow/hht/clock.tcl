@@ -14,29 +14,6 @@ set_wire_rc -clock -layer M5
 # top's registers at the partitions' mean insertion.
 namespace eval hht_trunk {}
 
-# Move each clock gate to the middle of its registers. The placer pulls the
-# gates some 40 um toward their enable logic, and the tree builder then
-# reached one export gate through 500 ps of repaired wire (hold -310 ps at FF).
-set block [ord::get_db_block]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  if {!$count} continue
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  incr moved
-}
-utl::info FLW 580 "Moved $moved clock gates to the middle of their registers"
-
 proc hht_trunk::buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -176,5 +153,48 @@ proc hht_trunk::attach {} {
     set delay [hht_trunk::buffer stage_clock_delay_$depth BUFx4_ASAP7_75t_L $x [expr {$y + 1080 * ($depth % 4 + 1)}] $feed]
     [$root findITerm A] connect $delay
     incr depth
+  }
+}
+
+# The tree builder can reach one clock gate of a group through hundreds of
+# picoseconds of repaired wire (one export entry gate at 878 ps against
+# 539 ps for its fifteen siblings). Move such a gate onto the clock net of
+# the sibling at its group's median arrival, and remove the buffers that no
+# longer drive anything.
+proc hht_trunk::retie_late_gates {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set key [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]}]
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    dict lappend groups $key [list $arrival $inst]
+  }
+  dict for {key members} $groups {
+    if {[llength $members] < 3} continue
+    set members [lsort -real -index 0 $members]
+    lassign [lindex $members [expr {[llength $members] / 2}]] median sibling
+    foreach member $members {
+      lassign $member arrival inst
+      if {$arrival <= $median + 40} continue
+      set clock_pin [$inst findITerm CLK]
+      set old_net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect [[$sibling findITerm CLK] getNet]
+      utl::info FLW 586 [format "Moved %s from %.1f ps to the clock net of %s at %.1f ps" \
+        [$inst getName] $arrival [$sibling getName] $median]
+
+      # remove the buffers left without loads
+      while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        if {[[$driver getMaster] getName] eq "hht_stage" || [string match ICG* [[$driver getMaster] getName]]} break
+        set input [$driver findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $next
+      }
+    }
   }
 }

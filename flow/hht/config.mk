@@ -61,6 +61,10 @@ export HHT_SCAN_CHAINS = {clk 24 3} {reg_clk 27 1}
 
 # clock tree
 export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
+# Keep the gated branches at the depth of the ungated tree. Without it the
+# builder clustered the export's 17 clock gates into far leaves, and some
+# export registers were clocked 300 ps after their neighbours.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
 
