@@ -2,10 +2,14 @@
 include = "signoff/hht.limits.toml"
 design = "designs/hht.json"
 
+# the flow revision to judge, as make REVISION=... built it
+[vars]
+revision = "base"
+
 [files]
-synth = "build/flow/results/asap7/hht/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/hht/base/6_final.odb"
-gds = "build/flow/results/asap7/hht/base/6_final.gds"
+synth = "build/flow/results/asap7/hht/$revision/1_2_yosys.v"
+odb = "build/flow/results/asap7/hht/$revision/6_final.odb"
+gds = "build/flow/results/asap7/hht/$revision/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,21 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "hht_stage"
-lef = "build/flow/results/asap7/hht_stage/base/hht_stage.lef"
-gds = "build/flow/results/asap7/hht_stage/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/hht_stage/base/hht_stage_slow.lib", fast = "build/flow/results/asap7/hht_stage/base/hht_stage_fast.lib", typical = "build/flow/results/asap7/hht_stage/base/hht_stage_typical.lib" }
+lef = "build/flow/results/asap7/hht_stage/$revision/hht_stage.lef"
+gds = "build/flow/results/asap7/hht_stage/$revision/6_final.gds"
+lib = { slow = "build/flow/results/asap7/hht_stage/$revision/hht_stage_slow.lib", fast = "build/flow/results/asap7/hht_stage/$revision/hht_stage_fast.lib", typical = "build/flow/results/asap7/hht_stage/$revision/hht_stage_typical.lib" }
+
+# The partitions' chains reach the top's scan ports in the RTL, so their
+# functional budget is stated here as the constraints give it.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,10 +2,14 @@
 include = "signoff/hht_stage.limits.toml"
 design = "designs/hht_stage.json"
 
+# the flow revision to judge, as make REVISION=... built it
+[vars]
+revision = "base"
+
 [files]
-synth = "build/flow/results/asap7/hht_stage/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/hht_stage/base/6_final.odb"
-gds = "build/flow/results/asap7/hht_stage/base/6_final.gds"
+synth = "build/flow/results/asap7/hht_stage/$revision/1_2_yosys.v"
+odb = "build/flow/results/asap7/hht_stage/$revision/6_final.odb"
+gds = "build/flow/results/asap7/hht_stage/$revision/6_final.gds"
 
 [[mode]]
 name = "func"
