@@ -8,8 +8,7 @@ document. R16 to R18 are later cases in the register port and the power
 plan, with the fix adopted for each.
 
 Bench runs are named by their ``+test=`` argument. Flow runs that have a
-record are kept in ``runs/``. Runs marked "not run yet" have not been made,
-so the finding is open until they are.
+record are kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +49,9 @@ so the finding is open until they are.
        and is the forwarding source. The bank forwards the last two
        updates.
      - Placement of ``hht_stage`` at SS with at least 100 ps of loop slack
-       (``runs/``), routed hold at FF on every SRAM pin (not run yet),
+       (``runs/``), routed hold at FF in the partition's whole ``signoff run``
+       (8 endpoints miss, the worst at the lane inputs, listed in
+       ``signoff/pending``),
        ``+test=repeat``
    * - R4. The throughput figure was unmet or trivial, and one flow could
        race itself.
@@ -105,13 +106,15 @@ so the finding is open until they are.
      - The top reaches the partition clock pins within 20 ps, and the lane
        ports of ``hht_stage`` carry at least 27 ps of hold inside each
        side.
-     - Flat timing across the hierarchy with hold at FF (not run yet),
-       insertion and skew script (not run yet)
+     - ``make flat-timing`` (hold at FF on every lane hop) and ``make
+       clock-tree``, run on the routed levels; the results and misses are in
+       the README and ``signoff/pending``
    * - R11. The insertion split left no room for the derate.
      - 300 + 280 = 580 ps became 609 ps with the 5% derate, over 595 ps.
      - Moderate
      - 285 + 280 = 565 ps, 593 ps with the derate, read at SS.
-     - Insertion and skew script on the flat routed design (not run yet)
+     - ``make clock-tree`` on the flat routed design; the result and miss
+       are in the README and ``signoff/pending``
    * - R12. The cell limits read as ceilings three times the estimate.
      - The limit allows 1.5 times a cell figure that is twice the estimate.
      - Moderate
@@ -166,7 +169,7 @@ so the finding is open until they are.
      - ``hht_stage`` is given to the top's power check as a macro power of
        its measured logic and clock power plus 16 mW of SRAM, updated for
        each revision.
-     - Static IR drop of the top at sign-off (not run yet)
+     - Static IR drop of the top in its whole ``signoff run``
 
 Weaknesses found since
 ----------------------

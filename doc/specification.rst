@@ -658,3 +658,35 @@ partition outline was sized from the first synthesis at 44% and stays at
      - 6
      - 6
      - 6
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass through sign-off. The partition
+outline, the die and the pin placement of both levels are fixed from here,
+and a later RTL change needs a reason from a report, a review finding or a
+failing test, recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+     - Measured by
+   * - Partition outline
+     - 70.416 × 216 um (15,210 um²), core 68.256 × 213.84 um
+     - sized at 44% of the core by the first synthesis (43.8%), 52.0% of
+       the core routed (``make check-layout-stage``)
+   * - Die
+     - 524.88 × 248.4 um (130,380 um²), 2.11:1
+     - ``make check-layout-top``
+   * - Channels between partitions
+     - 10.8 um
+     - ``make check-layout-top``
+   * - Pins
+     - as placed by ``flow/hht_stage/io.tcl`` and ``flow/hht/io.tcl``
+     - the pin checks of ``make check-layout-stage`` and ``make
+       check-layout-top``
+
+The RTL changes of the first full pass, each with the report behind it, are
+listed in ``runs/rtl_changes.rst``.
