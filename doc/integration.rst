@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``hht`` is a hardened block of about 497 × 248 um (estimate) that you place
+``hht`` is a hardened block of 524.88 × 248.4 um that you place
 once for each table of the switch. Each table serves four of the eight
 packet pipes and one telemetry collector. The block contains six
 ``hht_stage`` partitions and 48 SRAM macros, and it routes signals up to M7
@@ -197,9 +197,9 @@ them does not exist yet.
 Status
 ------
 
-The first full pass through sign-off has not been made, so no revision is
-signed off and the timing, power and physical figures above are budgets and
-estimates, not results. Both levels are placed, and the README gives the
-placed figures. The clock trees, scan chains, routing and GDS come next, and
-each target that a whole sign-off run then misses will be listed in
-``signoff/pending`` with its figure.
+The base revision's partition and top are routed and streamed to GDS, and
+each has had a whole ``signoff run``. Neither is signed off: every miss is
+listed in ``signoff/pending`` with its figure and cause, and the README gives
+the figures with the runs that made them. The partition outline, the die
+and the pins are frozen (the specification, RTL freeze). The hand-off views
+above are not written yet.

@@ -132,6 +132,62 @@ Cells are placed instances without taps and end caps.
      - 
      - ``bench_mutants.rst``
 
+Rows from the first full pass follow. Figures of a routed level are
+sign-off's, from its whole ``signoff run``, unless the row says the flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup
+     - Hold
+     - Other
+     - Record
+   * - ``hht_stage`` routed, first pass
+     - 9a823d7 (flow), 5bf249d (sign-off)
+     - GDS, whole ``signoff run``, SIGNOFF OPEN
+     - −8.7 ps, 30 endpoints
+     - −2.9 ps, 8 endpoints
+     - drop 1.04% and 1.21% (limit 0.5%), 18 clock pins at 103.8 ps slew,
+       7 pins at 330 ps slew; 35,397 cells, 52.0% of the core
+     - ``stage_route_1.rst``
+   * - ``hht`` clock tree, stock builder
+     - 9a823d7
+     - clock tree
+     - −3.9 ns, 4,601 endpoints
+     - 
+     - 830 delay buffers, registers 370.8 to 960.2 ps at SS
+     - ``top_clock_1.rst``
+   * - ``hht`` clock tree, partition trunk and retied gate
+     - 95c930b
+     - clock tree, flow's estimates
+     - −51.5 ps at clock gate enables
+     - −103.6 ps at the export's ungated registers
+     - trunk pins within 9.6 ps, top registers' mean 643.2 ps at SS
+     - ``top_clock_1.rst``
+   * - ``hht_stage`` second pass (grid at half pitch, SRAM clock buffers,
+       root delay trimmed, margins)
+     - 4a76573
+     - detailed routing, stopped
+     - +10.0 ps over margin at global route
+     - −11.3 ps against a 15 ps margin at global route
+     - detailed routing left 16,548, 3,746 and 3,015 violations after its
+       first three passes (13,302, 2,403 and 1,894 in the first pass) and
+       was stopped for time after 112 minutes
+     - ``stage_route_1.rst``
+   * - ``hht`` routed on the first partition's views
+     - 95c930b (flow), this commit (sign-off)
+     - GDS, whole ``signoff run``
+     - −207.3 ps, 345 endpoints
+     - −15.9 ps, 1 endpoint
+     - drop 7.59% on VDD (limit 2.5%); port skew 100.0 ps; flat insertion
+       731.0 ps and skew 213.8 ps (``make clock-tree``); 18,605 cells,
+       strips at 12.0%; detailed routing clean after five passes (5,487,
+       686, 439, 1, 0)
+     - ``top_clock_1.rst``, ``signoff/pending``
+
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays
 at 6, the lowest that the requirements allow and the nearest to 170,000.

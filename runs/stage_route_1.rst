@@ -68,7 +68,25 @@ them. The partition's clock insertion read 402.6 ps at SS in the flow's
 final report against its 285 ps budget, and its registers spread from
 246 to 355 ps in the view's clock tree arcs.
 
-The second pass (``runs/stage_route_2.rst``) answers each row: the SRAMs get
-clock buffers of their own, one root delay buffer is trimmed, the M5 and M6
-straps stand at half pitch, and the flow keeps 10 ps of setup margin, 15 ps
-of hold margin and 20% of slew and capacitance margin.
+Second pass
+-----------
+
+A second pass (commit 4a76573, ``REVISION=pass2``, 6 threads) answers each
+row: the SRAMs get clock buffers of their own, one root delay buffer is
+trimmed where the ungated tree overshoots, the M5 and M6 straps stand at
+half pitch, and the flow keeps 10 ps of setup margin, 15 ps of hold margin
+and 20% of slew and capacitance margin. Its clock tree step logged::
+
+   [INFO FLW-0563] Root delay round 0: ungated mean 373.4 ps, gated mean 349.5 ps
+   [INFO FLW-0564] Removed delaybuf_9_clk from the ungated tree's root
+   [INFO FLW-0563] Root delay round 1: ungated mean 353.2 ps, gated mean 351.4 ps
+   [INFO FLW-0562] Hung 16 SRAM clock pins on 8 buffers of their own
+
+Global routing had no overflow, with setup 10.0 ps over its margin and hold
+3.7 ps over sign-off's zero. Detailed routing did not converge in time: it
+left 16,548, 3,746 and 3,015 violations after its first three passes,
+against 13,302, 2,403 and 1,894 in the first pass, and was stopped after
+112 minutes. The denser M5 straps take tracks that the first pass used, so
+the grid at half pitch must be weighed against routing before the next
+pass. This pass has no routed figures, and the top was built on the first
+pass's views.

@@ -21,6 +21,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(HHT_STAGE_VIEWS)/hht_stage.lef
 export ADDITIONAL_LIBS = $(HHT_STAGE_VIEWS)/hht_stage_slow.lib
+export ADDITIONAL_GDS = $(HHT_STAGE_VIEWS)/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(HHT_STAGE_VIEWS)/hht_stage_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HHT_STAGE_VIEWS)/hht_stage_fast.lib
 
@@ -61,9 +62,8 @@ export HHT_SCAN_CHAINS = {clk 24 3} {reg_clk 27 1}
 
 # clock tree
 export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
-# Keep the gated branches at the depth of the ungated tree. Without it the
-# builder clustered the export's 17 clock gates into far leaves, and some
-# export registers were clocked 300 ps after their neighbours.
+# Ask the builder to keep the gated branches at the depth of the ungated
+# tree. In the first pass the result was the same with and without it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
