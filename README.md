@@ -12,11 +12,15 @@ table and the counters.
 ![Routed top, six partitions in a row](runs/hht.png)
 ![Routed partition, two columns of four SRAMs](runs/hht_stage.png)
 
-The partition of the base revision is routed, filled, streamed to GDS and
-has had a whole `signoff run`, which ends SIGNOFF OPEN with every miss in
-`signoff/pending`. The top is routed on that partition's views, but its whole
-`signoff run` has not been made yet, so the top and the design are **not
-signed off**. The RTL is frozen (see the specification, RTL freeze).
+Both levels of the base revision are routed, filled and streamed to GDS,
+and each has had a whole `signoff run`. The design is **not signed off**.
+The partition's run ends SIGNOFF OPEN with every miss in `signoff/pending`.
+The top's whole run found 23 checks passing (DRC, LVS, equivalence, RTL
+match, gate simulation and mutants among them) and misses in crossings, ir,
+slack, clocks and electrical. Those rows were written into `signoff/pending`
+while that run went on, so it ends SIGNOFF FAIL; a run of those five checks
+alone (`--only`) afterwards finds each of them OPEN. The RTL is frozen (see the
+specification, RTL freeze).
 
 ## Targets and results
 
@@ -24,7 +28,8 @@ The partition figures come from the routed partition of commit 9a823d7
 (`make stage-cts stage-route stage-finish stage-abstract`, 8 threads) and
 its whole `signoff run` at commit 5bf249d. The top figures come from the top
 routed at commit 95c930b on that partition's views (`make top-place top-cts
-top-route top-finish`, 6 threads) and from the runs named in the table.
+top-route top-finish`, 6 threads), its whole `signoff run` with the
+configuration of commit 5bf249d, and the runs named in the table.
 Commits after 9a823d7 changed the partition's clock tree, grid and margins
 (the second pass in `runs/`, stopped in detailed routing), so a rebuild from
 this checkout gives a different partition. The run table and records are in
@@ -38,7 +43,7 @@ this checkout gives a different partition. The run table and records are in
 | Bank loop slack at SS | at least 100 ps | 106.1 ps (SRAM read to write-back register), 103.4 ps (forwarding), the flow's extraction | `make stage-timing REPORT_ODB=…/6_final.odb` |
 | Clock insertion and skew at SS with derate, flat | at most 595 ps, 100 ps | 731.0 ps, 213.8 ps (`clk`); partition clock ports within 25.7 ps (budget 20); `reg_clk` 156.5 ps, 5.9 ps | `make clock-tree` |
 | Static IR drop | 0.5% partition, 2.5% top | `hht_stage` 1.04% VDD, 1.21% VSS; `hht` 7.59% VDD, VSS within its limit | whole `signoff run` |
-| DRC, LVS, equivalence, RTL match, gate simulation | clean | `hht_stage` all pass; `hht` LVS, equivalence and gate simulation pass, DRC TOPDRC | whole `signoff run` |
+| DRC, LVS, equivalence, RTL match, gate simulation | clean | `hht_stage` all pass; `hht` all pass | whole `signoff run` |
 | Scan chains | every flop on a chain of one clock | `hht_stage` 4 chains of 1,280 to 1,281; `hht` 28 chains, 33,009 flops, all flushed on the routed netlists | `make scan-sim-stage`, `make scan-sim-top` |
 | Control outputs after reset | never unknown | known for 2,000 cycles with data inputs unknown | `make xprop-sim` |
 | Throughput | 4 updates per cycle | 4.0 | bench in each `signoff run` |
