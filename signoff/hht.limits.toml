@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -64,3 +64,19 @@ min = 4.0
 figure = "latency_slack_cycles"
 value = "6 * bench_stages + 6 - bench_latency_cycles"
 min = 0
+
+# outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 524.879
+max = 524.881
+
+[[goal]]
+figure = "die_height_um"
+min = 248.399
+max = 248.401
+
+[[goal]]
+figure = "die_area_um2"
+min = 130379
+max = 130381

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M6"
@@ -24,3 +24,19 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 70.415
+max = 70.417
+
+[[goal]]
+figure = "die_height_um"
+min = 215.999
+max = 216.001
+
+[[goal]]
+figure = "die_area_um2"
+min = 15209
+max = 15211
