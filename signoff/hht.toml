@@ -27,6 +27,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "hht_stage"
 lef = "build/flow/results/asap7/hht_stage/$revision/hht_stage.lef"
 gds = "build/flow/results/asap7/hht_stage/$revision/6_final.gds"
+report = "build/signoff/$revision/hht_stage/report.json"
 lib = { slow = "build/flow/results/asap7/hht_stage/$revision/hht_stage_slow.lib", fast = "build/flow/results/asap7/hht_stage/$revision/hht_stage_fast.lib", typical = "build/flow/results/asap7/hht_stage/$revision/hht_stage_typical.lib" }
 
 # The partitions' chains reach the top's scan ports in the RTL, so their
@@ -46,13 +47,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched in placement"
-
-# The partition's load on the top's grid is an estimate from its placed
-# database. make stage-power gave 28.8 mW of logic and clock at the typical
-# corner at 943 ps, with OpenROAD's default activity and the clock still
-# ideal. The eight SRAMs add 2 mW each, as the specification takes them.
-[power]
-macro_mw.hht_stage = 44.8
 
 # resets
 [[crossing]]
@@ -92,16 +86,3 @@ reason = "The level acknowledge, the core's active and clearing flags and its re
 scheme = "qualified"
 from = ["u_reg_core.core_rdata*"]
 reason = "Read data is held from before the acknowledge rises until the request falls, and the front end captures it through a clock gate that the synchronized acknowledge opens."
-
-# shift mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "In shift every flop takes its scan input, so the raw resets reach no register. The tester holds both resets inactive while it shifts."
-
-[[crossing]]
-scheme = "other"
-from = ["u_reg_front.front_req*", "u_front_reset.rst_n*", "u_reg_front.front_addr*", "u_reg_front.front_write*", "u_reg_front.front_wdata*", "u_reg_core.core_ack*", "u_reg_core.core_active*", "u_reg_core.core_clearing*", "u_core_reset.rst_n*", "u_reg_core.core_rdata*"]
-modes = ["shift"]
-reason = "In shift every flop takes its scan input and no chain mixes clk and reg_clk, so the register port crossings capture nothing. The tester drives the two clocks independently."
