@@ -1,21 +1,24 @@
 # Repair after the clock tree
 
-# trim the ungated tree's root delay, then hang the SRAMs on the register tree
-if {[info commands trim_root_delay] ne ""} {
+# Take out the builder's balancing delays, hang the SRAMs on the register
+# tree, and pad or strengthen each leaf until its registers arrive at the
+# partition's clock target.
+if {[info exists ::env(HHT_CLOCK_TARGET)]} {
   set ::clock_tree_built 1
   read_sdc $::env(HHT_SDC)
-  trim_root_delay
-}
-if {[info commands hang_macro_clocks] ne ""} {
+  hht_clock::remove_delay_buffers
   hang_macro_clocks
+  hht_clock::balance clk $::env(HHT_CLOCK_TARGET) 6 BUFx2_ASAP7_75t_SL 20 8 {BUFx4_ASAP7_75t_L 32}
 }
 
-# hang the partitions' clock trunk on the top's tree
+# Hang the partitions' clock trunk on clk at its target, then delay and
+# balance the strips' subtrees to the partitions' insertion.
 if {[info commands hht_trunk::attach] ne ""} {
   set ::clock_tree_built 1
   read_sdc $::env(HHT_SDC)
-  hht_trunk::retie_late_gates
+  hht_clock::remove_delay_buffers
   hht_trunk::attach
+  hht_trunk::attach_strips
 }
 
 # Read the constraints again now that the tree is built, so the port budgets

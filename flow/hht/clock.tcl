@@ -3,6 +3,7 @@
 # Estimate clock wires on M5, whose resistance is well under the platform's
 # default for clock nets.
 set_wire_rc -clock -layer M5
+source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
 
 # The tree builder balances the partitions' clock pins against the top's
 # registers without their internal insertion, so it delays the partitions by
@@ -104,16 +105,97 @@ set ::hht_trunk_times $times
 [[$block findInst stage_clock_root] findITerm A] disconnect
 utl::info FLW 583 "Partition clock trunk built and taken off clk"
 
-# After the tree is built: hang the trunk on clk, then pad its root until the
-# partitions' mean insertion (their pins' arrival plus the midpoint of the
-# view's internal clock latency) reaches the top registers' mean arrival.
+# Give each strip's registers and clock gates a root buffer of their own, so
+# the builder makes one subtree a strip inside the strip instead of one tree
+# over the ring of strips. post_cts.tcl delays each root to the partitions'
+# insertion.
+set west_edge 1e12
+set east_edge 0
+set north_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hht_stage"} continue
+  set box [$inst getBBox]
+  set west_edge [expr {min($west_edge, [$box xMin])}]
+  set east_edge [expr {max($east_edge, [$box xMax])}]
+  set north_edge [expr {max($north_edge, [$box yMax])}]
+}
+set strips {}
+foreach iterm [$clock_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x < $west_edge} {
+    dict lappend strips west $iterm
+  } elseif {$x > $east_edge} {
+    dict lappend strips east $iterm
+  } elseif {$y > $north_edge} {
+    dict lappend strips north $iterm
+  } else {
+    dict lappend strips south $iterm
+  }
+}
+set ::hht_strip_roots {}
+set tree_nets {}
+dict for {strip iterms} $strips {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  set net [hht_trunk::buffer strip_clock_root_$strip BUFx16f_ASAP7_75t_SL \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] $clock_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::hht_strip_roots [$block findInst strip_clock_root_$strip]
+  lappend tree_nets [$net getName]
+  utl::info FLW 587 "Strip $strip: $count clock pins on their own root"
+}
+
+# Name the nets to build: the strips' roots, every gate's output and the
+# register port clock. The trunk and the nets above the roots stay as built.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets " "]}"
+
+# After the tree is built: hang the trunk on clk, and pad its root until the
+# partition pins' mean arrival reaches the trunk's target.
 proc hht_trunk::attach {} {
   set block [ord::get_db_block]
   set clock_net [$block findNet clk]
   set root [$block findInst stage_clock_root]
   [$root findITerm A] connect $clock_net
+  set target $::env(HHT_TRUNK_TARGET)
+  for {set depth 0} {$depth < 40} {incr depth} {
+    estimate_parasitics -placement
+    set times [lmap iterm $::hht_stage_clock_pins {hht_trunk::arrival $iterm}]
+    set pin_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    utl::info FLW 584 [format "Trunk delay %d: partition pins from %.1f to %.1f ps, mean %.1f ps" \
+      $depth [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $pin_mean]
+    if {$pin_mean + 6 >= $target} break
+    hht_clock::pad $root BUFx4_ASAP7_75t_L
+    set root [hht_clock::parent $root]
+  }
+  set ::hht_pin_mean $pin_mean
 
-  # internal insertion of the partition, from its slow view
+  # keep the trunk on wide, spaced wires
+  create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+  foreach net [$block getNets] {
+    if {[string match stage_clock_* [$net getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+}
+
+# The partition's internal insertion, the midpoint of its slow view's clock
+# tree paths
+proc hht_trunk::internal_insertion {} {
   set view [open $::env(HHT_STAGE_VIEWS)/hht_stage_slow.lib]
   set text [read $view]
   close $view
@@ -124,77 +206,43 @@ proc hht_trunk::attach {} {
       utl::error FLW 585 "No $kind clock tree path on clk in the partition's slow view"
     }
   }
-  set internal [expr {($internal_min + $internal_max) / 2}]
-
-  # the top registers' mean arrival
-  estimate_parasitics -placement
-  set total 0
-  set count 0
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "hht_stage"} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  set top_mean [expr {$total / $count}]
-
-  set depth 0
-  for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set total 0
-    foreach iterm $::hht_stage_clock_pins {
-      set total [expr {$total + [hht_trunk::arrival $iterm]}]
-    }
-    set stage_mean [expr {$total / [llength $::hht_stage_clock_pins] + $internal}]
-    utl::info FLW 584 [format "Trunk delay %d: partitions' mean insertion %.1f ps, top registers' %.1f ps (%d)" $depth $stage_mean $top_mean $count]
-    if {$stage_mean + 12 >= $top_mean} break
-    set feed [[$root findITerm A] getNet]
-    [$root findITerm A] disconnect
-    lassign [$root getLocation] x y
-    set delay [hht_trunk::buffer stage_clock_delay_$depth BUFx4_ASAP7_75t_L $x [expr {$y + 1080 * ($depth % 4 + 1)}] $feed]
-    [$root findITerm A] connect $delay
-    incr depth
-  }
+  return [expr {($internal_min + $internal_max) / 2}]
 }
 
-# The tree builder can reach one clock gate of a group through hundreds of
-# picoseconds of repaired wire (one export entry gate at 878 ps against
-# 539 ps for its fifteen siblings). Move such a gate onto the clock net of
-# the sibling at its group's median arrival, and remove the buffers that no
-# longer drive anything.
-proc hht_trunk::retie_late_gates {} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set groups {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set key [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]}]
-    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-    dict lappend groups $key [list $arrival $inst]
+# Delay each strip's root, and each clone that the builder made of it, until
+# its latest leaf meets the partitions' insertion, then pad every earlier leaf
+# of the top's own tree to it.
+proc hht_trunk::attach_strips {} {
+  set target [expr {$::hht_pin_mean + [hht_trunk::internal_insertion]}]
+  utl::info FLW 588 [format "Top registers' target %.1f ps" $target]
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clone_[0-9]+_)?strip_clock_root_[a-z]+$} [$inst getName]]} { lappend roots $inst }
   }
-  dict for {key members} $groups {
-    if {[llength $members] < 3} continue
-    set members [lsort -real -index 0 $members]
-    lassign [lindex $members [expr {[llength $members] / 2}]] median sibling
-    foreach member $members {
-      lassign $member arrival inst
-      if {$arrival <= $median + 40} continue
-      set clock_pin [$inst findITerm CLK]
-      set old_net [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect [[$sibling findITerm CLK] getNet]
-      utl::info FLW 586 [format "Moved %s from %.1f ps to the clock net of %s at %.1f ps" \
-        [$inst getName] $arrival [$sibling getName] $median]
-
-      # remove the buffers left without loads
-      while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-        set driver [[lindex [$old_net getITerms] 0] getInst]
-        if {[[$driver getMaster] getName] eq "hht_stage" || [string match ICG* [[$driver getMaster] getName]]} break
-        set input [$driver findITerm A]
-        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old_net
-        set old_net $next
+  foreach root $roots {
+    set head $root
+    for {set depth 0} {$depth < 40} {incr depth} {
+      estimate_parasitics -placement
+      set latest 0
+      set count 0
+      foreach leaf [hht_clock::leaves clk] {
+        lassign $leaf net mean leaf_count leaf_head
+        for {set inst $leaf_head} {$inst ne "" && $inst ne $root} {set inst [hht_clock::parent $inst]} {}
+        if {$inst ne $root} continue
+        set latest [expr {max($latest, $mean)}]
+        incr count $leaf_count
       }
+      utl::info FLW 589 [format "%s delay %d: %d registers, latest leaf at %.1f ps" [$root getName] $depth $count $latest]
+      if {$latest + 32 <= $target + 5} {
+        hht_clock::pad $head BUFx4_ASAP7_75t_L
+      } elseif {$latest + 20 <= $target + 5} {
+        hht_clock::pad $head BUFx2_ASAP7_75t_SL
+      } else {
+        break
+      }
+      set head [hht_clock::parent $head]
     }
   }
+  set relative [expr {$target - [hht_clock::port_arrival clk]}]
+  hht_clock::balance clk $relative 5 BUFx2_ASAP7_75t_SL 20 20 {BUFx4_ASAP7_75t_L 32}
 }

@@ -61,12 +61,19 @@ export POST_GLOBAL_PLACE_TCL = $(HHT_ROOT)/flow/common/scan_stitch.tcl
 export HHT_SCAN_CHAINS = {clk 24 3} {reg_clk 27 1}
 
 # clock tree
+# The partition pins are driven by a trunk of our own, padded to 240 ps, the
+# middle of the specification's 220 to 260 ps. Each strip's registers get a
+# subtree of their own, delayed and balanced to the pins' mean plus the
+# partition's insertion (runs/top_clock_2.rst).
 export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
-# Ask the builder to keep the gated branches at the depth of the ungated
-# tree. In the first pass the result was the same with and without it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+export HHT_TRUNK_TARGET = 240
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
+
+# routing
+export HHT_CLOCK_LAYERS = M5-M7
+export PRE_GLOBAL_ROUTE_TCL = $(HHT_ROOT)/flow/common/route_layers.tcl
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(HHT_BLOCK_DIR)/rc.tcl

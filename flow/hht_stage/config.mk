@@ -58,9 +58,19 @@ export POST_GLOBAL_PLACE_TCL = $(HHT_ROOT)/flow/common/scan_stitch.tcl
 export HHT_SCAN_CHAINS = {clk 0 4}
 
 # clock tree
+# The builder's LVT buffers gave 291 to 392 ps of insertion at SS. With SLVT
+# buffers and its balancing delays taken out, every leaf is padded or
+# strengthened to 275 ps after the clock pin, the middle of the
+# specification's 250 to 300 ps (runs/stage_clock_1.rst).
 export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+export HHT_CLOCK_TARGET = 275
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
+
+# routing
+export HHT_CLOCK_LAYERS = M5-M6
+export PRE_GLOBAL_ROUTE_TCL = $(HHT_ROOT)/flow/common/route_layers.tcl
 
 # finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,218 @@
+# Clock tree balancing
+
+namespace eval hht_clock {
+  variable pad_count 0
+}
+
+proc hht_clock::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc hht_clock::arrival {iterm} {
+  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc hht_clock::is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master getType] eq "BLOCK"} {
+    return [expr {[string match fakeregfile* [$master getName]] && [string match -nocase *clk $pin]}]
+  }
+  if {$pin ne "CLK" || [string match ICG* [$master getName]]} { return 0 }
+  return [$master isSequential]
+}
+
+# Bypass and remove the builder's balancing buffers, so that no branch is
+# later than its own depth makes it.
+proc hht_clock::remove_delay_buffers {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr count
+  }
+  utl::info FLW 571 "Removed $count balancing buffers of the tree builder"
+}
+
+# The clock port that a clock net descends from, through buffers and gates
+proc hht_clock::root_port {net} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [hht_clock::driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Leaf nets under a clock port, each with the mean arrival of its register
+# clock pins
+proc hht_clock::leaves {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set total 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![hht_clock::is_sink $iterm]} continue
+      set total [expr {$total + [hht_clock::arrival $iterm]}]
+      incr count
+    }
+    if {$count == 0 || [hht_clock::root_port $net] ne $port} continue
+    set head [hht_clock::driver $net]
+    if {$head eq ""} continue
+    lappend leaves [list $net [expr {$total / $count}] $count [$head getInst]]
+  }
+  return $leaves
+}
+
+# Put one pad buffer in front of a clock cell (a buffer or a gate).
+proc hht_clock::pad {head master} {
+  variable pad_count
+  set index [incr pad_count]
+  set block [ord::get_db_block]
+  set input [$head findITerm A]
+  if {$input eq "NULL"} { set input [$head findITerm CLK] }
+  set feed [$input getNet]
+  $input disconnect
+  lassign [$head getLocation] x y
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkpad_$index]
+  $pad setLocation $x [expr {$y + 270}]
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $feed
+  set net [odb::dbNet_create $block clkpad_${index}_net]
+  $net setSigType CLOCK
+  [$pad findITerm Y] connect $net
+  $input connect $net
+}
+
+# The cell that drives a clock cell's input, or "" at the port
+proc hht_clock::parent {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  set driver [hht_clock::driver [$input getNet]]
+  if {$driver eq ""} { return "" }
+  return [$driver getInst]
+}
+
+# The latest arrival on the port's own net, where the tree starts
+proc hht_clock::port_arrival {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set latest 0
+  foreach iterm [$net getITerms] {
+    set latest [expr {max($latest, [hht_clock::arrival $iterm])}]
+  }
+  return $latest
+}
+
+# Give a clock cell the next stronger or faster master.
+proc hht_clock::swap_up {inst} {
+  set name [[$inst getMaster] getName]
+  set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  set gates {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  if {[string match clkpad_* [$inst getName]]} { return 0 }
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_[LR]$} $name -> size]} {
+    set next ${size}_ASAP7_75t_SL
+  } elseif {[regexp {^BUF(x[0-9]+f?)_ASAP7_75t_[LR]$} $name -> size]} {
+    set next BUF${size}_ASAP7_75t_SL
+  } else {
+    set next ""
+    foreach list [list $ladder $gates] {
+      set position [lsearch -exact $list $name]
+      if {$position >= 0 && $position < [llength $list] - 1} {
+        set next [lindex $list [expr {$position + 1}]]
+      }
+    }
+    if {$next eq ""} { return 0 }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $next]
+  return 1
+}
+
+# Bring each leaf's registers to the target, counted from the clock port's
+# own net. A leaf more than the tolerance early is padded at the highest cell
+# above it whose leaves all stay inside the tolerance after one pad's step, so
+# a subtree moves as one. Where a larger pad (a master and its step) still
+# fits, it is used instead. A leaf more
+# than the tolerance late gets a faster master at the highest cell above it
+# whose leaves are all late, or else at its own head.
+proc hht_clock::balance {port target tolerance master step {rounds 6} {large_pad {}}} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set goal [expr {$target + [hht_clock::port_arrival $port]}]
+    set leaves [hht_clock::leaves $port]
+    set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+
+    # each clock cell's earliest and latest leaf
+    set chains {}
+    set lowest {}
+    set highest {}
+    foreach leaf $leaves {
+      lassign $leaf net mean count head
+      set chain {}
+      for {set inst $head} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+        lappend chain $inst
+        if {![dict exists $lowest $inst] || $mean < [dict get $lowest $inst]} { dict set lowest $inst $mean }
+        if {![dict exists $highest $inst] || $mean > [dict get $highest $inst]} { dict set highest $inst $mean }
+        if {[llength $chain] > 40} break
+      }
+      dict set chains $net $chain
+    }
+
+    # pick the cells to pad and to speed up
+    set pads {}
+    set faster {}
+    foreach leaf $leaves {
+      lassign $leaf net mean count head
+      if {$mean < $goal - $tolerance} {
+        set pick ""
+        foreach inst [dict get $chains $net] {
+          if {[dict get $highest $inst] + $step > $goal + $tolerance} break
+          set pick $inst
+        }
+        if {$pick eq ""} continue
+        set pad_master $master
+        foreach {large large_step} $large_pad {
+          if {[dict get $highest $pick] + $large_step <= $goal + $tolerance} { set pad_master $large }
+        }
+        dict set pads $pick $pad_master
+      } elseif {$mean > $goal + $tolerance} {
+        set pick $head
+        foreach inst [dict get $chains $net] {
+          if {[dict get $lowest $inst] <= $goal + $tolerance} break
+          set pick $inst
+        }
+        dict set faster $pick 1
+      }
+    }
+    dict for {inst pad_master} $pads {
+      hht_clock::pad $inst $pad_master
+    }
+    set swapped 0
+    foreach inst [dict keys $faster] {
+      incr swapped [hht_clock::swap_up $inst]
+    }
+    utl::info FLW 572 [format "Balance round %d: %d leaves from %.1f to %.1f ps, %d pads and %d faster cells toward %.1f ps" \
+      $round [llength $leaves] [lindex $means 0] [lindex $means end] [dict size $pads] $swapped $goal]
+    if {[dict size $pads] + $swapped == 0} break
+  }
+}
