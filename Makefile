@@ -187,10 +187,10 @@ signoff:
 	$(MAKE) own-checks
 
 signoff-stage:
-	signoff run signoff/hht_stage.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/hht_stage
+	signoff run signoff/hht_stage.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht_stage
 
 signoff-top:
-	signoff run signoff/hht.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/hht
+	signoff run signoff/hht.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht
 
 own-checks:
 	$(MAKE) -k scan-sim-stage scan-sim-top xprop-sim check-layout-stage check-layout-top clock-tree flat-timing

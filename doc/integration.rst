@@ -1,20 +1,26 @@
 Integration
 ===========
 
-``hht`` is a hardened block of 524.88 × 248.4 um that you place
-once for each table of the switch. Each table serves four of the eight
-packet pipes and one telemetry collector. The block contains six
-``hht_stage`` partitions and 48 SRAM macros, and it routes signals up to M7
-and power on M8 and M9. Its ports and registers are specified
-in the interface document, and its plan and floorplan in the
-specification.
+``hht`` is the flow heavy-hitter table of the switch's telemetry slice. It
+is delivered as a hardened block of 524.88 × 248.4 um in ASAP7 for a core
+clock of 1.06 GHz (943 ps), and you place one instance for each table. Each
+instance serves four of the eight packet pipes and one telemetry collector.
+The block contains six ``hht_stage`` partitions in a row from west to east
+and the 48 SRAM macros inside them. It routes signals on M2 to M7 and
+carries its power grid on M8 and M9. Its ports and registers are specified
+in the interface document, and its plan and floorplan in the specification.
+
+The block is not signed off yet. Every measured figure in this guide is the
+one recorded for the first full pass of the base revision, named with the
+run that made it, and the Status section lists what is still open.
 
 Instantiation
 -------------
 
 The block has no parameters. The stage count is fixed when the block is
-built, and ``STAGES`` reads it back. The base and aging revisions have the
-same ports, outline and pin positions, so one instance serves both.
+built, and the ``STAGES`` register reads it back. The base and aging
+revisions have the same ports, outline and pin positions, so one instance
+serves both.
 
 .. code-block:: systemverilog
 
@@ -39,10 +45,64 @@ same ports, outline and pin positions, so one instance serves both.
      .scan_out   (scan_out)
    );
 
-Connect pipe ``p`` to ``desc_valid[p]`` and ``desc_key[104p+103:104p]``. The
-descriptor pins are on the west edge, the export stream on the east edge,
-the register port, clocks and resets on the north edge and the scan pins on
-the south edge.
+Connect pipe ``p`` to ``desc_valid[p]`` and ``desc_key[104p+103:104p]``.
+
+Pins
+----
+
+The pins are placed by ``flow/hht/io.tcl`` and are frozen with the outline.
+Signal pins stand on the die edge, on M4 along the west and east edges and
+on M5 along the north and south edges. Coordinates are pin centres from the
+die's south-west corner, and the LEF view gives every rectangle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Pitch
+     - Order and place
+   * - ``desc_valid``, ``desc_key``
+     - west
+     - M4
+     - 0.528 um
+     - pipe 0 at the north end, each pipe's valid above its 104 key bits,
+       which ascend southward, y from 234.8 down to 13.6 um
+   * - ``exp_valid``, ``exp_ready``, ``exp_data``
+     - east
+     - M4
+     - 0.768 um
+     - ``exp_valid`` at y 149.1 um, then ``exp_ready`` and ``exp_data[0]``
+       to ``exp_data[63]`` southward to y 99.2 um
+   * - ``clk``
+     - north
+     - M5
+     -
+     - x 262.428 um, the middle of the edge, above the channel between
+       stages 3 and 4
+   * - ``rst_n``
+     - north
+     - M5
+     -
+     - x 261.660 um, just west of ``clk``
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - north
+     - M5
+     - 0.384 um
+     - in this order from x 267.0 to 297.8 um
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 0.384 um
+     - in this order from x 251.7 to 273.2 um, centred under ``clk``
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 21.6 um
+     - straps of 1.6 um running north to south over the whole core, a
+       ``VDD`` and ``VSS`` pair each pitch
 
 Clocks and resets
 -----------------
@@ -60,9 +120,45 @@ Clocks and resets
      - 4 ns (250 MHz), asynchronous to ``clk``
      - 10 ns
 
-Balance the pipe and collector registers to the block's insertion delay,
-which is at most 595 ps from the ``clk`` pin to every flop and macro. The
-port budgets below assume it.
+The specification holds the insertion delay from the ``clk`` pin to every
+flop and macro at 595 ps or less, with at most 100 ps of skew, read at SS
+with the 5% late derate over the flattened design. Balance the pipe and
+collector registers that face the block to the same insertion, because
+the port budgets below count from the mean clock arrival at the block's own
+registers. The first pass misses both limits, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS with derate
+     - Limit
+     - Measured
+     - Run
+   * - ``clk`` insertion, flat
+     - 595 ps
+     - 731.0 ps
+     - ``make clock-tree`` on the routed levels (partition of commit
+       9a823d7, top of 95c930b)
+   * - ``clk`` skew, flat
+     - 100 ps
+     - 213.8 ps
+     - as above
+   * - Spread of the six partition clock pins
+     - 20 ps
+     - 25.7 ps
+     - as above
+   * - ``reg_clk`` insertion and skew, flat
+     - 595 ps, 100 ps
+     - 156.5 ps, 5.9 ps
+     - as above
+   * - Mean ``clk`` arrival at the top's registers
+     -
+     - 643.2 ps (estimate, before routing)
+     - clock tree step at commit 95c930b, ``runs/top_clock_1.rst``
+   * - Worst ``clk`` port register against the port registers' mean
+     - 47.2 ps
+     - 100.0 ps (``u_export.level_q[1]``)
+     - the top's whole ``signoff run``, ``signoff/pending``
 
 Both resets are active low and asynchronous at the pins. Inside, each is
 sampled by a two-flop synchronizer on its own clock, so keep both clocks
@@ -95,10 +191,12 @@ sequence, so start again from step 1.
 Port timing
 -----------
 
-Each figure is the time that your side of the path may take in functional
-mode. For an input it runs from your register's clock edge to the block's
-pin, and for an output from the pin to your register's clock edge with its
-setup. The block takes the rest of the cycle less 28 ps of uncertainty.
+Each budget is the time that your side of the path may take in functional
+mode, counted from the mean arrival of the port's clock at the top level's
+own registers. For an input it runs from your register's clock edge to the
+block's pin, and for an output from the pin to your register's clock edge
+with its setup. The block takes the rest of the cycle less 28 ps of
+uncertainty. Every port is also timed for hold with 0 ps on your side.
 
 .. list-table::
    :header-rows: 1
@@ -107,23 +205,38 @@ setup. The block takes the rest of the cycle less 28 ps of uncertainty.
      - Clock
      - Your side
      - Block side
+     - Measured at the block
    * - ``desc_valid``, ``desc_key``
      - ``clk``
      - 425 ps
      - 490 ps
-   * - ``exp_valid``, ``exp_data``, ``exp_ready``
+     - setup −207.3 ps on 345 endpoints, ``desc_key[169]`` to the gated
+       ingress key registers (the top's whole ``signoff run``)
+   * - ``exp_ready``
      - ``clk``
      - 470 ps
      - 445 ps
-   * - ``reg_`` inputs and outputs
+     - hold −15.9 ps at FF on 1 endpoint, ``exp_ready`` to
+       ``u_export.exp_valid`` (same run)
+   * - ``exp_valid``, ``exp_data``
+     - ``clk``
+     - 470 ps
+     - 445 ps
+     - not among the listed misses
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 1.6 ns
      - 2.372 ns
+     - not among the listed misses
 
-The block is timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
-every output loaded by 4 fF. Drive the inputs at least as strongly and keep
-each output load within 4 fF, or add a buffer next to the pin. In shift mode
-every port has 3 ns on your side of a 10 ns cycle.
+``rst_n`` and ``reg_rst_n`` must reach their synchronizers within one period
+of their own clock (943 ps and 4 ns), and they are not checked for hold.
+``scan_en`` is held low in functional mode. The block is timed with every
+input driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded by 4 fF.
+Drive the inputs at least as strongly and keep each output load within 4 fF,
+or add a buffer next to the pin. In shift mode every port has 3 ns on your
+side of a 10 ns cycle.
 
 Scan
 ----
@@ -148,58 +261,176 @@ The block is full scan with 28 chains, each on one clock.
 
 ``scan_en`` selects shift for every chain and is also the test enable of
 every clock gate. Hold it low in functional mode. Shift both clocks at 10 ns.
-In RTL simulation ``scan_out`` is low, because the chains are stitched only
-in the netlist.
+Every chain inverts at each flop, because the ASAP7 scan flop has only an
+inverted output. In RTL simulation ``scan_out`` is low, because the chains
+are stitched only in the netlist.
 
 Power
 -----
 
-The block's power grid is on M8 and M9 and reaches the M6 power pins of the
-partitions. Connect your supply to the block's grid on M9. The
+The block's grid reaches the M6 power pins of the partitions from M7, and
+its supply pins are the M9 straps. Connect your supply to those straps. The
 specification's static IR-drop limit of 3% per rail is used up inside the
-block (0.5% in a partition, 2.5% at the top), taking 2 mW for each macro
-(96 mW for the 48 macros), so the drop of your grid to the block comes on
-top of it.
+block, 1.5% in a partition and 1.5% at the top, with 2 mW for each SRAM
+macro. The drop of your own grid to the block comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured drop
+     - Power
+     - Run
+   * - ``hht_stage``
+     - 1.5%
+     - 1.04% on VDD, 1.21% on VSS
+     - 69.3 mW (estimate)
+     - the partition's whole ``signoff run``, with the configuration of
+       commit 5bf249d
+   * - ``hht``
+     - 1.5%
+     - 7.59% on VDD at (304.7, 229.2) um in the north strip
+     - 273.8 mW (estimate)
+     - the top's whole ``signoff run``, ``runs/signoff.csv``
+
+Those runs were judged against the earlier split of 0.5% in a partition and
+2.5% at the top, and the top's VSS drop was within 2.5%. The top's run took
+each partition as 44.8 mW, the placed partition's 28.8 mW of logic and clock
+at TT (``runs/stage_power.rst``) plus its eight SRAMs at 2 mW. With the
+partition's own 69.3 mW the block draws about 421 mW (estimate), and the
+top's drop must be met at that load.
 
 Hand-off views
 --------------
 
-The views below are planned for each revision, built by make into
-``build/handoff/base`` and ``build/handoff/aging`` and not kept in the
-repository. They need the routed design, so the make target that writes
-them does not exist yet.
+``make views`` writes the views of one revision into
+``build/views/REVISION/``, with one folder for each level. None of them is
+kept in the repository. ``MANIFEST.txt`` beside the two folders lists every
+file with its size, SHA-256 and what it was made from, including the signoff
+run that extracted the parasitics and the database that run judged.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Contents
+     - Files of ``hht`` (and ``hht_stage``)
+     - Made from
    * - GDS
      - ``hht.gds``
-     - layout with the six partitions merged
+     - the routed top's ``6_final.gds``, with the partitions' layout merged
    * - LEF
      - ``hht.lef``
-     - outline, pins and obstructions up to M9
+     - the routed database, by ``write_abstract_lef`` with the occupied
+       layers blocked, pins on M4 and M5 and supply pins on M9 (M6 for
+       the partition)
    * - Liberty
-     - ``hht_ss.lib``, ``hht_ff.lib``
-     - timing model at SS and FF
+     - ``hht_ss.lib``, ``hht_tt.lib``, ``hht_ff.lib``
+     - the routed database and the sign-off SPEF of the corner (the flow's
+       own extraction for the partition), by ``write_timing_model``, one
+       corner in each session
    * - Netlist
      - ``hht.v``
-     - scan-stitched gate-level netlist with the partitions
+     - the routed top's ``6_final.v``, scan-stitched, with six instances of
+       ``hht_stage`` whose netlist is ``hht_stage/hht_stage.v``
    * - SPEF
-     - ``hht.spef``
-     - extracted parasitics of the routed top
+     - ``hht_ss.spef``, ``hht_tt.spef``, ``hht_ff.spef``
+     - the parasitics that the level's ``signoff run`` extracted from this
+       same routed database
    * - SDC
-     - ``hht.sdc``
-     - constraints of the ``func`` and ``shift`` modes
+     - ``hht.func.sdc``, ``hht.shift.sdc``, ``common.sdc``
+     - the committed constraints of each mode, unchanged
+
+The partition's LEF and Liberty are the abstract that ``make
+stage-abstract`` writes from its routed database with the flow's own
+extraction, and the top is routed and timed on those same views. Both
+levels' Liberty views are written in one OpenROAD session for each corner,
+because with several corners loaded the fast view gets the slow
+clock-to-output. They are written from the functional constraints without
+the port driver, which ``write_timing_model`` would otherwise count into
+every arc, and with the block's clock latency inside the arcs. The kit has
+one set of extraction rules, so the three SPEF files of a level are one
+extraction and have the same SHA-256.
+
+The SDC files are the constraints that sign-off reads. Each mode sources
+``constraints/common.sdc`` (shipped as ``common.sdc``) and the sign-off
+command's ``sdc.tcl``, which places each port budget on the register nearest
+the mean clock arrival. Read them from the repository root, or replace
+those two lines when you load them elsewhere.
+
+``make views`` stops with a ``views: FAIL`` line when an input is missing
+or does not belong to the revision. This happens when a routed database,
+GDS or netlist is missing, when the partition's abstract is older than its
+routed database or was written from the placed one, and when the signoff
+run of a level has no parasitics or judged a different ``6_final.odb``.
+``make views-cases`` runs the target on four such inputs and passes only
+when each one stops it.
+
+Revisions and builds
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Contents
+     - State
+   * - ``base``
+     - no entry aging, ``epoch`` tied low at every partition
+     - routed, streamed to GDS and run whole by ``signoff run`` at both
+       levels
+   * - ``aging``
+     - entry aging with the epoch timer, in the same outline and pins
+     - not built yet
+
+The aging revision's sources are the base sources with patches applied, as
+the specification describes, and its databases are built under
+``REVISION=aging``. Every target takes ``REVISION=base`` by default.
+Build a revision from a clean checkout, with its sign-off runs and its
+views, in this order:
+
+.. code-block:: sh
+
+   # both levels to GDS with the partition's abstract, sign-off, own checks
+   make signoff REVISION=base
+   # hand-off views into build/views/base
+   make views REVISION=base
+
+You can also run the steps one at a time with ``make stage``, ``make
+signoff-stage``, ``make top``, ``make signoff-top`` and ``make views``.
+Both revisions' sign-off runs write to ``build/signoff/hht_stage`` and
+``build/signoff/hht``, so write a revision's views before you run sign-off on
+the other revision. ``make views`` refuses parasitics from a run of the
+other revision's database.
+
+Estimates
+---------
+
+These figures rest on a model that is not the final one, so treat them as
+estimates:
+
+* every path through an SRAM, because the macro has only a typical timing
+  view, which the constraints derate by a further 10%
+* the top's slack and its Liberty views, which time each partition by its
+  abstract and not by its netlist (flat timing with ``make flat-timing``
+  reads both netlists)
+* every power and IR-drop figure, because the SRAM power is only what its
+  view and the specification's 2 mW state, and the top's load comes from
+  the placed partition
+* the mean clock arrival of 643.2 ps, read before routing
 
 Status
 ------
 
 The base revision's partition and top are routed and streamed to GDS, and
-each has had a whole ``signoff run``. Neither is signed off: every miss is
-listed in ``signoff/pending`` with its figure and cause, and the README gives
-the figures with the runs that made them. The partition outline, the die
-and the pins are frozen (the specification, RTL freeze). The hand-off views
-above are not written yet.
+each has had a whole ``signoff run``. Neither is signed off. Every miss is
+listed in ``signoff/pending`` with its figure and cause, and the README
+gives the figures with the runs that made them. The partition outline, the
+die and the pins are frozen (the specification, RTL freeze).
+
+The base views written so far come from that first full pass: the
+partition routed at commit 9a823d7 with its sign-off run on the
+configuration of commit 5bf249d, and the top routed at commit 95c930b on
+that partition's views. The partition's second pass stopped in detailed
+routing, so a rebuild from this checkout gives a different partition, and
+its views must be written again after it.
