@@ -51,7 +51,7 @@ layout-case-%:
 # reads no parasitics, which serves only to try the scripts before routing.
 PLACED_NETLISTS ?= 0
 SIGNOFF_VIEWS ?= 0
-SIGNOFF_OUT ?= $(CURDIR)/build/signoff
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(REVISION)
 PLACED_STAGE_ODB ?= $(STAGE_RESULTS)/3_place.odb
 PLACED_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 ifeq ($(PLACED_NETLISTS),1)
@@ -106,7 +106,7 @@ run_sta = ( { $(3) $(STA_BATCH) $(1) 2>&1; echo $$? >$(2).status; } | tee $(2) \
 
 clock-tree: $(FLAT_NETLIST_RULES)
 	@mkdir -p $(CHECKS_DIR)/clock
-	@echo "clock-tree: insertion and skew at SS over the flattened design"
+	@echo "clock-tree: insertion, skew, budget windows and tight groups at SS over the flattened design"
 	@$(call run_sta,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock/clock_tree.log, \
 	  $(call flat_env,$(FLAT_STAGE_NETLIST),$(FLAT_TOP_NETLIST),SS) FLAT_REPORT=$(CHECKS_DIR)/clock/clock_tree.rpt)
 
@@ -135,18 +135,30 @@ flat-timing-%: $(FLAT_NETLIST_RULES)
 	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_REPORT=$(CHECKS_DIR)/flat/$*.rpt) \
 	  || { [ $$(cat $(CHECKS_DIR)/flat/$*.log.status) -eq 1 ] && grep -q '^FAIL: flat timing' $(CHECKS_DIR)/flat/$*.rpt; }
 
-# clock tree on a partition netlist whose bank 5 SRAM has a late read clock
-clock-case: $(FLAT_NETLIST_RULES)
+# Clock tree on netlists written from edited copies of a database. In
+# late_sram bank 5's SRAM has a late read clock and in late_lane one lane
+# input register, both in the partition. In top_desc_cut the top's descriptor
+# ports reach no register.
+CLOCK_CASES = late_sram late_lane top_desc_cut
+clock_expect_late_sram = ^clk insertion [0-9.]+ ps at u_stage[1-6]/g_bank\[5\]\S*/rclk, at most 595: FAIL
+clock_expect_late_lane = ^clk group u_stage[1-6] lanes, .*latest at u_stage[1-6]/g_lane_in\[1\]\.input_digest\[3\]\S*/CLK, at most 10: FAIL
+clock_expect_top_desc_cut = ^clk group desc ports is empty
+clock_input = $(if $(filter top_%,$(1)),$(CASE_TOP_ODB),$(CASE_STAGE_ODB))
+clock_netlists = $(if $(filter top_%,$(1)),$(FLAT_STAGE_NETLIST) $(CHECKS_DIR)/cases/clock_$(1).v,$(CHECKS_DIR)/cases/clock_$(1).v $(FLAT_TOP_NETLIST))
+
+clock-case: $(addprefix clock-case-,$(CLOCK_CASES))
+	@echo "PASS: $(words $(CLOCK_CASES)) clock cases failed as expected"
+
+clock-case-%: $(FLAT_NETLIST_RULES)
 	@mkdir -p $(CHECKS_DIR)/cases
-	@echo "clock case late_sram: editing a copy of $(CASE_STAGE_ODB)"
-	@CASE_IN=$(CASE_STAGE_ODB) CASE_OUT=$(CHECKS_DIR)/cases/clock_late_sram.v \
-	  $(OPENROAD_BATCH) tests/cases/clock_late_sram.tcl >$(CHECKS_DIR)/cases/clock_late_sram.edit.log 2>&1 \
-	  || { tail -5 $(CHECKS_DIR)/cases/clock_late_sram.edit.log; echo "FAIL: case clock_late_sram, the edit did not run"; exit 1; }
-	@$(call flat_env,$(CHECKS_DIR)/cases/clock_late_sram.v,$(FLAT_TOP_NETLIST),SS) \
-	  FLAT_REPORT=$(CHECKS_DIR)/cases/clock_late_sram.rpt \
-	  python3 scripts/expect_failure.py --name clock_late_sram \
-	  --expect '^clk insertion [0-9.]+ ps at u_stage[1-6]/g_bank\[5\]\S*/rclk, at most 595: FAIL' \
-	  --log $(CHECKS_DIR)/cases/clock_late_sram.log -- $(STA_BATCH) scripts/clock_tree.tcl
+	@echo "clock case $*: editing a copy of $(call clock_input,$*)"
+	@CASE_IN=$(call clock_input,$*) CASE_OUT=$(CHECKS_DIR)/cases/clock_$*.v \
+	  $(OPENROAD_BATCH) tests/cases/clock_$*.tcl >$(CHECKS_DIR)/cases/clock_$*.edit.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/cases/clock_$*.edit.log; echo "FAIL: case clock_$*, the edit did not run"; exit 1; }
+	@$(call flat_env,$(word 1,$(call clock_netlists,$*)),$(word 2,$(call clock_netlists,$*)),SS) \
+	  FLAT_REPORT=$(CHECKS_DIR)/cases/clock_$*.rpt \
+	  python3 scripts/expect_failure.py --name clock_$* --expect '$(clock_expect_$*)' \
+	  --log $(CHECKS_DIR)/cases/clock_$*.log -- $(STA_BATCH) scripts/clock_tree.tcl
 
 # flat timing on a top netlist with a slow lane hop, and on one with an unlinked partition
 flat-case: $(FLAT_NETLIST_RULES)
