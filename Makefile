@@ -186,11 +186,15 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
 
+# The aging revision has configurations of its own, with a [frozen] table
+# against the base revision's database.
+SIGNOFF_SUFFIX = $(if $(filter aging,$(REVISION)),.aging)
+
 signoff-stage:
-	signoff run signoff/hht_stage.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht_stage
+	signoff run signoff/hht_stage$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht_stage
 
 signoff-top:
-	signoff run signoff/hht.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht
+	signoff run signoff/hht$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht
 
 own-checks:
 	$(MAKE) -k scan-sim-stage scan-sim-top xprop-sim check-layout-stage check-layout-top clock-tree flat-timing
@@ -205,6 +209,7 @@ CI_JOBS ?= 8
 
 ci: ci-cases ci-function
 	$(MAKE) xprop-sim xprop-case
+	$(MAKE) bench-preload bench-preload-case
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-flow
 	NUM_CORES=$(CI_JOBS) $(MAKE) flow-cases
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-early

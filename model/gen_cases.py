@@ -42,6 +42,7 @@ OP_CLEAR_CHECK = 0x17
 OP_WATCHDOG = 0x19
 OP_MESSAGE_PART = 0x1A
 OP_SEGMENT_HOLD = 0x1B
+OP_PRELOAD = 0x1C
 
 ALL_ONES = 0xFFFFFFFF
 
@@ -206,6 +207,13 @@ class Case:
         self.write(hm.REG_TABLE_ADDR, (stage << 10) | (bank << 7) | row)
         self.read(hm.REG_TABLE_LO)
         self.read(hm.REG_TABLE_HI)
+
+    # A preload writes a row behind the bank through the bench's SRAM model, so it keeps off the
+    # last two rows of the clear walk, which the bank still holds for forwarding.
+    def preload(self, stage, index, digest_value, count):
+        assert index & 0x7F < hm.ROWS - 2
+        self.model.preload(stage, index >> 7, index & 0x7F, digest_value, count)
+        self.op(OP_PRELOAD, (stage << 10) | index, 0, hm.pack_entry(digest_value, count))
 
     def read_counters(self):
         for address in self.model.counter_addresses():
@@ -1231,6 +1239,162 @@ def case_random(seed):
     return case
 
 
+# Saturation cannot be reached by traffic in a bench run, so rows are preloaded just below
+# 2**24-1 and then updated past it.
+class Placer:
+    """Picks fresh rows and flows whose rows in chosen stages are fixed."""
+
+    def __init__(self, case, keys):
+        self.case = case
+        self.keys = keys
+        self.used = set()
+
+    def index(self, stage, bank=None):
+        rng = self.case.rng
+        while True:
+            chosen = rng.randrange(hm.BANKS) if bank is None else bank
+            index = (chosen << hm.ROW_BITS) | rng.randrange(hm.ROWS - 2)
+            if (stage, index) not in self.used:
+                self.used.add((stage, index))
+                return index
+
+    def indexes(self, key):
+        value = hm.digest(key)
+        return {stage: hm.stage_index(value, self.keys[stage - 1]) for stage in range(1, hm.STAGES + 1)}
+
+    # Solve for a flow with the given rows, and retry until its other rows are fresh too.
+    def flow(self, placement, fresh=()):
+        constraints = []
+        for stage, index in placement.items():
+            constraints += KeySolver.index_constraints(self.keys[stage - 1], index)
+        for _ in range(1000):
+            key = self.case.solver.solve(constraints)
+            assert key is not None
+            rows = self.indexes(key)
+            if all((stage, rows[stage]) not in self.used and rows[stage] & 0x7F < hm.ROWS - 2
+                   for stage in fresh):
+                self.used.update((stage, rows[stage]) for stage in fresh)
+                return key, rows
+        raise AssertionError("no flow with fresh rows")
+
+    def other_digest(self, avoid):
+        while True:
+            value = self.case.rng.getrandbits(hm.DIGEST_BITS)
+            if value not in avoid:
+                return value
+
+
+def case_saturate():
+    case = Case("saturate", 111)
+    keys = case.distinct_keys(hm.STAGES)
+    case.start(keys, hm.COUNT_MAX - 1)
+    place = Placer(case, keys)
+    top = hm.COUNT_MAX
+    later = range(2, hm.STAGES + 1)
+
+    # four lanes in four banks of stage 1, from 1 to 4 below the top
+    lane_flows = []
+    for lane in range(hm.LANES):
+        key, rows = place.flow({1: place.index(1, bank=2 * lane)})
+        lane_flows.append((key, rows))
+    merged_key, merged_rows = place.flow({1: place.index(1)})
+    single_key, single_rows = place.flow({1: place.index(1)})
+
+    # stage 2 adds a carried top count to a stored top count
+    carried_key, carried_rows = place.flow({1: place.index(1), 2: place.index(2)})
+    carried_displacer, _ = place.flow({1: carried_rows[1]})
+
+    # stage 6 sum of exactly 2**24, after passing stages 2 to 5 behind residents at the top
+    last_key, last_rows = place.flow({1: place.index(1), 6: place.index(6)}, fresh=range(2, 6))
+    last_displacer, _ = place.flow({1: last_rows[1]})
+
+    # Residents at the top in stages 2 to 6 carry an equal count on, so a saturated entry leaves the
+    # table. A count one below the top leaves it too, but is not above the threshold.
+    export_flows = []
+    for _ in range(3):
+        key, rows = place.flow({1: place.index(1)}, fresh=later)
+        displacer, _ = place.flow({1: rows[1]})
+        export_flows.append((key, rows, displacer))
+
+    case.message("preload")
+    for lane, (key, rows) in enumerate(lane_flows):
+        case.preload(1, rows[1], hm.digest(key), top - 1 - lane)
+    case.preload(1, merged_rows[1], hm.digest(merged_key), top - 5)
+    case.preload(1, single_rows[1], hm.digest(single_key), top - 1)
+    case.preload(1, carried_rows[1], hm.digest(carried_key), top)
+    case.preload(2, carried_rows[2], hm.digest(carried_key), top)
+    case.preload(1, last_rows[1], hm.digest(last_key), 0x800001)
+    for stage in range(2, hm.STAGES):
+        case.preload(stage, last_rows[stage], place.other_digest({hm.digest(last_key)}), top)
+    case.preload(6, last_rows[6], hm.digest(last_key), 0x7FFFFF)
+    for (key, rows, _), count in zip(export_flows, (top - 2, top - 2, top - 2)):
+        case.preload(1, rows[1], hm.digest(key), count)
+        for stage in later:
+            case.preload(stage, rows[stage], place.other_digest({hm.digest(key)}), top)
+
+    # Updates one, two and three cycles apart saturate from each forwarding source and from the SRAM.
+    case.message("four lanes")
+    flows = tuple(case.flow(key) for key, _ in lane_flows)
+    case.segment([case.row(0xF, flows) if cycle in (0, 1, 3, 6, 7, 9) else case.row() for cycle in range(10)])
+    for key, rows in lane_flows:
+        assert case.model.entry(1, rows[1] >> 7, rows[1] & 0x7F) == hm.pack_entry(hm.digest(key), top)
+        case.read_entry(1, rows[1] >> 7, rows[1] & 0x7F)
+
+    case.message("merged pipes")
+    flow = case.flow(merged_key)
+    rows = [case.row(0xF, (flow,) * 4) for _ in range(3)]
+    rows += [case.row(), case.row(), case.row(0xF, (flow,) * 4)]
+    case.segment(rows)
+    case.read_entry(1, merged_rows[1] >> 7, merged_rows[1] & 0x7F)
+
+    case.message("one lane with gaps")
+    flow = case.flow(single_key)
+    rows = []
+    for gap in (0, 3, 1, 0):
+        rows += [case.row(4, (0, 0, flow, 0))] + [case.row() for _ in range(gap)]
+    case.segment(rows)
+    case.read_entry(1, single_rows[1] >> 7, single_rows[1] & 0x7F)
+
+    case.message("later stages")
+    case.segment([case.row(1, (case.flow(carried_displacer), 0, 0, 0)),
+                  case.row(2, (0, case.flow(last_displacer), 0, 0))])
+    assert case.model.entry(2, carried_rows[2] >> 7, carried_rows[2] & 0x7F) & top == top
+    assert case.model.entry(6, last_rows[6] >> 7, last_rows[6] & 0x7F) & top == top
+    case.read_entry(1, carried_rows[1] >> 7, carried_rows[1] & 0x7F)
+    case.read_entry(2, carried_rows[2] >> 7, carried_rows[2] & 0x7F)
+    for stage in range(1, hm.STAGES + 1):
+        case.read_entry(stage, last_rows[stage] >> 7, last_rows[stage] & 0x7F)
+
+    case.message("export")
+    sent = case.model.counters[hm.REG_EXPORT_SENT]
+    first, second, third = export_flows
+    rows = [case.row(0xF, (case.flow(first[0]),) * 4),
+            case.row(1, (case.flow(second[0]), 0, 0, 0)),
+            case.row(),
+            case.row(1, (case.flow(first[2]), 0, 0, 0)),
+            case.row(2, (0, case.flow(second[2]), 0, 0))]
+    case.segment(rows)
+    assert case.model.counters[hm.REG_EXPORT_SENT] == sent + 1
+    case.read_counters()
+
+    case.message("threshold at top")
+    case.write(hm.REG_THRESHOLD, top)
+    case.segment([case.row(0xF, (case.flow(third[0]),) * 4), case.row(),
+                  case.row(8, (0, 0, 0, case.flow(third[2])))])
+    assert case.model.counters[hm.REG_EXPORT_SENT] == sent + 1
+    for _, rows, _ in export_flows:
+        for stage in range(1, hm.STAGES + 1):
+            case.read_entry(stage, rows[stage] >> 7, rows[stage] & 0x7F)
+
+    case.message("long run")
+    flow = case.flow(merged_key)
+    case.hold(case.row(0xF, (flow,) * 4), 2000)
+    case.read_entry(1, merged_rows[1] >> 7, merged_rows[1] & 0x7F)
+    case.read_counters()
+    case.read_registers()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1244,6 +1408,7 @@ CASES = {
     "keys": case_keys,
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
+    "saturate": case_saturate,
 }
 
 

@@ -348,6 +348,11 @@ class Table:
             return False
         return all(record[1] <= self.cycle for record in self.fifo)
 
+    # Write a row directly, as a testbench does through the SRAM model of an idle table.
+    def preload(self, stage, bank, row, digest_value, count):
+        assert self.quiet()
+        self.banks[stage - 1][(bank << 7) | row] = pack_entry(digest_value & DIGEST_MASK, count & COUNT_MAX)
+
     # register port
     def entry(self, stage, bank, row):
         if not 1 <= stage <= self.stages:

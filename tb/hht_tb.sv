@@ -41,6 +41,7 @@ module hht_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h19;
   localparam logic [7:0] OP_MESSAGE_PART = 8'h1A;
   localparam logic [7:0] OP_SEGMENT_HOLD = 8'h1B;
+  localparam logic [7:0] OP_PRELOAD = 8'h1C;
 
   // register map
   localparam logic [11:0] REG_STAGES = 12'h004;
@@ -388,11 +389,21 @@ module hht_tb;
     int unsigned count;
     int unsigned seen = 0;
     bit found = 1'b0;
-    for (int index = 0; index < 6; index++) reg_read(12'(12'h010 + index), words[index]);
+    logic [31:0] rdata;
+
+    // Read into a plain variable first, because Icarus crashes on a task output into an
+    // element of an automatic array.
+    for (int index = 0; index < 6; index++) begin
+      reg_read(12'(12'h010 + index), rdata);
+      words[index] = rdata;
+    end
     for (int stage = 1; stage <= 6; stage++) begin
-      reg_read(stage_register(stage, STAGE_LANE_REQUESTS), words[6 + 3*(stage - 1)]);
-      reg_read(stage_register(stage, STAGE_LANE_LOSSES), words[7 + 3*(stage - 1)]);
-      reg_read(stage_register(stage, STAGE_CLEAR_DROPS), words[8 + 3*(stage - 1)]);
+      reg_read(stage_register(stage, STAGE_LANE_REQUESTS), rdata);
+      words[6 + 3*(stage - 1)] = rdata;
+      reg_read(stage_register(stage, STAGE_LANE_LOSSES), rdata);
+      words[7 + 3*(stage - 1)] = rdata;
+      reg_read(stage_register(stage, STAGE_CLEAR_DROPS), rdata);
+      words[8 + 3*(stage - 1)] = rdata;
     end
     for (int index = 0; offer_first(index) != '1; index++)
       if (offer_first(index) >= log_start && offer_first(index) < log_end && (!log_cut || offer_last(index) < log_cut_m))
@@ -427,6 +438,31 @@ module hht_tb;
     if (!found) fail("counters after the clear match no start of the clear that the model allows");
   endtask
 
+  // Preload a row of a bank's SRAM model. The count that saturates the table needs 2^24 updates of
+  // one flow, far more than a bench run can send. The bench keeps to the ports and only posts the
+  // request here. The module that tb/preload/hht_preload.sv binds into the bench writes the row and
+  // counts it in preload_writes, so a build without that file fails the first preload.
+  int preload_stage = 0;
+  int preload_bank = 0;
+  int preload_row = 0;
+  logic [63:0] preload_entry = '0;
+  int preload_requests = 0;
+  int preload_writes = 0;
+
+  task automatic preload(logic [13:0] table_address, logic [63:0] entry);
+    @(negedge clk);
+    preload_stage = table_address[13:10];
+    preload_bank = table_address[9:7];
+    preload_row = table_address[6:0];
+    preload_entry = entry;
+    preload_requests++;
+    @(negedge clk);
+    if (preload_writes != preload_requests)
+      fail($sformatf("preload of stage %0d bank %0d row %0d not written, build the bench with tb/preload/hht_preload.sv",
+                     preload_stage, preload_bank, preload_row));
+    reg_edge = 1'b0;
+  endtask
+
   // program
   task automatic run_program();
     logic [127:0] word;
@@ -435,6 +471,7 @@ module hht_tb;
     logic [31:0] b;
     logic [63:0] c;
     logic [31:0] rdata;
+    logic [7:0] character;
     string text = "";
     for (int pc = 0; pc < PROG_DEPTH; pc++) begin
       word = prog[pc];
@@ -475,8 +512,11 @@ module hht_tb;
         end
         OP_REG_RESET: reg_reset(a == 0 ? 5 : int'(a));
         OP_MESSAGE, OP_MESSAGE_PART: begin
-          for (int index = 14; index >= 0; index--)
-            if (word[8*index +: 8] != 0) text = {text, string'(word[8*index +: 8])};
+          // Cast a plain byte, because Icarus crashes on a cast of an indexed part select.
+          for (int index = 14; index >= 0; index--) begin
+            character = word[8*index +: 8];
+            if (character != 0) text = {text, string'(character)};
+          end
           if (op == OP_MESSAGE) begin
             $display("hht_tb: %s (cycle %0d, %0.1f ns)", text, cur_m, $realtime);
             text = "";
@@ -517,6 +557,7 @@ module hht_tb;
           log_cut = 1'b0;
         end
         OP_CLEAR_CHECK: clear_check();
+        OP_PRELOAD: preload(a[13:0], c);
         OP_WATCHDOG: begin
           watchdog_ns = real'(c);
           fork
@@ -539,14 +580,16 @@ module hht_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
+    // Icarus gives an empty string from a conditional operator on strings.
+    if (test_name == "random") case_name = $sformatf("random_%0d", seed);
+    else case_name = test_name;
     $display("hht_tb: case %s, clk %0.3f ns, reg_clk %0.1f ns", case_name, period_ns, REG_PERIOD_NS);
     $readmemh({"tests/cases/", case_name, ".prog.hex"}, prog);
     $readmemh({"tests/cases/", case_name, ".stim.hex"}, stim);
     $readmemh({"tests/cases/", case_name, ".flows.hex"}, flows);
     $readmemh({"tests/cases/", case_name, ".offers.hex"}, offers);
     $readmemh({"tests/cases/", case_name, ".extra.hex"}, extra);
-    if (prog[0][127:120] != OP_WATCHDOG) begin
+    if (prog[0][127:120] !== OP_WATCHDOG) begin
       $display("hht_tb: no case %s", case_name);
       $display("BENCH FAIL");
       $finish;
