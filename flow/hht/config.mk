@@ -8,7 +8,11 @@ export HHT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export HHT_BLOCK_DIR = $(HHT_ROOT)/flow/hht
 # The partition's own sources stay out, so hht_stage is known only by its
 # Liberty view. The package and the clock gate wrapper serve both levels.
-export VERILOG_FILES := $(shell python3 $(HHT_ROOT)/scripts/sources.py hht --without hht_stage --keep rtl/hht_pkg.sv rtl/hht_clock_gate.sv)
+# The aging revision is built from the patched copy that make aging-src writes.
+export HHT_DESIGN_SUFFIX = $(if $(filter aging,$(FLOW_VARIANT)),.aging)
+export HHT_RTL = $(if $(HHT_DESIGN_SUFFIX),build/aging/src/rtl,rtl)
+export VERILOG_FILES := $(shell python3 $(HHT_ROOT)/scripts/sources.py hht$(HHT_DESIGN_SUFFIX) --without hht_stage$(HHT_DESIGN_SUFFIX) \
+  --keep $(HHT_RTL)/hht_pkg.sv $(HHT_RTL)/hht_clock_gate.sv)
 export SDC_FILE = $(HHT_ROOT)/constraints/hht.func.sdc
 export HHT_SDC = $(SDC_FILE)
 export HHT_SCAN_FREE = 1

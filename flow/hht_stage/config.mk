@@ -6,7 +6,9 @@ export DESIGN_NAME = hht_stage
 export DESIGN_NICKNAME = hht_stage
 export HHT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export HHT_BLOCK_DIR = $(HHT_ROOT)/flow/hht_stage
-export VERILOG_FILES := $(shell python3 $(HHT_ROOT)/scripts/sources.py hht_stage)
+# The aging revision is built from the patched copy that make aging-src writes.
+export HHT_DESIGN_SUFFIX = $(if $(filter aging,$(FLOW_VARIANT)),.aging)
+export VERILOG_FILES := $(shell python3 $(HHT_ROOT)/scripts/sources.py hht_stage$(HHT_DESIGN_SUFFIX))
 export SDC_FILE = $(HHT_ROOT)/constraints/hht_stage.func.sdc
 export HHT_SDC = $(SDC_FILE)
 export HHT_SCAN_FREE = 1
