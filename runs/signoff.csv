@@ -33,15 +33,15 @@ hht_stage,bench_stage5_contention,0.0493
 hht_stage,bench_stage6_contention,0.0449
 hht_stage,bench_stages,6
 hht_stage,bench_updates_per_cycle,4
-hht_stage,cell_area_um2,5255.48
+hht_stage,cell_area_um2,5057.18
 hht_stage,core_area_um2,14595.9
 hht_stage,die_area_um2,15209.9
 hht_stage,excepted_endpoints,0
 hht_stage,exceptions,2
-hht_stage,hold_slack_ns,-0.002928
+hht_stage,hold_slack_ns,0.003933
 hht_stage,period_ns,0.943
-hht_stage,power_mw,69.2753
-hht_stage,setup_slack_ns,-0.008676
+hht_stage,power_mw,68.6732
+hht_stage,setup_slack_ns,0.003394
 hht_stage,synth_cells,28447
 hht_stage,timed_endpoints,22588
-hht_stage,wire_length_um,307340
+hht_stage,wire_length_um,306416
