@@ -5,7 +5,8 @@ The plan was reviewed against the customer's requirements before design
 work. R1 to R15 are the findings of the plan's design review, each with the
 case that failed and the fix now in the specification and the interface
 document. R16 to R18 are later cases in the register port and the power
-plan, with the fix adopted for each.
+plan, and R19 to R23 the findings of the closure budget review, with the fix
+adopted for each.
 
 Bench runs are named by their ``+test=`` argument. Flow runs that have a
 record are kept in ``runs/``.
@@ -83,7 +84,9 @@ record are kept in ``runs/``.
      - An aging walk on the priority requester restamps every row once per
        epoch. The minimum epoch period covers one walk. The aging count
        saturates at 2^22-1.
-     - Bench of the aging revision (not written yet)
+     - Aging revision: ``+test=aging_age`` (a row idle for more than four
+       epochs), ``+test=aging_walk``, ``+test=aging_timer`` (shortest
+       period), ``+test=aging_saturate`` (a count at 2^22-1 stays there)
    * - R8. Table reads could tear.
      - A 12-bit word address cannot map 6,144 two-word entries, and two bank
        reads of one entry could straddle an update.
@@ -163,13 +166,66 @@ record are kept in ``runs/``.
        loads keys.
      - ``+test=core_reset``, ``+test=keys``
    * - R18. The top's IR-drop check has no stated load for the partitions.
-     - The top saw ``hht_stage`` without power, so its 2.5% share was
-       checked without the six partitions' load (96 mW of SRAM alone).
+     - The top saw ``hht_stage`` without power, so its share was checked
+       without the six partitions' load (96 mW of SRAM alone).
      - Moderate
-     - ``hht_stage`` is given to the top's power check as a macro power of
-       its measured logic and clock power plus 16 mW of SRAM, updated for
-       each revision.
+     - The top's check takes each partition at the power of the
+       partition's own sign-off run, which includes its eight SRAMs. The
+       lower estimate given to it at first (44.8 mW a partition) is removed
+       (R21).
      - Static IR drop of the top in its whole ``signoff run``
+   * - R19. Lane hops can see 70 to 90 ps of skew inside the clock windows.
+     - A ``lane_out_`` register at 250 ps after its pin and the next
+       partition's ``lane_in_`` register at 300 ps, with the trunk's 20 ps,
+       made about 34 ps at FF against the 24 ps that a hop with no logic
+       allows. An ingress register at 470 ps against stage 1's lane inputs at
+       560 ps was worse.
+     - Serious
+     - A partition's lane registers lie within 10 ps of each other, and the
+       ingress and export registers on the lane hops within 10 ps of stage 1's
+       and stage 6's lane registers. The lane hold margin stays in the
+       partition's own port budgets.
+     - Flat hold at FF on every hop (``make flat-timing``), and the group
+       spreads of ``make clock-tree``
+   * - R20. The clock windows do not repair the top's port paths.
+     - Port budgets count from the mean arrival at the port registers, so a
+       register 90 ps before that mean loses 90 ps whatever the insertion.
+       The first pass's ingress paths would still have been about 77 ps short
+       at zero offset.
+     - Serious
+     - Each interface's port registers lie within 10 ps of their mean, with
+       the clock gates inside the balanced subtree, and the rest of the
+       shortfall is traced to its cause.
+     - The top's setup at SS and its port skew (``clocks``) in its whole
+       ``signoff run``, and the group spreads of ``make clock-tree``
+   * - R21. Nothing showed that the top meets its 1.5% share at its real
+       load.
+     - With each partition at its own 69.3 mW the top carries about 420 mW,
+       1.54 times the first pass's load, and its north strip dropped 7.59% on
+       VDD.
+     - Serious
+     - The VDD path was traced to the north strip's first rail, which no M5
+       strap reached (runs/top_ir_1.rst). The strips keep M5 and M6 straps as
+       dense as the partition's, and the M7 to M9 straps stand over the
+       partitions' middles. The partition load is taken from each partition's
+       own run, and the lower override is removed.
+     - Static IR drop of the top in its whole ``signoff run``, with its
+       ``power_mw``
+   * - R22. An area goal alone does not hold the outline.
+     - A maximum on ``die_area_um2`` passed a reshaped or smaller outline, such
+       as a partition of 72.576 x 209.52 um.
+     - Serious
+     - Goals on ``die_width_um``, ``die_height_um`` and ``die_area_um2``, each
+       at the frozen value, for both levels.
+     - Every whole ``signoff run``, and the aging revision's frozen outline
+   * - R23. The plan stated two clock budgets.
+     - The old 285 ps and 280 ps split stood beside the windows, and a trunk
+       at 280 ps met one and failed the other.
+     - Moderate
+     - The split is removed, and the windows in the specification (Clock
+       insertion and skew) are the budget, read with the late derate at
+       both ends.
+     - ``make clock-tree``
 
 Weaknesses found since
 ----------------------

@@ -584,3 +584,182 @@ reset, and the stage delays it by two more registers.
 The top sends a new ``cfg_valid`` only after the ``cfg_done`` of the one
 before. A table read waits while ``cfg_busy`` is high. A stage in reset
 ignores its ``cfg_`` and ``lane_in_`` inputs.
+
+Aging revision
+--------------
+
+The aging revision has the ports, partition ports and register addresses of
+the base revision, and everything above holds for it except what this
+section changes. It ages the table, so that a flow that was heavy in the
+past loses its count over time and a new heavy flow can displace it.
+
+Entries and counts
+~~~~~~~~~~~~~~~~~~
+
+A row holds ``{digest[39:0], stamp[1:0], count[21:0]}``. The stamp is the
+epoch in which the row was last written, and it never leaves its bank.
+Lane counts, table reads (``TABLE_LO`` bits 23:0) and export records carry
+the count with bits 23:22 zero. Counts saturate at 4,194,303 (2^22-1)
+wherever the update rules add, so a sum above it stores 4,194,303.
+``THRESHOLD`` keeps its 24 bits, and a threshold of 4,194,303 or more
+exports nothing.
+
+Every request that a bank serves, whether a lane update, a table read or a
+step of the aging walk, first ages its row. With ``E`` the epoch that the
+request sees and ``e = (E - stamp) mod 4`` the epochs elapsed, the count
+becomes ``floor(count / 2^e)``, so it is halved once per elapsed epoch and
+at most three times. The update rules then apply to the aged count as
+written above, and the row is written back with stamp ``E``. A row that a
+table read or a walk step only ages is written back with its digest, its
+aged count and stamp ``E``. Aging a row twice in one epoch halves it once,
+because the second request finds the stamp current.
+
+A row whose aged count is zero is empty. It keeps its digest, and a table
+read returns that digest with a count of zero. A lane count is never aged,
+so an entry carried out in one epoch reaches the next stage with the same
+count in the next epoch.
+
+Epoch timer
+~~~~~~~~~~~
+
+A 2-bit epoch ``EPOCH`` in the top is advanced by a timer on ``clk``. The
+timer runs whether the table is enabled or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - ``0x002``
+     - ``STATUS``
+     - R, W1C
+     - 1
+     - as above, and bit 3 ``PERIOD_REFUSED``
+   * - ``0x005``
+     - ``EPOCH_PERIOD``
+     - RW
+     - 0
+     - bits 23:0 ``PERIOD``, the epoch period in units of 256 cycles of
+       ``clk``; bits 25:24 ``EPOCH``, read only; bits 31:26 read zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PERIOD`` written
+     - Outcome
+   * - 0
+     - The timer stops and ``EPOCH`` holds. This is the reset state, so the
+       table does not age until software writes a period.
+   * - 1 to 7
+     - Refused. ``PERIOD``, the timer and ``EPOCH`` are unchanged,
+       ``PERIOD_REFUSED`` is set, and the write is acknowledged.
+   * - 8 to 16,777,215
+     - Taken, and the timer restarts. ``EPOCH`` advances every
+       256 × ``PERIOD`` cycles, from 2,048 cycles (1.93 us) to
+       4,294,967,040 cycles (about 4.05 s).
+
+Bits 31:24 of a write are ignored. Let ``W`` be the first cycle in which
+``PERIOD`` holds a value ``P`` of 8 or more after a write. ``EPOCH`` then
+takes its next value, modulo 4, in cycles ``W + 256·P·n`` for n = 1, 2 and
+so on, until the next write of ``PERIOD`` is performed. A write of the same
+value restarts the count too. An advance that falls due in cycle ``W``
+itself still happens. The timer has 32 bits, so it does not wrap before the
+longest period ends. The cycle in which a write is performed lies between
+the rise of ``reg_req`` and the rise of ``reg_ack`` and is not otherwise
+visible, so you know the phase of the timer only to within that window.
+
+Epoch in the stages
+~~~~~~~~~~~~~~~~~~~
+
+Each stage receives ``EPOCH`` on its ``epoch`` pins and registers it there.
+If ``EPOCH`` takes a new value in cycle ``A``, every stage gives the new
+epoch to the requests that it arbitrates (S2) from cycle ``A + 2`` on, and
+the old one to those arbitrated before. A descriptor presented in cycle
+``t`` reaches the arbiter of stage ``s`` in cycle ``t + 6s - 2``, so it
+sees the new epoch in stage ``s`` when ``t ≥ A + 4 - 6s``.
+
+Aging walk
+~~~~~~~~~~
+
+When its epoch changes in cycle ``A + 2`` and it is not clearing, a stage
+walks its rows. In cycle ``A + 2 + 8r``, for ``r`` from 0 to 127, the
+priority requester takes all eight banks and ages row ``r`` of each to the
+new epoch. The walk takes 1,017 cycles from its first step to its last,
+carries nothing out and exports nothing. Because the shortest period is
+2,048 cycles, a walk always ends before the next advance, every row is
+written with the current epoch once in every epoch, and a stamp never falls
+four epochs behind. A row that no lane touches for ``n`` epochs therefore
+holds ``floor(C / 2^n)`` of its count ``C`` once the n-th walk has passed
+it, and in normal operation no request finds a row more than one epoch old.
+
+At the shortest period, 128 of every 2,048 arbitration cycles of a stage
+belong to the walk (6.25%). The table still takes four descriptors every
+cycle, and only ``LANE_LOSSES`` grows.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Walk step and lanes at one stage's arbiter in one cycle
+     - The walk wins in every bank. Every valid lane of that cycle passes
+       through unchanged and is counted in ``LANE_LOSSES``.
+   * - Walk step and a table read of the same stage in one cycle
+     - The walk wins and the read is arbitrated in the next cycle. It
+       returns the row aged to the epoch of its own arbitration cycle,
+       which the walk step has not changed.
+   * - Walk step and a lane update of one row in adjacent cycles
+     - Each sees the one before it, in the order of arbitration. A lane
+       arbitrated before ``A + 2`` adds under the old epoch, and the walk
+       then halves the sum. A lane arbitrated after the step adds to the
+       halved count.
+   * - Epoch advance and updates of one row in adjacent cycles
+     - Each update sees the one before it. The first request arbitrated
+       from ``A + 2`` on halves the row once and stamps it with the new
+       epoch, and the later ones find it current.
+   * - Table read racing lane updates
+     - As above, with the returned count aged to the epoch of the read's
+       arbitration cycle.
+   * - Clear during a walk
+     - A clear stops the walk in the cycle in which the stage takes the
+       clear, and every row reads zero afterwards.
+   * - Epoch advance during a clear
+     - No walk starts for it. Every row written after the clear carries the
+       epoch current then, and the next walk comes with the next advance.
+   * - ``EPOCH_PERIOD`` write during a clear
+     - Held with ``reg_ack`` low until the clear ends, then performed.
+
+Resets in mid-epoch
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` alone
+     - ``PERIOD``, ``EPOCH``, the timer and ``PERIOD_REFUSED`` reset to 0,
+       so the timer stops. A walk stops, and the clear after the reset
+       writes every row to zero. The table does not age until software
+       writes ``PERIOD`` again.
+   * - ``rst_n`` during an ``EPOCH_PERIOD`` write
+     - If ``reg_ack`` has not risen, the write is performed once after the
+       reset and the clear, and the timer starts from it.
+   * - ``reg_rst_n`` alone
+     - The timer, ``EPOCH``, ``PERIOD`` and any walk carry on unchanged.
+   * - ``reg_rst_n`` during an ``EPOCH_PERIOD`` write
+     - The write is performed whole or not at all and is not acknowledged.
+       If it is performed, the timer restarts from it.
+
+Partition port
+~~~~~~~~~~~~~~
+
+``epoch[1:0]`` of ``hht_stage`` carries ``EPOCH`` from the top's register in
+every stage. It is registered at the pin, and the stage reads it only
+through that register.

@@ -400,58 +400,59 @@ leave tracks for the lanes.
 Clock insertion and skew
 ------------------------
 
-Insertion delay is at most 595 ps from a clock pin to every flop and SRAM, and
-skew over the flattened design is at most 100 ps, because the pipes and the
-collector are balanced to the same insertion. Both are read at SS with the 5%
-derate.
+Insertion delay is at most 595 ps from a clock pin to every flop and SRAM,
+and skew over the flattened design is at most 100 ps, because the pipes and
+the collector are balanced to the same insertion. Both are read at SS with
+the 5% late derate at both ends. The budget is given as windows rather than
+as a split of one number, and every figure below is read the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Budget
-     - With 5% derate
-   * - Top ``clk`` pin to partition clock pins
-     - 280 ps
-     - 294 ps
-   * - Partition clock pin to flops and macros
-     - 285 ps
-     - 299 ps
-   * - Total
-     - 565 ps
-     - 593 ps
-   * - Specification's limit
-     -
-     - 595 ps
+     - Window at SS with derate
+   * - Top ``clk`` pin to the six partition clock pins
+     - 220 to 260 ps, the six within 20 ps of each other
+   * - Partition clock pin to each flop and SRAM clock pin
+     - 250 to 300 ps
+   * - Top ``clk`` pin to the top's own registers
+     - 470 to 560 ps
+   * - Top ``clk`` pin to any sink, the specification's limit
+     - at most 595 ps
 
-The top's tree reaches the six partition clock pins within 20 ps of each
-other, which leaves 80 ps of the flat skew for each partition's own tree.
-The top's registers are balanced to the same 565 ps. The ingress lane
-registers and the export input registers end lane hops too, so they are held
-to the same 20 ps as the partition clock pins.
+Two groups are held tighter than the windows. A lane hop has no logic and
+fails hold at FF beyond about 24 ps of skew, so a partition's ``lane_in_``
+and ``lane_out_`` registers lie within 10 ps of each other, and the ingress
+registers that drive stage 1 and the export registers that take stage 6's
+lanes lie within 10 ps of those lane registers. The top's port budgets count
+from the mean arrival at each interface's port registers, so each
+interface's port registers lie within 10 ps of their mean, with the clock
+gates inside the balanced subtree.
 
 The partition's tree is built by the flow's tree builder from the ``clk``
-pin. The SRAM clock pins are taken off the clock net while it runs, and each
-SRAM then gets a clock buffer of its own, fed from the net above the leaf
-buffer of the nearest ungated register. The builder delays the ungated
-registers' tree to meet the clock gates' branches and overshoots, so root
-delay buffers are removed while the ungated registers' mean arrival is more
-than 15 ps after the gated registers'.
+pin with SLVT buffers, with the SRAM clock pins taken off the net. Each SRAM
+then gets a clock buffer of its own, fed from the net above the leaf buffer
+of the nearest ungated register. The builder's balancing delays are removed,
+and every leaf net is brought to 275 ps after the pin. A leaf that is more
+than 6 ps early gets a pad buffer at the highest cell above it whose leaves
+all stay inside the tolerance after the pad, so a gated subtree moves as
+one. A leaf that is late gets a faster master on the cells above it.
 
-At the top the tree builder balances the partition clock pins against the
-top's registers without the partitions' internal insertion, so the six pins
-get a trunk of their own. A repeater stands over each partition in the north
-strip and a branch buffer over each pin. Buffers are added at the head of the
-earliest branch until the six arrivals lie within 12 ps at SS. The builder
-then makes the top's own tree with the trunk disconnected, keeping the
-clock gates' branches at the depth of the ungated tree. Finally the trunk is
-hung on ``clk`` behind delay buffers until the partitions' mean insertion
-(the pins' arrival plus the midpoint of the view's internal clock latency)
-reaches the mean arrival of the top's registers.
+At the top the six partition pins get a trunk of their own: a repeater over
+each partition in the north strip and a branch buffer over each pin, padded
+until the six arrivals lie within 12 ps, then delayed at the root to 240 ps.
+The trunk is routed with twice the width and spacing. Each strip's registers
+and clock gates get a root buffer of their own, and the tree builder makes
+one subtree a strip below it and below every clock gate. Each strip's root is
+then delayed until its latest leaf meets the partitions' insertion (the pins'
+mean arrival plus the midpoint of the partition view's clock latency), and
+every earlier leaf is padded up to it as in the partition. Clock nets are
+routed on M5 and M6 in the partition and on M5 to M7 at the top.
 
-Insertion and skew are read over the flattened routed design by ``make
-clock-tree``, at SS with the derates of the functional constraints, at every
-register and SRAM clock pin of the top and the six partitions.
+Insertion, skew, the windows and the tight groups are read over the
+flattened routed design by ``make clock-tree``, at SS with the derates of
+the functional constraints, at every register and SRAM clock pin of the top
+and the six partitions.
 
 Bank-loop budget
 ----------------
@@ -580,15 +581,23 @@ because their drops add.
      - IR-drop share
      - Load
    * - ``hht_stage``
-     - 0.5%
+     - 1.5%
      - 8 macros at 2 mW each, and the partition's logic and clock
    * - ``hht``
-     - 2.5%
-     - six partitions as macro powers, and the top's logic and clock
+     - 1.5%
+     - each partition at the power of its own sign-off run, and the top's logic and clock
 
-The top's check sees each partition as a macro power of 16 mW of SRAM plus
-the partition's measured logic and clock power, which is updated for each
-revision. The 48 macros alone are taken as 96 mW.
+Most of a partition's drop lies in its M1 and M2 rails and in the stacked
+vias up to M5, where routing tracks are scarce. Its first routed grid, with
+M5 straps at 5.4 um and M6 straps at 10.8 um, dropped 1.21%, and a grid at
+half pitch that would have met the first plan's 0.5% stopped detailed
+routing. The top's drop from its M9 pins to each partition's M6 pins runs
+through thick metal in layers with spare tracks, so the top takes the same
+1.5% at about 1.5 times the first plan's load. The top's check takes each
+partition at the power of the partition's own sign-off run (69.3 mW in the
+first routed pass), so the top carries about 420 mW, and a lower figure is
+never given to it. The strips' cells drop like a partition's, so the strips
+keep M5 and M6 straps at least as dense as the partition's grid.
 
 LVT is the primary threshold voltage. SLVT is used only for timing repair
 and is limited to 28% of the cells at each level, about 7,280 cells in a
@@ -690,3 +699,195 @@ failing test, recorded in ``runs/``.
 
 The RTL changes of the first full pass, each with the report behind it, are
 listed in ``runs/rtl_changes.rst``.
+
+Aging revision
+--------------
+
+The aging revision is the final RTL drop. It makes a flow's count decay
+with time, so that a flow that was heavy long ago cannot hold a row against
+a flow that is heavy now. The interface document, Aging revision, gives
+every rule that you can see at the ports. This section is the plan behind
+it. The revision is built from the frozen base sources and patches, in the
+same outline, pins and partition outlines.
+
+Stamp and halving
+~~~~~~~~~~~~~~~~~
+
+Bits 23:22 of the stored count become a 2-bit epoch stamp, and the count
+keeps 22 bits. The SRAM word, the write-back register, the forwarding
+sources and the lanes keep their widths. Only the bank knows about the
+stamp: it strips the stamp from every entry that it sends out, so lanes,
+table reads and export records carry a plain count.
+
+The halving sits inside the bank loop, in front of the compare and the
+adder. For each of the three candidates (SRAM data, write-back register,
+older copy) the bank subtracts the candidate's stamp from the epoch
+register of the update step and shifts the count right by the difference.
+The shift is two 2:1 steps, by one bit and by two, selected by the two
+bits of the difference. The adder, the compare and the saturation then work
+on the aged count, and the write-back register takes the update step's
+epoch as its stamp. The epoch travels with each bank's request through its
+own gated registers, so that synthesis cannot merge the eight banks' copies
+into one register far from most of them.
+
+A walk step and a table read use the read path of the bank, which ages the
+row and writes it back without carrying it out, so the walk adds no request
+kind to the bank.
+
+Epoch timer and walk
+~~~~~~~~~~~~~~~~~~~~
+
+The timer and ``EPOCH`` are in the core side of the register block, and
+``EPOCH`` drives the ``epoch`` pins of all six partitions from one register
+in the north strip. The timer is a 32-bit down counter loaded with
+256 × ``PERIOD`` − 1. The units of 256 cycles give a 24-bit field a range
+from the shortest period that covers a walk to about 4 s.
+
+Each stage registers ``epoch`` at its pins. The clear sequencer, which
+already owns the priority requester for the clear walk, holds the epoch in
+force at the arbiter and starts the aging walk when the registered pins
+differ from it. The walk steps once every 8 cycles, which spreads its cost
+over the epoch instead of stopping every lane for 128 cycles in a row. A
+table read that meets a walk step waits one cycle. A clear stops the walk,
+because the rows are zero afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+     - Derivation
+   * - Walk, first step to last
+     - 1,017
+     - 127 × 8 + 1
+   * - Last write of a walk after the advance
+     - 1,021
+     - 2 to the first step, 1,016 to the last, 3 to its write
+   * - Shortest period
+     - 2,048
+     - 8 × 256, the smallest multiple of 256 that covers two walks
+   * - Walk share at the shortest period
+     - 6.25%
+     - 128 / 2,048
+
+A walk therefore ends before the next advance at any period, so no row is
+more than one epoch old when it is next read. The selections for two and
+three elapsed epochs are kept, since the customer's requirements, Final RTL
+drop, ask for up to three halvings, but in normal operation no request
+reaches them.
+
+Size and loop timing
+~~~~~~~~~~~~~~~~~~~~
+
+The base revision keeps at least 100 ps of slack on the bank loop for the
+halving. The aging revision adds the XOR and the two shift steps, about
+three gate levels, to the paths from the macro, and the adder and compare
+lose two bits. The loop must close at 943 ps at SS with 5% OCV, as the base
+does.
+
+The partition of each revision was synthesized and placed with the same
+flow settings (``make stage-synth`` to ``make stage-place-repair``) and read
+by ``make stage-timing`` on the repaired placement, at SS with ideal clocks
+and estimated parasitics, so the timing figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Aging
+   * - Cells at synthesis
+     - 28,455
+     - 31,069 (+9.2%)
+   * - Flops
+     - 5,123
+     - 5,170
+   * - Cell area at synthesis, SRAMs aside
+     - 3,920 um²
+     - 4,160 um² (+6.1%)
+   * - Utilization placed, cells and SRAMs
+     - 46.7%
+     - 50.1%
+   * - Bank loop from the SRAM
+     - +130.6 ps
+     - +47.3 ps
+   * - Bank loop from the forwarding registers
+     - +208.9 ps
+     - +82.6 ps
+   * - Worst slack
+     - +61.8 ps
+     - −29.2 ps on 154 endpoints
+
+The halving costs about 120 ps at SS on every path from the macro, which is
+more than the 100 ps that the base revision kept. The worst path runs from
+the macro through the halving and the compare into the carried entry's
+select, which the base revision had only 62 ps ahead of the clock. The
+floorplan step still holds the write-back registers to 100 ps of extra
+setup uncertainty, so repair favours the loop. Without that margin, repair
+balances the two, and the worst slack is −3.5 ps on 24 endpoints of the
+loop at 48.9% utilization. Synthesis builds the compare and the adder as
+carry chains of about twelve levels, because it takes the macro's output to
+arrive at the clock edge. The aging revision therefore does not yet close
+at placement, and its timing is open.
+
+Build
+~~~~~
+
+The base sources are never edited for the aging revision. Each change is a
+unified diff under ``eco/``: ``eco/model.patch`` for the reference model and
+its case writer, ``eco/rtl.patch`` for the RTL, and the testbench's own
+patch. ``make aging-src`` copies ``rtl/``, ``model/``, ``tb/``, ``designs/``,
+``tests/cases/`` and ``scripts/sources.py`` into ``build/aging/src/`` and
+applies every ``eco/*.patch`` there in sorted order with ``patch -p1``. A
+reject or a hunk that needs fuzz stops the build. ``make aging-cases`` then
+writes the aging revision's bench cases into ``build/aging/src/tests/cases/``
+with ``model/gen_cases.py --revision aging``, and ``make aging-lint`` reads
+the patched RTL with Verilator and compiles it with the bench in Icarus.
+
+``designs/hht.aging.json`` and ``designs/hht_stage.aging.json`` describe
+the aging revision to ``signoff`` and to ``scripts/sources.py``. Their
+files lie in ``build/aging/src/``, so run ``make aging-src`` first.
+
+Verification
+~~~~~~~~~~~~
+
+The aging bench reads its cases from ``build/aging/src/tests/cases/``. Its
+runs are named as below, and each uses the rules of the interface document,
+Aging revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=aging_age``
+     - Rows halved once per elapsed epoch before compare and add, in every
+       stage and update rule, and a row left idle for more than four epochs
+       halved once in each of them, so its stamp never wraps
+   * - ``+test=aging_repeat``
+     - A flow repeating on consecutive cycles across an epoch advance sees
+       its own count, halved exactly once
+   * - ``+test=aging_walk``
+     - Every row restamped in every epoch, lanes and table reads that meet
+       walk steps, a clear during a walk and an advance during a clear
+   * - ``+test=aging_saturate``
+     - Counts that stop at 4,194,303 in every stage and stay there until
+       the next epoch halves them
+   * - ``+test=aging_timer``
+     - ``EPOCH_PERIOD`` fields, the shortest and longest periods, refused
+       values and ``PERIOD_REFUSED``, a write of zero, a restart by a write,
+       and ``EPOCH`` read back
+   * - ``+test=aging_reset``
+     - ``rst_n`` alone and ``reg_rst_n`` alone in mid-epoch and during an
+       ``EPOCH_PERIOD`` write, and an access in the first cycle after each
+
+Runs that start from preloaded rows (``aging_age``, ``aging_repeat``,
+``aging_walk`` and ``aging_saturate``) need the bench's preload module, which
+writes the SRAM models through the hierarchy. Sign-off's bench may not reach
+inside the design, so these four run with ``make bench-preload
+REVISION=aging``, as the base revision's ``saturate`` run does. Sign-off's
+bench of the aging revision has twelve runs: ``aging_timer`` and
+``aging_reset``, and ten of the base runs (``workload``, ``latency``,
+``repeat``, ``table_race``, ``clear``, ``core_reset``, ``digest``,
+``overflow``, ``reg_reset`` and ``keys``) with cases from the aging model.
+The two random runs stay in the base revision's sign-off.
