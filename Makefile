@@ -207,7 +207,7 @@ include $(wildcard mk/*.mk)
 CI_JOBS ?= 8
 .PHONY: ci ci-cases ci-function ci-early
 
-ci: ci-cases ci-function
+ci: ci-cases ci-function ci-aging
 	$(MAKE) xprop-sim xprop-case
 	$(MAKE) bench-preload bench-preload-case
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-flow
@@ -220,6 +220,16 @@ ci-cases:
 ci-function:
 	signoff run signoff/hht_stage.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/hht_stage
 	signoff run signoff/hht.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/hht
+
+# The aging revision's patched sources, their bad inputs, and its function
+# at both levels as for the base.
+.PHONY: ci-aging
+ci-aging:
+	$(MAKE) aging-lint aging-src-cases
+	$(MAKE) aging-cases
+	signoff run signoff/hht_stage.aging.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/hht_stage.aging
+	signoff run signoff/hht.aging.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/hht.aging
+	$(MAKE) bench-preload bench-preload-case REVISION=aging
 
 # The top is held to its constraints on its synthesized netlist, which needs
 # the partition's abstract.
