@@ -187,6 +187,39 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
        strips at 12.0%; detailed routing clean after five passes (5,487,
        686, 439, 1, 0)
      - ``top_clock_1.rst``, ``signoff/pending``
+   * - ``hht_stage`` clock tree trials on the second pass's placement
+     - f8c858d
+     - clock tree, estimates
+     -
+     -
+     - flops 290.5 to 390.3 ps from the port with the builder's LVT tree,
+       307.4 to 336.5 ps with SLVT buffers balanced to 275 ps after the pin
+     - ``stage_clock_1.rst``
+   * - ``hht`` grid trace and rebuild on the first pass's layout
+     - 8dd0d92
+     - ``signoff run --only power,grid,ir``
+     -
+     -
+     - VDD 7.595% at the north strip's first rail, then 0.60% (VDD) and
+       0.62% (VSS) at 420.7 mW with the rebuilt grid
+     - ``top_ir_1.rst``
+   * - ``hht_stage`` third pass
+     - f8c858d (flow), 246502c (sign-off)
+     - GDS, whole ``signoff run``, SIGNOFF PASS
+     - +3.4 ps
+     - +3.9 ps
+     - drop 1.05% (limit 1.5%), clock slew 35.4 ps, port skew 12.8 ps,
+       68.7 mW; 34,955 cells, 50.6% of the core; detailed routing clean in
+       75 minutes (9,930, 2,027, 1,828 ... 0)
+     - ``stage_route_3.rst``
+   * - ``hht`` third pass, first detailed routing
+     - f8c858d
+     - detailed routing, stopped
+     - 
+     - 
+     - 30 "Rect Only" violations on M5 on the trunk's nets, held through
+       ten iterations; the trunk's rule doubled the M5 width
+     - ``top_route_3.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays
@@ -194,3 +227,9 @@ at 6, the lowest that the requirements allow and the nearest to 170,000.
 
 Pictures of the placed partition (``hht_stage_place.png``) and top
 (``hht_place.png``) are drawn by ``make layout-images``.
+
+Pictures of both routed levels colored by unit (``hht_stage_units.png``,
+``hht_units.png``) are drawn by ``make unit-images``. Logic that synthesis
+left unnamed takes the unit of the cells it drives, one logic level at a
+time, so unit borders in the pictures are approximate. The top's picture
+draws the partition clock trunk's routed wires.

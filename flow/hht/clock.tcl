@@ -184,8 +184,9 @@ proc hht_trunk::attach {} {
   }
   set ::hht_pin_mean $pin_mean
 
-  # keep the trunk on wide, spaced wires
-  create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+  # Keep the trunk on wide, spaced wires. M5 takes only the spacing, since a
+  # wider M5 wire at a via leaves shapes that break its rectangles-only rule.
+  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M5:M7 *2}
   foreach net [$block getNets] {
     if {[string match stage_clock_* [$net getName]]} {
       assign_ndr -ndr clock_trunk -net [$net getName]
