@@ -23,7 +23,7 @@ STAGE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht_stage/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
 .PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-place-repair stage-cts stage-route stage-finish stage-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco
 .PHONY: stage-timing stage-congestion stage-power top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image layout-images ci-flow early-stage early-top
 
 # stage partition, from synthesis to GDS and its views
@@ -31,6 +31,7 @@ stage:
 	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-abstract
 
 stage-synth:
+	$(if $(filter aging,$(REVISION)),$(MAKE) aging-src)
 	$(STAGE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-1_synth
 	python3 scripts/cell_count.py $(WORK_HOME)/reports/asap7/hht_stage/$(REVISION)/synth_stat.txt
@@ -67,9 +68,10 @@ stage-abstract:
 
 # top level, with the partition's views
 top:
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-eco
 
 top-synth:
+	$(if $(filter aging,$(REVISION)),$(MAKE) aging-src)
 	$(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-1_synth
 	python3 scripts/cell_count.py $(WORK_HOME)/reports/asap7/hht/$(REVISION)/synth_stat.txt
@@ -88,6 +90,15 @@ top-route:
 
 top-finish:
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_routed.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_routed.spef
+
+# Rebalance the top's clock leaves, and repair slew and setup, on the routed
+# database with its extracted parasitics, then write the final views again.
+top-eco:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" ECO_ODB=$(TOP_RESULTS)/6_routed.odb ECO_SPEF=$(TOP_RESULTS)/6_routed.spef \
+	  ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/hht/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds
 
 # checks
 FLOW_CHECK_ODB ?= $(STAGE_RESULTS)/3_3_place_gp.odb
@@ -174,17 +185,23 @@ all:
 	$(MAKE) stage-timing top-timing REPORT_ODB=$(STAGE_RESULTS)/6_final.odb TOP_REPORT_ODB=$(TOP_RESULTS)/6_final.odb
 	$(MAKE) layout-images
 
-# sign-off: both levels from a clean checkout to GDS, the partition's views,
-# the signoff command at each level (partition first, since the top's levels
-# check reads its run) and the project's own checks of the routed design
+# sign-off: both revisions, each with both levels from a clean checkout to
+# GDS, the partition's views, the signoff command at each level (partition
+# first, since the top's levels check reads its run), the project's own
+# checks of the routed design and the hand-off views
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-stage signoff-top own-checks
+.PHONY: signoff signoff-revision signoff-stage signoff-top own-checks
 signoff:
+	$(MAKE) signoff-revision REVISION=base
+	$(MAKE) signoff-revision REVISION=aging
+
+signoff-revision:
 	$(MAKE) stage
 	$(MAKE) signoff-stage
 	$(MAKE) top
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
+	$(MAKE) views
 
 # The aging revision has configurations of its own, with a [frozen] table
 # against the base revision's database.

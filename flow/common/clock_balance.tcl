@@ -87,8 +87,11 @@ proc hht_clock::leaves {port} {
 # Put one pad buffer in front of a clock cell (a buffer or a gate).
 proc hht_clock::pad {head master} {
   variable pad_count
-  set index [incr pad_count]
   set block [ord::get_db_block]
+  set index [incr pad_count]
+  while {[$block findInst clkpad_$index] ne "NULL"} {
+    set index [incr pad_count]
+  }
   set input [$head findITerm A]
   if {$input eq "NULL"} { set input [$head findITerm CLK] }
   set feed [$input getNet]
@@ -155,9 +158,9 @@ proc hht_clock::swap_up {inst} {
 # fits, it is used instead. A leaf more
 # than the tolerance late gets a faster master at the highest cell above it
 # whose leaves are all late, or else at its own head.
-proc hht_clock::balance {port target tolerance master step {rounds 6} {large_pad {}}} {
+proc hht_clock::balance {port target tolerance master step {rounds 6} {large_pad {}} {estimate 1}} {
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    if {$estimate} { estimate_parasitics -placement }
     set goal [expr {$target + [hht_clock::port_arrival $port]}]
     set leaves [hht_clock::leaves $port]
     set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
@@ -215,4 +218,20 @@ proc hht_clock::balance {port target tolerance master step {rounds 6} {large_pad
       $round [llength $leaves] [lindex $means 0] [lindex $means end] [dict size $pads] $swapped $goal]
     if {[dict size $pads] + $swapped == 0} break
   }
+}
+
+# A hardened block's internal clock insertion, the midpoint of the min and
+# max clock tree paths on its clk pin in a Liberty view
+proc hht_clock::view_insertion {path} {
+  set view [open $path]
+  set text [read $view]
+  close $view
+  set text [string range $text [string first {pin("clk")} $text] end]
+  foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $kind]
+    if {![regexp $pattern $text -> internal_$kind]} {
+      utl::error FLW 585 "No $kind clock tree path on clk in $path"
+    }
+  }
+  return [expr {($internal_min + $internal_max) / 2}]
 }

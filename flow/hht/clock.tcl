@@ -184,9 +184,11 @@ proc hht_trunk::attach {} {
   }
   set ::hht_pin_mean $pin_mean
 
-  # Keep the trunk on wide, spaced wires. M5 takes only the spacing, since a
-  # wider M5 wire at a via leaves shapes that break its rectangles-only rule.
-  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M5:M7 *2}
+  # Keep the trunk on wide, spaced wires. M6 and M7 take the width tables'
+  # next width (0.16 um), since twice the minimum breaks M7.W.3. M5 takes
+  # only the spacing, since a wider M5 wire at a via leaves shapes that break
+  # its rectangles-only rule.
+  create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M5:M7 *2}
   foreach net [$block getNets] {
     if {[string match stage_clock_* [$net getName]]} {
       assign_ndr -ndr clock_trunk -net [$net getName]
@@ -194,27 +196,11 @@ proc hht_trunk::attach {} {
   }
 }
 
-# The partition's internal insertion, the midpoint of its slow view's clock
-# tree paths
-proc hht_trunk::internal_insertion {} {
-  set view [open $::env(HHT_STAGE_VIEWS)/hht_stage_slow.lib]
-  set text [read $view]
-  close $view
-  set text [string range $text [string first {pin("clk")} $text] end]
-  foreach kind {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $kind]
-    if {![regexp $pattern $text -> internal_$kind]} {
-      utl::error FLW 585 "No $kind clock tree path on clk in the partition's slow view"
-    }
-  }
-  return [expr {($internal_min + $internal_max) / 2}]
-}
-
 # Delay each strip's root, and each clone that the builder made of it, until
 # its latest leaf meets the partitions' insertion, then pad every earlier leaf
 # of the top's own tree to it.
 proc hht_trunk::attach_strips {} {
-  set target [expr {$::hht_pin_mean + [hht_trunk::internal_insertion]}]
+  set target [expr {$::hht_pin_mean + [hht_clock::view_insertion $::env(HHT_STAGE_VIEWS)/hht_stage_slow.lib] + $::env(HHT_PIN_SLEW_OFFSET)}]
   utl::info FLW 588 [format "Top registers' target %.1f ps" $target]
   set roots {}
   foreach inst [[ord::get_db_block] getInsts] {

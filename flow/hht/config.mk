@@ -72,6 +72,11 @@ export HHT_SCAN_CHAINS = {clk 24 3} {reg_clk 27 1}
 export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export HHT_TRUNK_TARGET = 240
+# The partition view's clock paths start from an ideal edge at its pin. Routed,
+# the trunk's slew at the pin put the partition's sinks 251 to 286 ps after it,
+# against 241 to 282 ps in the view (runs/top_route_3.rst), so the top's
+# registers aim 10 ps past the view's midpoint.
+export HHT_PIN_SLEW_OFFSET = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
 

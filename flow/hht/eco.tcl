@@ -1,4 +1,122 @@
-# Top level timing ECO
+# Top level clock and electrical ECO
 
-source $::env(HHT_ROOT)/flow/common/eco_round.tcl
-eco_round 0
+# Rebalance the top's own clock leaves on the routed parasitics, repair slew
+# and setup there, and reroute only the nets whose cells changed. The tree
+# was balanced on placement estimates, and its routed leaves came out up to
+# 60 ps apart. ECO_ODB, ECO_SPEF and ECO_OUT name the files.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(HHT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# note every cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the partition pins' mean arrival and the top registers' target
+set times {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hht_stage"} {
+    lappend times [hht_clock::arrival [$inst findITerm clk]]
+  }
+}
+set pin_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set target [expr {$pin_mean + [hht_clock::view_insertion $::env(HHT_STAGE_VIEWS)/hht_stage_slow.lib] + $::env(HHT_PIN_SLEW_OFFSET)}]
+utl::info FLW 591 [format "Partition pins' mean %.1f ps, top registers' target %.1f ps" $pin_mean $target]
+
+# Give the trunk's rule the width tables' width on M6 and M7, which routed
+# databases built before the rule changed lack, and reroute the trunk.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets {}
+if {$trunk_rule ne "NULL"} {
+  foreach name {M6 M7} {
+    set layer_rule [$trunk_rule getLayerRule [[[ord::get_db] getTech] findLayer $name]]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [ord::microns_to_dbu 0.16]} {
+      $layer_rule setWidth [ord::microns_to_dbu 0.16]
+      foreach net [$block getNets] {
+        if {[string match stage_clock_* [$net getName]]} { dict set trunk_nets [$net getName] $net }
+      }
+    }
+  }
+}
+
+# pad the early leaves, then repair inside the routed rows
+remove_fillers
+global_route -start_incremental
+hht_clock::balance clk [expr {$target - [hht_clock::port_arrival clk]}] 5 BUFx2_ASAP7_75t_SL 20 12 {BUFx4_ASAP7_75t_L 32} 0
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 5
+detailed_placement
+
+# drop the wires of every net on a cell that is new, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set touched [dict merge $touched $trunk_nets]
+
+# Also drop the wires of every net on a cell within 2 um of a new, resized
+# or moved one. Detailed routing stops with DRT-1231 (a pin without access
+# point) on such neighbours' pins otherwise, though their nets are untouched.
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 2.0]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 592 "Rerouting [dict size $touched] nets"
+
+# reroute, fill and connect
+global_route -end_incremental
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
+  # Reroute every signal and clock net on the kept guides, as a last resort.
+  utl::warn FLW 593 "Detailed routing stopped ($message), rerouting every net"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_OUT)
