@@ -77,3 +77,6 @@ The whole ``signoff run`` of ``signoff/hht_stage.aging.toml`` passed 29
 checks, ``frozen`` among them, and failed only ``record``, since
 ``runs/signoff.csv`` had no row for the aging configuration. It was run again
 with ``--record``.
+That run ended::
+
+   SIGNOFF PASS hht_stage.aging: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -45,3 +45,25 @@ hht_stage,setup_slack_ns,0.003394
 hht_stage,synth_cells,28447
 hht_stage,timed_endpoints,22588
 hht_stage,wire_length_um,306416
+hht_stage.aging,bench_latency_cycles,40
+hht_stage.aging,bench_stage1_contention,0.1577
+hht_stage.aging,bench_stage1_grant_rate,3.199
+hht_stage.aging,bench_stage2_contention,0.0965
+hht_stage.aging,bench_stage3_contention,0.072
+hht_stage.aging,bench_stage4_contention,0.0539
+hht_stage.aging,bench_stage5_contention,0.0493
+hht_stage.aging,bench_stage6_contention,0.0449
+hht_stage.aging,bench_stages,6
+hht_stage.aging,bench_updates_per_cycle,4
+hht_stage.aging,cell_area_um2,5451.96
+hht_stage.aging,core_area_um2,14595.9
+hht_stage.aging,die_area_um2,15209.9
+hht_stage.aging,excepted_endpoints,0
+hht_stage.aging,exceptions,2
+hht_stage.aging,hold_slack_ns,0.006512
+hht_stage.aging,period_ns,0.943
+hht_stage.aging,power_mw,68.8581
+hht_stage.aging,setup_slack_ns,0.000323
+hht_stage.aging,synth_cells,31061
+hht_stage.aging,timed_endpoints,22744
+hht_stage.aging,wire_length_um,318835
