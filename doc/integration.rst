@@ -10,9 +10,10 @@ and the 48 SRAM macros inside them. It routes signals on M2 to M7 and
 carries its power grid on M8 and M9. Its ports and registers are specified
 in the interface document, and its plan and floorplan in the specification.
 
-The block is not signed off yet. Every measured figure in this guide is the
-one recorded for the first full pass of the base revision, named with the
-run that made it, and the Status section lists what is still open.
+The block is not signed off yet. Every measured figure in this guide comes
+from the third pass of the base revision (``REVISION=pass3``) and its
+sign-off runs, named with the run that made it, and the Status section lists
+what is still open.
 
 Instantiation
 -------------
@@ -125,7 +126,8 @@ flop and macro at 595 ps or less, with at most 100 ps of skew, read at SS
 with the 5% late derate over the flattened design. Balance the pipe and
 collector registers that face the block to the same insertion, because
 the port budgets below count from the mean clock arrival at the block's own
-registers. The first pass misses both limits, as the table shows.
+registers. The third pass meets the insertion and misses the skew by
+0.2 ps, as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -136,29 +138,33 @@ registers. The first pass misses both limits, as the table shows.
      - Run
    * - ``clk`` insertion, flat
      - 595 ps
-     - 731.0 ps
-     - ``make clock-tree`` on the routed levels (partition of commit
-       9a823d7, top of 95c930b)
+     - 530.0 ps
+     - ``make clock-tree`` on the routed levels of the third pass
+       (runs/top_route_3.rst), before the top's ECO
    * - ``clk`` skew, flat
      - 100 ps
-     - 213.8 ps
+     - 100.2 ps
      - as above
-   * - Spread of the six partition clock pins
-     - 20 ps
-     - 25.7 ps
+   * - The six partition clock pins
+     - 220 to 260 ps, within 20 ps
+     - 224.5 to 243.6 ps, within 19.1 ps
+     - as above
+   * - Each partition's sinks after its clock pin
+     - 250 to 300 ps
+     - 251.1 to 286.4 ps
+     - as above
+   * - The top's own registers
+     - 470 to 560 ps
+     - 429.8 to 500.1 ps
      - as above
    * - ``reg_clk`` insertion and skew, flat
      - 595 ps, 100 ps
-     - 156.5 ps, 5.9 ps
+     - 125.8 ps, 41.2 ps
      - as above
-   * - Mean ``clk`` arrival at the top's registers
-     -
-     - 643.2 ps (estimate, before routing)
-     - clock tree step at commit 95c930b, ``runs/top_clock_1.rst``
    * - Worst ``clk`` port register against the port registers' mean
      - 47.2 ps
-     - 100.0 ps (``u_export.level_q[1]``)
-     - the top's whole ``signoff run``, ``signoff/pending``
+     - 33.5 ps
+     - the top's whole ``signoff run`` (runs/signoff.csv)
 
 Both resets are active low and asynchronous at the pins. Inside, each is
 sampled by a two-flop synchronizer on its own clock, so keep both clocks
@@ -284,22 +290,17 @@ macro. The drop of your own grid to the block comes on top of it.
      - Run
    * - ``hht_stage``
      - 1.5%
-     - 1.04% on VDD, 1.21% on VSS
-     - 69.3 mW (estimate)
-     - the partition's whole ``signoff run``, with the configuration of
-       commit 5bf249d
+     - 1.05%
+     - 68.7 mW, of which the SRAMs' typical-only view gives 62.7 mW (estimate)
+     - the partition's whole ``signoff run`` of the third pass
    * - ``hht``
      - 1.5%
-     - 7.59% on VDD at (304.7, 229.2) um in the north strip
-     - 273.8 mW (estimate)
-     - the top's whole ``signoff run``, ``runs/signoff.csv``
+     - 0.57%
+     - 415.6 mW, each partition at its own run's power (estimate)
+     - the top's whole ``signoff run`` of the third pass (runs/top_ir_1.rst)
 
-Those runs were judged against the earlier split of 0.5% in a partition and
-2.5% at the top, and the top's VSS drop was within 2.5%. The top's run took
-each partition as 44.8 mW, the placed partition's 28.8 mW of logic and clock
-at TT (``runs/stage_power.rst``) plus its eight SRAMs at 2 mW. With the
-partition's own 69.3 mW the block draws about 421 mW (estimate), and the
-top's drop must be met at that load.
+The top's check takes each partition at the power of the partition's own
+sign-off run, so the block draws about 416 mW at the workload's activity.
 
 Hand-off views
 --------------
@@ -422,15 +423,14 @@ estimates:
 Status
 ------
 
-The base revision's partition and top are routed and streamed to GDS, and
-each has had a whole ``signoff run``. Neither is signed off. Every miss is
-listed in ``signoff/pending`` with its figure and cause, and the README
-gives the figures with the runs that made them. The partition outline, the
-die and the pins are frozen (the specification, RTL freeze).
-
-The base views written so far come from that first full pass: the
-partition routed at commit 9a823d7 with its sign-off run on the
-configuration of commit 5bf249d, and the top routed at commit 95c930b on
-that partition's views. The partition's second pass stopped in detailed
-routing, so a rebuild from this checkout gives a different partition, and
-its views must be written again after it.
+The base revision's partition and the aging revision's partition are signed
+off (SIGNOFF PASS), the aging one in the base's frozen outline and pins. The
+base top is routed and streamed to GDS and passes every sign-off check but
+setup, by 22.8 ps on the export hop, the slew limit on four pins, and four
+DRC markers on its clock trunk. A scripted ECO on the routed top answers
+these and has not yet completed. The aging top has not been routed to the
+end. Every miss is listed in ``signoff/pending`` with its figure and cause,
+and the README gives the figures with the runs that made them. The
+partition outline, the die and the pins are frozen (the specification, RTL
+freeze). Views are written with ``make views REVISION=pass3`` from the third
+pass.

@@ -613,6 +613,14 @@ estimates, 14,000 + 6 × 26,000 = 170,000. Each added stage adds 1,024
 entries, eight macros and six cycles of latency and leaves the throughput
 unchanged.
 
+The design turned out larger than the estimate. Placed, it was about
+6 × 30,265 + 10,798 = 192,400 cells at trial synthesis, and routed, with its
+clock trees, scan and hold and repair buffers, it is about 6 × 34,955 +
+13,900 = 223,600 cells without fill (the base revision's third pass). The
+corrected planned size is therefore about 192,000 cells as placed, at 6
+stages, the lowest count allowed and the nearest to 170,000. Seven stages
+would give about 222,000 as placed.
+
 Note that 7 or 8 stages would place 56 or 64 macros, against the 48 of the
 customer's requirements, Scope. They would also widen the die to about 574 or
 650 um (ratio 2.3 or 2.6), so the partition outline must then be re-derived

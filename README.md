@@ -7,58 +7,70 @@ hardened stage partitions (`hht_stage`) keep 6,144 entries of digest and
 24-bit count in 48 SRAM macros. Entries displaced from the last stage above a
 threshold leave on a 64-bit valid/ready stream. A request/acknowledge
 register port on its own clock sets the keys and the threshold and reads the
-table and the counters.
+table and the counters. The aging revision, the final RTL drop, stamps each
+entry with a 2-bit epoch and halves old counts inside the bank loop. It is
+built from the same sources with the patches in `eco/`, in the same outline.
 
-![Routed top, six partitions in a row](runs/hht.png)
-![Routed partition, two columns of four SRAMs](runs/hht_stage.png)
+![Routed top by unit, with the six partitions and the clock trunk](runs/hht_units.png)
 
-Both levels of the base revision are routed, filled and streamed to GDS,
-and each has had a whole `signoff run`. The design is **not signed off**.
-The partition's run ends SIGNOFF OPEN with every miss in `signoff/pending`.
-The top's whole run found 23 checks passing (DRC, LVS, equivalence, RTL
-match, gate simulation and mutants among them) and misses in crossings, ir,
-slack, clocks and electrical. Those rows were written into `signoff/pending`
-while that run went on, so it ends SIGNOFF FAIL; a run of those five checks
-alone (`--only`) afterwards finds each of them OPEN. The RTL is frozen (see the
-specification, RTL freeze).
+## Status
+
+The base revision's partition, `hht_stage`, is **signed off**: its whole
+`signoff run` ends SIGNOFF PASS (28 checks). So is the aging revision's
+partition, in the base's frozen outline and pins (SIGNOFF PASS, 29 checks,
+`frozen` among them). The top, `hht`, is **not signed off**. Its routed
+layout of the third pass passes DRC but for four markers, LVS, routing,
+equivalence, gate simulation, crossings, IR drop, hold, port skew and clocks,
+and misses setup by 22.8 ps on the export hop and the slew limit on four
+pins. A scripted ECO on the routed top (`make top-eco`) rebalances the clock
+leaves and repairs those, but its detailed routing stopped on a pin without
+an access point, so no ECO'd top has been signed off. The aging top was
+placed and its clock tree built, and was not routed to the end in time.
+Release 1.0 is not declared. Every miss stands in `signoff/pending` with its
+figure and cause.
+
+The figures below come from the flow of commit @FLOW@ run as `REVISION=pass3`
+(base) and `REVISION=aging` on 8 and 6 threads, step by step with the
+Makefile's targets, and from the sign-off runs recorded in
+`runs/signoff.csv`. Synthesis of the base partition and top was taken from
+the first pass, since the RTL and its settings had not changed. A clean
+`make signoff` from an empty `build/` has not been run end to end with this
+flow, so the README quotes these runs instead. The run table and the records
+are in `runs/`.
 
 ## Targets and results
 
-The partition figures come from the routed partition of commit 9a823d7
-(`make stage-cts stage-route stage-finish stage-abstract`, 8 threads) and
-its whole `signoff run` at commit 5bf249d. The top figures come from the top
-routed at commit 95c930b on that partition's views (`make top-place top-cts
-top-route top-finish`, 6 threads), its whole `signoff run` with the
-configuration of commit 5bf249d, and the runs named in the table.
-Commits after 9a823d7 changed the partition's clock tree, grid and margins
-(the second pass in `runs/`, stopped in detailed routing), so a rebuild from
-this checkout gives a different partition. The run table and records are in
-`runs/`.
+| Target | Specification | Base | Aging | Run |
+| --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +3.4 ps; `hht` −22.8 ps on 199 endpoints, the export hop | `hht_stage` +0.3 ps | whole `signoff run` |
+| Hold at FF | no violation | `hht_stage` +3.9 ps; `hht` +5.6 ps | `hht_stage` +6.5 ps | whole `signoff run` |
+| Bank loop slack at SS | base at least 100 ps, aging closes | 101.5 ps (SRAM read), 154.4 ps (forwarding) | 1.9 ps, 11.5 ps | `make stage-timing` on the routed partition, flow's extraction |
+| Flat timing, lane hops included | no violation | func at SS: setup −23.1 ps on 204 endpoints, all on the export hop; hops setup at least +451.9 ps; func at FF and shift clean | not run | `make flat-timing` |
+| Clock insertion, flat, SS with derate | at most 595 ps | 530.0 ps | not run | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | 100.2 ps | not run | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | 224.5 to 243.6 ps, within 19.1 ps | not run | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | 251.1 to 286.4 ps | not run | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | 429.8 to 500.1 ps | not run | `make clock-tree` |
+| Lane and port register groups | within 10 ps | lane registers 17.0 ps in each partition, ingress with stage 1 61.8 ps, export with stage 6 57.7 ps, `desc_` port registers 55.1 ps from their mean | not run | `make clock-tree` |
+| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 12.8 ps, `hht` 33.5 ps | `hht_stage` 27.3 ps | whole `signoff run` |
+| Clock slew at TT | at most 60 ps | `hht_stage` 35.4 ps, `hht` 22.9 ps | `hht_stage` 30.2 ps | whole `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC limits | `hht_stage` clean; `hht` 4 pins up to 528.9 ps against 320 ps | `hht_stage` clean | whole `signoff run` |
+| Static IR drop | 1.5% at each level | `hht_stage` 1.05%; `hht` 0.57% at 415.6 mW | `hht_stage` 1.11% | whole `signoff run` |
+| DRC, LVS, routing, antennas | clean | `hht_stage` clean; `hht` LVS and routing clean, DRC 4 markers of M7.W.3 on the clock trunk | `hht_stage` clean | whole `signoff run` |
+| Equivalence, RTL match, gate simulation | pass | pass at each level | pass | whole `signoff run` |
+| Scan chains | every flop on a chain of one clock | 28 chains, 33,009 flops, all flushed on the routed netlists | not run | `make scan-sim-stage`, `make scan-sim-top` |
+| Control outputs after reset | never unknown | known for 2,000 cycles | | `make xprop-sim` |
+| Throughput, latency | 4 updates a cycle, at most 42 cycles | 4.0, 40 | 4.0, 40 | bench in each `signoff run` |
+| Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` |
+| Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | 27 and 18 (`hht_stage`) | whole `signoff run` |
+| Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), 99.4% (`hht`) | lines 100%, branches 98.4% | whole `signoff run` |
+| Utilization | about 44% sized, aging near 47% placed | 50.6% of the partition's core routed | 48% placed, 53.3% routed | `make check-layout-stage` |
+| Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes | whole `signoff run` |
+| SLVT share | at most 28% | `hht_stage` 3.9%, `hht` 5.2% | `hht_stage` 8.3% | `make check-layout-stage`, `make check-layout-top` |
+| Cells | about 170,000 planned | 6 × 34,955 + 13,641 = 223,400 routed without fill (corrected plan about 192,000 as placed) | 39,132 a partition | `scripts/cell_classes.py`, `make check-layout-*` |
+| Hold buffers | few | `hht_stage` 4,047 (4,760 in the first pass), `hht` 2,088 (6,479) | | `scripts/cell_classes.py` |
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps | `hht_stage` −8.7 ps on 30 endpoints (lane inputs); `hht` −207.3 ps on 345 endpoints (port to gated ingress registers) | whole `signoff run` of each level |
-| Hold at FF | no violation | `hht_stage` −2.9 ps on 8 lane inputs; `hht` −15.9 ps on 1 endpoint | as above |
-| Flat timing across the hierarchy | no violation, lane hops included | func at SS: setup −238.5 ps on 346 endpoints, hold +18.6 ps; func at FF: hold −13.1 ps on 1 endpoint; lane hops setup at least +415.4 ps (SS), hold at least +43.5 ps (FF); export hop setup −99.2 ps (SS) | `make flat-timing` |
-| Bank loop slack at SS | at least 100 ps | 106.1 ps (SRAM read to write-back register), 103.4 ps (forwarding), the flow's extraction | `make stage-timing REPORT_ODB=…/6_final.odb` |
-| Clock insertion and skew at SS with derate, flat | at most 595 ps, 100 ps | 731.0 ps, 213.8 ps (`clk`); partition clock ports within 25.7 ps (budget 20); `reg_clk` 156.5 ps, 5.9 ps | `make clock-tree` |
-| Static IR drop | 0.5% partition, 2.5% top | `hht_stage` 1.04% VDD, 1.21% VSS; `hht` 7.59% VDD, VSS within its limit | whole `signoff run` |
-| DRC, LVS, equivalence, RTL match, gate simulation | clean | `hht_stage` all pass; `hht` all pass | whole `signoff run` |
-| Scan chains | every flop on a chain of one clock | `hht_stage` 4 chains of 1,280 to 1,281; `hht` 28 chains, 33,009 flops, all flushed on the routed netlists | `make scan-sim-stage`, `make scan-sim-top` |
-| Control outputs after reset | never unknown | known for 2,000 cycles with data inputs unknown | `make xprop-sim` |
-| Throughput | 4 updates per cycle | 4.0 | bench in each `signoff run` |
-| Latency, lone descriptor | at most 6 × stages + 6 = 42 cycles | 40 | bench in each `signoff run` |
-| Stage count | 6 to 8, nearest 170,000 placed cells | 6; 35,397 cells a partition and 18,605 at the top, about 231,000 routed without fill | `make check-layout-stage`, `make check-layout-top` |
-| Partition utilization | 44% at sizing | 43.8% at the first synthesis, 52.0% of the core routed (cells and SRAMs) | `make check-layout-stage` |
-| Die | about 2:1, channels at most 12 um | 524.88 × 248.4 um (130,380 um², 2.11:1), channels 10.8 um | `make check-layout-top` |
-| SLVT share | at most 28% of cells | `hht_stage` 1.3%, `hht` 7.2% | `make check-layout-stage`, `make check-layout-top` |
-| Routing layers | M6 partition, M7 top, M8 and M9 power | as specified; routing clean at both levels | whole `signoff run` |
-| Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | `signoff run`, `make ci` |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.4% (`hht`), 98.2% (`hht_stage`), in CI | `make ci` |
-
-Open items, weaknesses and mutants that survive are listed in
-`signoff/pending`, the design review document (Weaknesses found since) and
-`runs/`.
+![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
 ## Tools
 
@@ -72,15 +84,20 @@ PASS is signed off. No kit file is kept here.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: generated cases up to date, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's views, a whole `signoff run` of `hht_stage` and then of `hht`, and the own checks below |
+| `make ci` | the test command: generated cases up to date, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
+| `make signoff` | both revisions, each with both levels from a clean checkout to GDS (the top with its ECO), the partition's views, a whole `signoff run` of `hht_stage` and then of `hht`, the own checks below and the hand-off views |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
+| `make top-eco` | the top's scripted ECO on its routed database: clock leaves rebalanced on the extracted parasitics, slew and setup repaired, touched nets rerouted |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
+| `make aging-src`, `make aging-lint`, `make aging-cases` | the aging revision's sources (the base sources with `eco/*.patch` applied to a copy), their lint and their bench cases |
+| `make bench-preload` | the bench runs that preload SRAM rows (count saturation, and the aging runs with `REVISION=aging`) |
+| `make unit-images`, `make layout-images` | pictures of both routed levels, by unit and by layer |
 | `make own-checks` | scan shift simulation of both routed netlists, the four-state RTL run, layout targets of both levels, flat clock insertion and skew, flat timing |
-| `make scan-sim-cases`, `make xprop-case`, `make layout-cases`, `make clock-case`, `make flat-case`, `make flow-cases` | each own check run on its bad inputs, passing only when the check fails |
+| `make scan-sim-cases`, `make xprop-case`, `make layout-cases`, `make clock-case`, `make flat-case`, `make flow-cases`, `make views-cases`, `make aging-src-cases`, `make bench-preload-case` | each own check run on its bad inputs, passing only when the check fails |
 | `python3 model/gen_cases.py --out tests/cases` | the bench's cases from the reference model |
 
-`REVISION=name` builds and judges another flow revision. Results land in
+`REVISION=name` builds and judges another flow revision; `REVISION=aging` builds the aging revision with its own sign-off configurations. Results land in
 `build/`, which should be a link to a scratch folder.
 
 ## Contents
