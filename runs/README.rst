@@ -220,6 +220,32 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - 30 "Rect Only" violations on M5 on the trunk's nets, held through
        ten iterations; the trunk's rule doubled the M5 width
      - ``top_route_3.rst``
+   * - ``hht`` third pass
+     - f8c858d with f05cbcc (flow), cd2c4f3 (sign-off)
+     - GDS, whole ``signoff run``
+     - −22.8 ps, 199 endpoints (export hop)
+     - +5.6 ps
+     - drop 0.57% at 415.6 mW, port skew 33.5 ps, clock slew 22.9 ps; 4 pins
+       at up to 528.9 ps of slew; DRC 4 markers of M7.W.3; flat insertion
+       530.0 ps, skew 100.2 ps; 13,641 cells, 2,088 hold buffers; detailed
+       routing clean in 23 minutes
+     - ``top_route_3.rst``
+   * - ``hht`` third pass, ECO (``make top-eco``)
+     - cd2c4f3
+     - detailed routing of the ECO, stopped
+     - 
+     - 
+     - leaves rebalanced to 478.8 to 497.3 ps, 20 slew buffers; detailed
+       routing stopped twice with DRT-1231 on ``u_reg_front.front_addr[3]``
+     - ``top_route_3.rst``
+   * - ``hht_stage`` aging revision
+     - cd2c4f3 (flow), 5a6d2f3 (sign-off)
+     - GDS, whole ``signoff run``, SIGNOFF PASS
+     - +0.3 ps
+     - +6.5 ps
+     - bank loop +1.9 ps; drop 1.11%, 68.9 mW; 39,132 cells, 48% placed and
+       53.3% routed; ``frozen`` passes
+     - ``aging_stage_1.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays
