@@ -73,3 +73,52 @@ The target counts 10 ps past the partition view's mean clock path, because
 the view's paths start from an ideal edge at the pin, while the routed trunk's
 slew put the partition's sinks 251 to 286 ps after it against 241 to 282 ps in
 the view.
+
+The ECO's detailed routing stopped twice on the same pin::
+
+   [ERROR DRT-1231] Pin u_reg_front.front_addr\[3\]$_DFF_P_/SE does not have access point
+
+Nothing near that flop had moved. Its scan enable net was among the nets
+marked for rerouting, and in an incremental run the router computes pin
+access again for every pin on such a net. Dropping the wires of every net
+within 2 um of a changed cell (5,067 nets) did not help. The fallback, which
+drops every signal and clock wire and routes again on the kept guides, got
+past pin access but ended after 64 iterations with 241 violations (94 metal
+spacing, 89 end-of-line keep-out and 22 shorts, most on M2)::
+
+   [INFO DRT-0195] Start 64th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 241.
+
+The ECO's database was set aside, and the top stays at the routed database
+from before the ECO, with its misses in ``signoff/pending``. The ECO stage
+stays in the flow (``make top-eco``) as written. Routing the ECO's changes
+needs the flow's own detailed routing settings, or fewer changes: the slew
+repair alone touched 28 long nets and the leaf pads 50 leaves.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Third pass
+   * - Setup at SS
+     - −207.3 ps, 345 endpoints
+     - −22.8 ps, 199 endpoints
+   * - Hold at FF
+     - −15.9 ps
+     - +5.6 ps
+   * - Port skew at SS
+     - 100.0 ps
+     - 33.5 ps
+   * - IR drop
+     - 7.59% at 273.8 mW
+     - 0.57% at 415.6 mW
+   * - Flat insertion, skew
+     - 731.0 ps, 213.8 ps
+     - 530.0 ps, 100.2 ps
+   * - Cells without fill, hold buffers
+     - 18,498, 6,479
+     - 13,641, 2,088

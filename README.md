@@ -18,43 +18,43 @@ built from the same sources with the patches in `eco/`, in the same outline.
 The base revision's partition, `hht_stage`, is **signed off**: its whole
 `signoff run` ends SIGNOFF PASS (28 checks). So is the aging revision's
 partition, in the base's frozen outline and pins (SIGNOFF PASS, 29 checks,
-`frozen` among them). The top, `hht`, is **not signed off**. Its routed
-layout of the third pass passes DRC but for four markers, LVS, routing,
-equivalence, gate simulation, crossings, IR drop, hold, port skew and clocks,
-and misses setup by 22.8 ps on the export hop and the slew limit on four
+`frozen` among them). The top, `hht`, is **not signed off** in either
+revision. The base top of the third pass passes LVS, routing, equivalence,
+gate simulation, crossings, IR drop, hold, port skew and clock checks, and
+misses setup by 22.8 ps on the export hop, the slew limit on four pins and
+DRC by four markers on its clock trunk. The aging top, routed on the aging
+partition's views, misses setup by 29.5 ps on the same hop and slew on four
 pins. A scripted ECO on the routed top (`make top-eco`) rebalances the clock
-leaves and repairs those, but its detailed routing stopped on a pin without
-an access point, so no ECO'd top has been signed off. The aging top was
-placed and its clock tree built, and was not routed to the end in time.
-Release 1.0 is not declared. Every miss stands in `signoff/pending` with its
-figure and cause.
+leaves and repairs those misses, but its detailed routing did not converge
+(241 violations), so it was set aside. Release 1.0 is not declared. Every
+miss stands in `signoff/pending` with its figure and cause.
 
-The figures below come from the flow of commit @FLOW@ run as `REVISION=pass3`
-(base) and `REVISION=aging` on 8 and 6 threads, step by step with the
-Makefile's targets, and from the sign-off runs recorded in
-`runs/signoff.csv`. Synthesis of the base partition and top was taken from
-the first pass, since the RTL and its settings had not changed. A clean
-`make signoff` from an empty `build/` has not been run end to end with this
-flow, so the README quotes these runs instead. The run table and the records
-are in `runs/`.
+The figures below come from the flow of commit cd2c4f3 run as `REVISION=pass3`
+(base) and `REVISION=aging`, on 8 threads (6 and 4 for the aging levels),
+step by step with the Makefile's targets, and from the sign-off runs recorded
+in `runs/signoff.csv`. Synthesis of the base partition and top was taken from
+the first pass, since the RTL and its settings had not changed. A clean `make
+signoff` from an empty `build/` has not been run end to end with this flow,
+so the README quotes these runs instead. The run table and the records are in
+`runs/`, with the worst paths of each level in `runs/worst_paths.rst`.
 
 ## Targets and results
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +3.4 ps; `hht` −22.8 ps on 199 endpoints, the export hop | `hht_stage` +0.3 ps | whole `signoff run` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +3.4 ps; `hht` −22.8 ps on 199 endpoints, the export hop | `hht_stage` +0.3 ps; `hht` −29.5 ps on 15 endpoints, the export hop | whole `signoff run` |
 | Hold at FF | no violation | `hht_stage` +3.9 ps; `hht` +5.6 ps | `hht_stage` +6.5 ps | whole `signoff run` |
 | Bank loop slack at SS | base at least 100 ps, aging closes | 101.5 ps (SRAM read), 154.4 ps (forwarding) | 1.9 ps, 11.5 ps | `make stage-timing` on the routed partition, flow's extraction |
 | Flat timing, lane hops included | no violation | func at SS: setup −23.1 ps on 204 endpoints, all on the export hop; hops setup at least +451.9 ps; func at FF and shift clean | not run | `make flat-timing` |
-| Clock insertion, flat, SS with derate | at most 595 ps | 530.0 ps | not run | `make clock-tree` |
-| Clock skew, flat | at most 100 ps | 100.2 ps | not run | `make clock-tree` |
-| Partition clock pins | 220 to 260 ps, within 20 ps | 224.5 to 243.6 ps, within 19.1 ps | not run | `make clock-tree` |
-| Partition sinks after the pin | 250 to 300 ps | 251.1 to 286.4 ps | not run | `make clock-tree` |
-| Top's own registers | 470 to 560 ps | 429.8 to 500.1 ps | not run | `make clock-tree` |
-| Lane and port register groups | within 10 ps | lane registers 17.0 ps in each partition, ingress with stage 1 61.8 ps, export with stage 6 57.7 ps, `desc_` port registers 55.1 ps from their mean | not run | `make clock-tree` |
+| Clock insertion, flat, SS with derate | at most 595 ps | 530.0 ps | 543.8 ps | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | 100.2 ps | 106.9 ps | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | 224.5 to 243.6 ps, within 19.1 ps | 232.4 to 254.5 ps, within 22.1 ps | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | 251.1 to 286.4 ps | 238.6 to 289.3 ps | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | 429.8 to 500.1 ps | 436.9 to 516.4 ps | `make clock-tree` |
+| Lane and port register groups | within 10 ps | lane registers 17.0 ps in each partition, ingress with stage 1 61.8 ps, export with stage 6 57.7 ps, `desc_` port registers 55.1 ps from their mean | lane registers 33.1 ps, ingress with stage 1 68.4 ps, export with stage 6 63.1 ps | `make clock-tree` |
 | Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 12.8 ps, `hht` 33.5 ps | `hht_stage` 27.3 ps | whole `signoff run` |
 | Clock slew at TT | at most 60 ps | `hht_stage` 35.4 ps, `hht` 22.9 ps | `hht_stage` 30.2 ps | whole `signoff run` |
-| Slew, capacitance, fanout | Liberty and SDC limits | `hht_stage` clean; `hht` 4 pins up to 528.9 ps against 320 ps | `hht_stage` clean | whole `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC limits | `hht_stage` clean; `hht` 4 pins up to 528.9 ps against 320 ps | `hht_stage` clean; `hht` 4 pins up to 542.2 ps | whole `signoff run` |
 | Static IR drop | 1.5% at each level | `hht_stage` 1.05%; `hht` 0.57% at 415.6 mW | `hht_stage` 1.11% | whole `signoff run` |
 | DRC, LVS, routing, antennas | clean | `hht_stage` clean; `hht` LVS and routing clean, DRC 4 markers of M7.W.3 on the clock trunk | `hht_stage` clean | whole `signoff run` |
 | Equivalence, RTL match, gate simulation | pass | pass at each level | pass | whole `signoff run` |
