@@ -107,8 +107,9 @@ PASS is signed off. No kit file is kept here.
 | `doc/` | specification, interface (ports and registers), design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM's simulation model |
 | `tb/`, `model/`, `tests/cases/` | testbench, scan and four-state benches, cell models written here, Python reference model and case generator, generated cases and the own checks' bad inputs |
+| `eco/` | the aging revision's RTL, model and bench changes as patches on the base sources |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | setup, floorplan, pin, grid, scan, clock and ECO scripts for each level |
+| `flow/` | setup, floorplan, pin, grid, scan and clock scripts for each level, and the top's ECO |
 | `scripts/`, `mk/` | the project's own checks and reports, and their make targets |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `runs/` | run table, run records, the sign-off figures and layout pictures |
