@@ -9,20 +9,20 @@ hht,bench_stage5_contention,0.0493
 hht,bench_stage6_contention,0.0449
 hht,bench_stages,6
 hht,bench_updates_per_cycle,4
-hht,cell_area_um2,2548.77
+hht,cell_area_um2,2092.03
 hht,core_area_um2,128715
 hht,die_area_um2,130380
 hht,excepted_endpoints,976
 hht,exceptions,16
-hht,hold_slack_ns,-0.015879
+hht,hold_slack_ns,0.005598
 hht,latency_slack_cycles,2
 hht,max_delays_ns,4.943
 hht,period_ns,0.943
-hht,power_mw,273.813
-hht,setup_slack_ns,-0.207275
+hht,power_mw,415.578
+hht,setup_slack_ns,-0.022814
 hht,synth_cells,9879
 hht,timed_endpoints,12954
-hht,wire_length_um,210540
+hht,wire_length_um,190899
 hht_stage,bench_latency_cycles,40
 hht_stage,bench_stage1_contention,0.1577
 hht_stage,bench_stage1_grant_rate,3.199
