@@ -19,9 +19,9 @@ The base revision's partition, `hht_stage`, is **signed off**: its whole
 `signoff run` ends SIGNOFF PASS (28 checks). So is the aging revision's
 partition, in the base's frozen outline and pins (SIGNOFF PASS, 29 checks,
 `frozen` among them). The top, `hht`, is **not signed off** in either
-revision. The base top of the third pass passes LVS, routing, equivalence,
-gate simulation, crossings, IR drop, hold, port skew and clock checks, and
-misses setup by 22.8 ps on the export hop, the slew limit on four pins and
+revision. The base top of the third pass ends SIGNOFF OPEN: it passes 26 checks, LVS,
+routing, equivalence, gate simulation, crossings, IR drop, hold, port skew and
+clocks among them, and misses setup by 22.8 ps on the export hop, the slew limit on four pins and
 DRC by four markers on its clock trunk. The aging top, routed on the aging
 partition's views, misses setup by 29.5 ps on the same hop and slew on four
 pins. A scripted ECO on the routed top (`make top-eco`) rebalances the clock
