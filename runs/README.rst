@@ -246,6 +246,14 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - bank loop +1.9 ps; drop 1.11%, 68.9 mW; 39,132 cells, 48% placed and
        53.3% routed; ``frozen`` passes
      - ``aging_stage_1.rst``
+   * - ``hht`` aging revision
+     - cd2c4f3 (flow), this commit (sign-off)
+     - GDS, whole ``signoff run`` (DRC unfinished)
+     - −29.5 ps, 15 endpoints (export hop)
+     - met
+     - slew on 4 pins up to 542.2 ps; ``frozen`` passes; flat insertion
+       543.8 ps, skew 106.9 ps; 14,227 cells
+     - ``aging_stage_1.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

@@ -80,3 +80,26 @@ with ``--record``.
 That run ended::
 
    SIGNOFF PASS hht_stage.aging: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Top
+---
+
+The aging top was built on the aging partition's views with ``make top-synth
+top-floorplan top-place top-cts top-route top-finish REVISION=aging`` (2 and
+4 threads). Detailed routing ended with no violation. Its ECO was stopped,
+since the base top's ECO had not converged (runs/top_route_3.rst). Its whole
+``signoff run`` (``signoff/hht.aging.toml``, ``-j 5``) passed ``frozen``
+against the base top's database, LVS, routing, equivalence, gate simulation,
+crossings, IR drop, clocks, coverage and mutants, among 25 checks, and
+failed:
+
+- setup at SS, −29.5 ps on 15 endpoints, from ``u_stage6/lane_out_*`` to the
+  export's clock gate enables;
+- slew on 4 pins up to 542.2 ps (``wire4192/A``, ``wire4194/A``), the same
+  long north-strip wires as in the base top.
+
+Their pending rows were written while the run went on, so it marks both
+FAIL rather than OPEN. Its DRC had not finished when this record was
+written. ``make clock-tree REVISION=aging`` read a flat insertion of
+543.8 ps and a skew of 106.9 ps, and ``make flat-timing REVISION=aging``
+found the export hop 29.4 ps short, as the base top.

@@ -23,8 +23,9 @@ revision. The base top of the third pass ends SIGNOFF OPEN: it passes 26 checks,
 routing, equivalence, gate simulation, crossings, IR drop, hold, port skew and
 clocks among them, and misses setup by 22.8 ps on the export hop, the slew limit on four pins and
 DRC by four markers on its clock trunk. The aging top, routed on the aging
-partition's views, misses setup by 29.5 ps on the same hop and slew on four
-pins. A scripted ECO on the routed top (`make top-eco`) rebalances the clock
+partition's views, passes `frozen`, LVS, routing, IR drop and clocks and
+misses setup by 29.5 ps on the same hop and slew on four pins; its DRC had
+not finished when this was written. A scripted ECO on the routed top (`make top-eco`) rebalances the clock
 leaves and repairs those misses, but its detailed routing did not converge
 (241 violations), so it was set aside. Release 1.0 is not declared. Every
 miss stands in `signoff/pending` with its figure and cause.
