@@ -23,7 +23,7 @@ STAGE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht_stage/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
 .PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-place-repair stage-cts stage-route stage-finish stage-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-clock-leaves
 .PHONY: stage-timing stage-congestion stage-power top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image layout-images ci-flow early-stage early-top
 
 # stage partition, from synthesis to GDS and its views
@@ -68,7 +68,7 @@ stage-abstract:
 
 # top level, with the partition's views
 top:
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-eco
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish
 
 top-synth:
 	$(if $(filter aging,$(REVISION)),$(MAKE) aging-src)
@@ -95,6 +95,9 @@ top-finish:
 
 # Rebalance the top's clock leaves, and repair slew and setup, on the routed
 # database with its extracted parasitics, then write the final views again.
+# Not part of top: its detailed routing did not converge on the third pass
+# (runs/top_route_3.rst), and the tree and the long nets are now mended
+# before routing.
 top-eco:
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" ECO_ODB=$(TOP_RESULTS)/6_routed.odb ECO_SPEF=$(TOP_RESULTS)/6_routed.spef \
 	  ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/hht/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
@@ -161,6 +164,15 @@ top-congestion:
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_REPORT_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(notdir $(basename $(TOP_REPORT_ODB))) run
 
+# the top's clock leaves on placement estimates (4_cts) and on the routed
+# parasitics (6_final), side by side
+top-clock-leaves:
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_RESULTS)/4_cts.odb LEAF_SPEF= \
+	  LEAF_OUT=$(TOP_RESULTS)/clock_leaves_estimate.txt RUN_SCRIPT=$(CURDIR)/scripts/clock_leaves.tcl RUN_LOG_NAME_STEM=clock_leaves_estimate run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_RESULTS)/6_final.odb LEAF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  LEAF_OUT=$(TOP_RESULTS)/clock_leaves_routed.txt RUN_SCRIPT=$(CURDIR)/scripts/clock_leaves.tcl RUN_LOG_NAME_STEM=clock_leaves_routed run
+	python3 scripts/clock_leaves.py $(TOP_RESULTS)/clock_leaves_estimate.txt $(TOP_RESULTS)/clock_leaves_routed.txt
+
 check-floorplan-top:
 	python3 scripts/check_floorplan.py --config flow/hht/config.mk --odb $(TOP_FLOORPLAN_ODB)
 
@@ -226,6 +238,7 @@ CI_JOBS ?= 8
 
 ci: ci-cases ci-function ci-aging
 	$(MAKE) xprop-sim xprop-case
+	$(MAKE) rebuild-compare-case
 	$(MAKE) bench-preload bench-preload-case
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-flow
 	NUM_CORES=$(CI_JOBS) $(MAKE) flow-cases

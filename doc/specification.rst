@@ -320,6 +320,13 @@ strips around the row.
      - 12 um (estimate)
      - scan routing and ``scan_`` pins
 
+The partitions route to M6, so the top crosses them only on M7 and can place
+no cell over them. A net whose pins lie on opposite sides of the row, north
+against south or west against east, more than 100 um apart, is therefore
+buffered around the row through the nearer strip, with a repeater every
+60 um, and never as one span over it: such spans of 220 um broke the slew
+limit at up to 529 ps in the third pass.
+
 The sizes below are derived from the estimates of the customer's
 requirements, Estimates, and are reset by trial synthesis. The outline is
 fixed at RTL freeze. Utilization counts the macros.
@@ -441,10 +448,14 @@ one. A leaf that is late gets a faster master on the cells above it.
 At the top the six partition pins get a trunk of their own: a repeater over
 each partition in the north strip and a branch buffer over each pin, padded
 until the six arrivals lie within 12 ps, then delayed at the root to 240 ps.
-The trunk is routed with twice the width and spacing. Each strip's registers
-and clock gates get a root buffer of their own, and the tree builder makes
-one subtree a strip below it and below every clock gate. Each strip's root is
-then delayed until its latest leaf meets the partitions' insertion (the pins'
+The trunk's root and spine nets are routed with twice the spacing and the
+width tables' next width. Each strip's registers and clock gates get a root
+buffer of their own, fed from the clock port through repeaters every 60 um
+along the north strip and down its own strip, so that no clock span above a
+root is longer than the trunk's and the placement estimate that the tree is
+balanced on holds once routed. The tree builder makes one subtree a strip
+below each root and below every clock gate. Each strip's root is then
+delayed until its latest leaf meets the partitions' insertion (the pins'
 mean arrival plus the midpoint of the partition view's clock latency), and
 every earlier leaf is padded up to it as in the partition. Clock nets are
 routed on M5 and M6 in the partition and on M5 to M7 at the top.

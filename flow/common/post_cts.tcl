@@ -12,13 +12,15 @@ if {[info exists ::env(HHT_CLOCK_TARGET)]} {
 }
 
 # Hang the partitions' clock trunk on clk at its target, then delay and
-# balance the strips' subtrees to the partitions' insertion.
+# balance the strips' subtrees to the partitions' insertion, and buffer the
+# long nets across the partition row around it.
 if {[info commands hht_trunk::attach] ne ""} {
   set ::clock_tree_built 1
   read_sdc $::env(HHT_SDC)
   hht_clock::remove_delay_buffers
   hht_trunk::attach
   hht_trunk::attach_strips
+  hht_detour::run
 }
 
 # Read the constraints again now that the tree is built, so the port budgets

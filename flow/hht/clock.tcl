@@ -4,6 +4,7 @@
 # default for clock nets.
 set_wire_rc -clock -layer M5
 source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
+source $::env(HHT_BLOCK_DIR)/detour.tcl
 
 # The tree builder balances the partitions' clock pins against the top's
 # registers without their internal insertion, so it delays the partitions by
@@ -134,6 +135,9 @@ foreach iterm [$clock_net getITerms] {
 }
 set ::hht_strip_roots {}
 set tree_nets {}
+set feed_y [expr {$spine_y + 2160}]
+set feed_step [expr {60 * [$block getDbUnitsPerMicron]}]
+set feeds 0
 dict for {strip iterms} $strips {
   set sum_x 0
   set sum_y 0
@@ -143,8 +147,22 @@ dict for {strip iterms} $strips {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $iterms]
-  set net [hht_trunk::buffer strip_clock_root_$strip BUFx16f_ASAP7_75t_SL \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}] $clock_net]
+  set root_x [expr {$sum_x / $count}]
+  set root_y [expr {$sum_y / $count}]
+  # The root is fed from the port by repeaters along the north strip and down
+  # its own strip. Unbuffered, the feeds to the west and east roots were
+  # 360 um long, and their delay read 41 to 61 ps more on placement's
+  # estimate than routed, which put those strips' registers early by as much
+  # (runs/top_clock_3.rst). Short spans read alike on both.
+  if {$strip eq "south"} {
+    utl::error FLW 590 "The south strip has clock pins, and no feed path is planned for it"
+  }
+  set feed $clock_net
+  foreach stop [hht_detour::stops [list [list $port_x $feed_y] [list $root_x $feed_y] [list $root_x $root_y]] $feed_step] {
+    lassign $stop x y
+    set feed [hht_trunk::buffer strip_clock_feed_${strip}_[incr feeds] BUFx16f_ASAP7_75t_L $x $y $feed]
+  }
+  set net [hht_trunk::buffer strip_clock_root_$strip BUFx16f_ASAP7_75t_SL $root_x $root_y $feed]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net

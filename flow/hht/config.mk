@@ -70,7 +70,11 @@ export HHT_SCAN_CHAINS = {clk 24 3} {reg_clk 27 1}
 # subtree of their own, delayed and balanced to the pins' mean plus the
 # partition's insertion (runs/top_clock_2.rst).
 export PRE_CTS_TCL = $(HHT_BLOCK_DIR)/clock.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The builder's own rule (double spacing on its subtrees' root nets) is left
+# off: with 68 such nets beside the trunk's in the north strip, global routing
+# of the aging top stopped with GRT-0228, an edge's usage below zero
+# (runs/top_route_4.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export HHT_TRUNK_TARGET = 240
 # The partition view's clock paths start from an ideal edge at its pin. Routed,
 # the trunk's slew at the pin put the partition's sinks 251 to 286 ps after it,
@@ -79,6 +83,12 @@ export HHT_TRUNK_TARGET = 240
 export HHT_PIN_SLEW_OFFSET = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
+
+# Nets whose pins lie on opposite sides of the partition row, more than
+# 100 um apart, are buffered around it every 60 um before repair (detour.tcl).
+export HHT_DETOUR_MIN = 100
+export HHT_DETOUR_STEP = 60
+export HHT_DETOUR_BUFFER = BUFx8_ASAP7_75t_L
 
 # routing
 export HHT_CLOCK_LAYERS = M5-M7
