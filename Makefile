@@ -22,13 +22,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht_stage/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
+.PHONY: stage-eco
 .PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-place-repair stage-cts stage-route stage-finish stage-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-clock-leaves
 .PHONY: stage-timing stage-congestion stage-power top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image layout-images ci-flow early-stage early-top
 
 # stage partition, from synthesis to GDS and its views
 stage:
-	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-abstract
+	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-eco stage-abstract
 
 stage-synth:
 	$(if $(filter aging,$(REVISION)),$(MAKE) aging-src)
@@ -58,6 +59,18 @@ stage-route:
 
 stage-finish:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Slew ECO on the routed partition: a driver whose load pin lies within 10 ps
+# of the specification's 320 ps limit on the flow's extraction is swapped to
+# its SLVT twin, which moves no cell and no wire; the final views and the GDS
+# are then written again. A clean rebuild of the partition missed the limit
+# by up to 3.1 ps on one scan enable net after the flow had met it with a
+# 20 ps margin (runs/stage_route_4.rst).
+stage-eco:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" ECO_ODB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SPEF=$(STAGE_RESULTS)/6_final.spef \
+	  ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/slew_eco.tcl RUN_LOG_NAME_STEM=6_2_slew_eco run
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds
 
 # Write the partition's views from the placed database, one corner a session.
 stage-abstract:
