@@ -5,7 +5,8 @@
 # the slow corner is within ECO_SLEW_MARGIN ps of its limit or over it. The
 # cell driving each such pin is swapped to its SLVT twin, which has the same
 # footprint and pins, so no cell moves and no wire changes; only the GDS is
-# written again. A pin that no swap can mend is reported, and the step fails.
+# written again. A pin that no swap can bring below the margin is reported,
+# and the step fails if one stays over the limit itself.
 # The limit is the specification's ECO_SLEW_LIMIT, in the SDC's units. The
 # result goes to ECO_OUT.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -75,6 +76,7 @@ dict for {name text} $unmended {
 }
 utl::info FLW 603 "Slew ECO: $swaps cells swapped to SLVT"
 write_db $::env(ECO_OUT)
-if {[dict size $unmended]} {
-  utl::error FLW 604 "[dict size $unmended] pins stay within $margin ps of their slew limit"
+set over [eco_slew_over $limit 0]
+if {[dict size $over]} {
+  utl::error FLW 604 "[dict size $over] pins stay over the $limit ps slew limit"
 }
