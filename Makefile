@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht_stage/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
-.PHONY: stage-eco
+.PHONY: stage-eco top-vt-eco
 .PHONY: stage top stage-synth stage-floorplan stage-place stage-global-place stage-place-repair stage-cts stage-route stage-finish stage-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-clock-leaves
 .PHONY: stage-timing stage-congestion stage-power top-timing top-congestion flow-check flow-cases check-floorplan check-floorplan-top layout-image layout-images ci-flow early-stage early-top
@@ -60,17 +60,23 @@ stage-route:
 stage-finish:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Slew ECO on the routed partition: a driver whose load pin lies within 10 ps
-# of the specification's 320 ps limit on the flow's extraction is swapped to
-# its SLVT twin, which moves no cell and no wire; the final views and the GDS
-# are then written again. A clean rebuild of the partition missed the limit
-# by up to 3.1 ps on one scan enable net after the flow had met it with a
-# 20 ps margin (runs/stage_route_4.rst).
+# Slew and hold ECO on a routed level (flow/common/vt_eco.tcl): a driver
+# whose load pin lies within 10 ps of the specification's 320 ps slew limit
+# on the flow's extraction is swapped to its SLVT twin, and so are the clock
+# pads above a register whose hold slack is under 2 ps, where setup allows.
+# No cell moves and no wire changes; the final views and the GDS are then
+# written again. A clean rebuild of the partition missed the slew limit by up
+# to 3.1 ps on one scan enable net, and the fourth pass's top missed hold by
+# 8 ps on one scan path, each after the flow had met it with its margins
+# (runs/stage_route_4.rst, runs/top_route_4.rst).
+define vt_eco
+	$(1) DONT_USE_CELLS="$(DONT_USE)" ECO_ODB=$(2)/6_1_fill.odb ECO_SPEF=$(2)/6_final.spef ECO_OUT=$(2)/6_1_fill.odb \
+	  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=2 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_2_vt_eco run
+	$(1) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds
+endef
 stage-eco:
-	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" ECO_ODB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SPEF=$(STAGE_RESULTS)/6_final.spef \
-	  ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/slew_eco.tcl RUN_LOG_NAME_STEM=6_2_slew_eco run
-	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds
+	$(call vt_eco,$(STAGE_FLOW),$(STAGE_RESULTS))
 
 # Write the partition's views from the placed database, one corner a session.
 stage-abstract:
@@ -81,7 +87,7 @@ stage-abstract:
 
 # top level, with the partition's views
 top:
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-vt-eco
 
 top-synth:
 	$(if $(filter aging,$(REVISION)),$(MAKE) aging-src)
@@ -105,6 +111,9 @@ top-finish:
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_routed.odb
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_routed.spef
+
+top-vt-eco:
+	$(call vt_eco,$(TOP_FLOW),$(TOP_RESULTS))
 
 # Rebalance the top's clock leaves, and repair slew and setup, on the routed
 # database with its extracted parasitics, then write the final views again.

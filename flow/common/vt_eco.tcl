@@ -1,0 +1,161 @@
+# Slew and hold ECO on a routed database by threshold-voltage swaps
+
+# Reads the routed database ECO_ODB with the flow's extracted parasitics
+# ECO_SPEF and the functional constraints, and lists every pin whose slew at
+# the slow corner is within ECO_SLEW_MARGIN ps of its limit or over it. The
+# cell driving each such pin is swapped to its SLVT twin, which has the same
+# footprint and pins, so no cell moves and no wire changes; only the GDS is
+# written again. A pin that no swap can bring below the margin is reported,
+# and so is one that stays over the limit itself, for sign-off to judge.
+#
+# Then each endpoint whose hold slack at any corner lies under
+# ECO_HOLD_MARGIN ps gets its capture clock earlier: the pad buffers of the
+# tree above its register (clkpad_*, which the balancing added), nearest the
+# register first, are swapped to SLVT one at a time. A swap is kept only if
+# the endpoint's hold slack rises and the worst setup slack stays at or above
+# zero, or where it was below zero, no lower.
+# The limit is the specification's ECO_SLEW_LIMIT, in the SDC's units. The
+# result goes to ECO_OUT.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+unset -nocomplain ::env(HHT_SCAN_FREE)
+read_sdc $::env(HHT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+
+set margin $::env(ECO_SLEW_MARGIN)
+set db [ord::get_db]
+
+# Pins over the limit less the margin, as the timer's own slew check lists
+# them with the limit tightened by the margin
+proc eco_slew_over {limit margin} {
+  set_max_transition [expr {$limit - $margin}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set over {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit_value slew slack]} {
+      dict set over $pin $slew
+    }
+  }
+  return $over
+}
+
+set limit $::env(ECO_SLEW_LIMIT)
+set swaps 0
+set unmended {}
+for {set round 0} {$round < 4} {incr round} {
+  set over [eco_slew_over $limit $margin]
+  utl::info FLW 600 "Round $round: [dict size $over] pins within $margin ps of the $limit ps slew limit"
+  if {![dict size $over]} break
+  set changed 0
+  set unmended {}
+  dict for {name slew} $over {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach candidate [get_pins -of_objects $net -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} {
+      dict set unmended $name "slew $slew, no driving cell"
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] && [$db findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+      utl::info FLW 601 "Round $round: $name at $slew; [$inst getName] $master to SLVT"
+      incr swaps
+      incr changed
+    } else {
+      dict set unmended $name "slew $slew, driven by [$inst getName] $master"
+    }
+  }
+  if {!$changed} break
+}
+dict for {name text} $unmended {
+  utl::warn FLW 602 "No swap mends $name: $text"
+}
+utl::info FLW 603 "Slew ECO: $swaps cells swapped to SLVT"
+set over [eco_slew_over $limit 0]
+dict for {name slew} $over {
+  utl::warn FLW 604 "$name stays over the $limit ps slew limit at $slew"
+}
+
+# worst slack of a kind over every path group and corner, in ps
+proc eco_worst {side {to ""}} {
+  set worst 1e9
+  if {$to eq ""} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -path_delay $side -to $to -group_path_count 1]
+  }
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc eco_sl_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} {
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  }
+  return NULL
+}
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_swaps 0
+set tried {}
+for {set round 0} {$round < 30} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
+  utl::info FLW 605 "Hold round $round: [llength $paths] endpoints under $hold_margin ps"
+  if {![llength $paths]} break
+  set progress 0
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $tried $endpoint]} continue
+    dict set tried $endpoint 1
+    set reg [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]
+    set clock_pin [$reg findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    # the pads above the register, nearest first
+    set pads {}
+    set driver [hht_clock::driver [$clock_pin getNet]]
+    for {set inst [expr {$driver eq "" ? "" : [$driver getInst]}]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+      if {[string match clkpad_* [$inst getName]] && [eco_sl_twin $inst] ne "NULL"} { lappend pads $inst }
+      if {[llength $pads] > 40} break
+    }
+    set hold [eco_worst min $endpoint]
+    set setup_floor [expr {min(0, [eco_worst max])}]
+    foreach pad $pads {
+      set old [$pad getMaster]
+      $pad swapMaster [eco_sl_twin $pad]
+      set new_hold [eco_worst min $endpoint]
+      set new_setup [eco_worst max]
+      if {$new_hold > $hold + 0.5 && $new_setup >= $setup_floor} {
+        utl::info FLW 606 [format "%s: hold %.1f to %.1f ps with %s to SLVT, worst setup %.1f ps" \
+          $endpoint $hold $new_hold [$pad getName] $new_setup]
+        set hold $new_hold
+        incr hold_swaps
+        set progress 1
+        if {$hold >= $hold_margin} break
+      } else {
+        $pad swapMaster $old
+      }
+    }
+  }
+  if {!$progress} break
+}
+set left [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+foreach path $left {
+  utl::warn FLW 607 [format "%s stays at %.1f ps of hold slack" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+utl::info FLW 608 "Hold ECO: $hold_swaps pads swapped to SLVT, [llength $left] endpoints still under 0 ps, worst setup [format %.1f [eco_worst max]] ps"
+write_db $::env(ECO_OUT)
