@@ -39,7 +39,11 @@ proc eco_slew_over {limit margin} {
   set_max_transition $limit [current_design]
   set over {}
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit_value slew slack]} {
+    if {[regexp {^\s*(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit_value slew slack]} {
+      # Pins of the hardened partitions and the SRAMs have no slew limit of
+      # their own, and the tightened design limit would reach them.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+      if {[[$inst getMaster] getType] eq "BLOCK"} continue
       dict set over $pin $slew
     }
   }
@@ -66,7 +70,7 @@ for {set round 0} {$round < 4} {incr round} {
       dict set unmended $name "slew $slew, no driving cell"
       continue
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [[$inst getMaster] getName]
     if {[regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] && [$db findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
       $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
@@ -122,7 +126,7 @@ for {set round 0} {$round < 30} {incr round} {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {[dict exists $tried $endpoint]} continue
     dict set tried $endpoint 1
-    set reg [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]
+    set reg [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
     set clock_pin [$reg findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     # the pads above the register, nearest first
