@@ -60,18 +60,19 @@ stage-route:
 stage-finish:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Slew and hold ECO on a routed level (flow/common/vt_eco.tcl): a driver
-# whose load pin lies within 10 ps of the specification's 320 ps slew limit
-# on the flow's extraction is swapped to its SLVT twin, and so are the clock
-# pads above a register whose hold slack is under 2 ps, where setup allows.
-# No cell moves and no wire changes; the final views and the GDS are then
-# written again. A clean rebuild of the partition missed the slew limit by up
-# to 3.1 ps on one scan enable net, and the fourth pass's top missed hold by
+# Slew, setup and hold ECO on a routed level (flow/common/vt_eco.tcl), by
+# swaps to SLVT twins, which move no cell and no wire: the driver of a load
+# pin within 10 ps of the specification's 320 ps slew limit on the flow's
+# extraction, the combinational cells of a path under 2 ps of setup slack
+# while hold allows, and the clock pads above a register under 2 ps of hold
+# slack while setup allows. The final views and the GDS are then written
+# again. A clean rebuild of the partition missed the slew limit by up to
+# 3.1 ps on one scan enable net, and the fourth pass's top missed hold by
 # 8 ps on one scan path, each after the flow had met it with its margins
 # (runs/stage_route_4.rst, runs/top_route_4.rst).
 define vt_eco
 	$(1) DONT_USE_CELLS="$(DONT_USE)" ECO_ODB=$(2)/6_1_fill.odb ECO_SPEF=$(2)/6_final.spef ECO_OUT=$(2)/6_1_fill.odb \
-	  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=2 \
+	  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_2_vt_eco run
 	$(1) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds
 endef

@@ -8,6 +8,10 @@
 # written again. A pin that no swap can bring below the margin is reported,
 # and so is one that stays over the limit itself, for sign-off to judge.
 #
+# Then each endpoint whose setup slack lies under ECO_SETUP_MARGIN ps gets
+# the combinational cells of its worst path swapped to SLVT, one at a time,
+# while hold allows.
+#
 # Then each endpoint whose hold slack at any corner lies under
 # ECO_HOLD_MARGIN ps gets its capture clock earlier: the pad buffers of the
 # tree above its register (clkpad_*, which the balancing added), nearest the
@@ -114,6 +118,64 @@ proc eco_sl_twin {inst} {
   return NULL
 }
 
+# Setup: the combinational cells on each failing path, in path order, are
+# swapped to SLVT one at a time. A swap is kept only if the endpoint's setup
+# slack rises and the worst hold slack stays at or above zero, or where it
+# was below zero, no lower.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_swaps 0
+set tried {}
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
+  utl::info FLW 609 "Setup round $round: [llength $paths] endpoints under $setup_margin ps"
+  if {![llength $paths]} break
+  # Path objects do not outlive the next timing query, so every endpoint and
+  # its cells are read out first.
+  set work {}
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [$point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isBlock] || [[$inst getMaster] isSequential] || [eco_sl_twin $inst] eq "NULL"} continue
+      lappend cells $inst
+    }
+    lappend work [list $endpoint $cells]
+  }
+  set progress 0
+  foreach entry $work {
+    lassign $entry endpoint cells
+    if {[dict exists $tried $endpoint]} continue
+    dict set tried $endpoint 1
+    set setup [eco_worst max $endpoint]
+    set hold_floor [expr {min(0, [eco_worst min])}]
+    foreach inst $cells {
+      set old [$inst getMaster]
+      $inst swapMaster [eco_sl_twin $inst]
+      set new_setup [eco_worst max $endpoint]
+      set new_hold [eco_worst min]
+      if {$new_setup > $setup + 0.2 && $new_hold >= $hold_floor} {
+        utl::info FLW 610 [format "%s: setup %.1f to %.1f ps with %s to SLVT, worst hold %.1f ps" \
+          $endpoint $setup $new_setup [$inst getName] $new_hold]
+        set setup $new_setup
+        incr setup_swaps
+        set progress 1
+        if {$setup >= $setup_margin} break
+      } else {
+        utl::info FLW 612 [format "%s: %s to SLVT not kept, setup %.1f to %.1f ps, worst hold %.1f ps" \
+          $endpoint [$inst getName] $setup $new_setup $new_hold]
+        $inst swapMaster $old
+      }
+    }
+  }
+  if {!$progress} break
+}
+utl::info FLW 611 "Setup ECO: $setup_swaps cells swapped to SLVT, worst setup [format %.1f [eco_worst max]] ps"
+
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_swaps 0
 set tried {}
@@ -121,12 +183,12 @@ for {set round 0} {$round < 30} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
   utl::info FLW 605 "Hold round $round: [llength $paths] endpoints under $hold_margin ps"
   if {![llength $paths]} break
+  set work [lmap path $paths {get_full_name [get_property $path endpoint]}]
   set progress 0
-  foreach path $paths {
-    set endpoint [get_full_name [get_property $path endpoint]]
+  foreach endpoint $work {
     if {[dict exists $tried $endpoint]} continue
     dict set tried $endpoint 1
-    set reg [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    set reg [sta::sta_to_db_inst [get_cells -of_objects [get_pins $endpoint]]]
     set clock_pin [$reg findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     # the pads above the register, nearest first
@@ -157,9 +219,11 @@ for {set round 0} {$round < 30} {incr round} {
   }
   if {!$progress} break
 }
-set left [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
-foreach path $left {
-  utl::warn FLW 607 [format "%s stays at %.1f ps of hold slack" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+set left [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  list [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}]
+foreach entry $left {
+  utl::warn FLW 607 [format "%s stays at %.1f ps of hold slack" {*}$entry]
 }
 utl::info FLW 608 "Hold ECO: $hold_swaps pads swapped to SLVT, [llength $left] endpoints still under 0 ps, worst setup [format %.1f [eco_worst max]] ps"
 write_db $::env(ECO_OUT)
