@@ -63,16 +63,19 @@ stage-finish:
 # Slew, setup and hold ECO on a routed level (flow/common/vt_eco.tcl), by
 # swaps to SLVT twins, which move no cell and no wire: the driver of a load
 # pin within 10 ps of the specification's 320 ps slew limit on the flow's
-# extraction, the combinational cells of a path under 2 ps of setup slack
-# while hold allows, and the clock pads above a register under 2 ps of hold
-# slack while setup allows. The final views and the GDS are then written
+# extraction and, at the top, the combinational cells of a path under 2 ps
+# of setup slack while hold allows, and the clock pads above a register
+# under 2 ps of hold slack while setup allows. The partition signs off with
+# setup +10.1 ps and hold +4.3 ps, while the flow's view read -1.7 ps on a
+# lane input path, so timing swaps stay at the top, which signs off against
+# the partition's views. The final views and the GDS are then written
 # again. A clean rebuild of the partition missed the slew limit by up to
 # 3.1 ps on one scan enable net, and the fourth pass's top missed hold by
 # 8 ps on one scan path, each after the flow had met it with its margins
 # (runs/stage_route_4.rst, runs/top_route_4.rst).
 define vt_eco
 	$(1) DONT_USE_CELLS="$(DONT_USE)" ECO_ODB=$(2)/6_1_fill.odb ECO_SPEF=$(2)/6_final.spef ECO_OUT=$(2)/6_1_fill.odb \
-	  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 \
+	  ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 $(3) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_2_vt_eco run
 	$(1) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds
 endef
@@ -114,7 +117,7 @@ top-finish:
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_routed.spef
 
 top-vt-eco:
-	$(call vt_eco,$(TOP_FLOW),$(TOP_RESULTS))
+	$(call vt_eco,$(TOP_FLOW),$(TOP_RESULTS),ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2)
 
 # Rebalance the top's clock leaves, and repair slew and setup, on the routed
 # database with its extracted parasitics, then write the final views again.

@@ -8,12 +8,13 @@
 # written again. A pin that no swap can bring below the margin is reported,
 # and so is one that stays over the limit itself, for sign-off to judge.
 #
-# Then each endpoint whose setup slack lies under ECO_SETUP_MARGIN ps gets
+# Where ECO_SETUP_MARGIN is set, each endpoint whose setup slack lies under
+# that many ps gets
 # the combinational cells of its worst path swapped to SLVT, one at a time,
 # while hold allows.
 #
-# Then each endpoint whose hold slack at any corner lies under
-# ECO_HOLD_MARGIN ps gets its capture clock earlier: the pad buffers of the
+# Where ECO_HOLD_MARGIN is set, each endpoint whose hold slack at any corner
+# lies under that many ps gets its capture clock earlier: the pad buffers of the
 # tree above its register (clkpad_*, which the balancing added), nearest the
 # register first, are swapped to SLVT one at a time. A swap is kept only if
 # the endpoint's hold slack rises and the worst setup slack stays at or above
@@ -122,10 +123,10 @@ proc eco_sl_twin {inst} {
 # swapped to SLVT one at a time. A swap is kept only if the endpoint's setup
 # slack rises and the worst hold slack stays at or above zero, or where it
 # was below zero, no lower.
-set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : ""}]
 set setup_swaps 0
 set tried {}
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$setup_margin ne "" && $round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
   utl::info FLW 609 "Setup round $round: [llength $paths] endpoints under $setup_margin ps"
   if {![llength $paths]} break
@@ -176,10 +177,10 @@ for {set round 0} {$round < 10} {incr round} {
 }
 utl::info FLW 611 "Setup ECO: $setup_swaps cells swapped to SLVT, worst setup [format %.1f [eco_worst max]] ps"
 
-set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ""}]
 set hold_swaps 0
 set tried {}
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$hold_margin ne "" && $round < 30} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
   utl::info FLW 605 "Hold round $round: [llength $paths] endpoints under $hold_margin ps"
   if {![llength $paths]} break
