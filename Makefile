@@ -32,7 +32,7 @@ stage:
 	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-eco stage-abstract
 
 stage-synth:
-	$(if $(filter aging,$(REVISION)),$(MAKE) aging-src)
+	$(if $(filter aging,$(REVISION)),$(MAKE) aging-cases)
 	$(STAGE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-1_synth
 	python3 scripts/cell_count.py $(WORK_HOME)/reports/asap7/hht_stage/$(REVISION)/synth_stat.txt
@@ -94,7 +94,7 @@ top:
 	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-vt-eco
 
 top-synth:
-	$(if $(filter aging,$(REVISION)),$(MAKE) aging-src)
+	$(if $(filter aging,$(REVISION)),$(MAKE) aging-cases)
 	$(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-1_synth
 	python3 scripts/cell_count.py $(WORK_HOME)/reports/asap7/hht/$(REVISION)/synth_stat.txt
