@@ -155,6 +155,8 @@ for {set round 0} {$setup_margin ne "" && $round < 10} {incr round} {
     set setup [eco_worst max $endpoint]
     set hold_floor [expr {min(0, [eco_worst min])}]
     foreach inst $cells {
+      # an earlier endpoint may have swapped a shared cell already
+      if {[eco_sl_twin $inst] eq "NULL"} continue
       set old [$inst getMaster]
       $inst swapMaster [eco_sl_twin $inst]
       set new_setup [eco_worst max $endpoint]
@@ -202,6 +204,7 @@ for {set round 0} {$hold_margin ne "" && $round < 30} {incr round} {
     set hold [eco_worst min $endpoint]
     set setup_floor [expr {min(0, [eco_worst max])}]
     foreach pad $pads {
+      if {[eco_sl_twin $pad] eq "NULL"} continue
       set old [$pad getMaster]
       $pad swapMaster [eco_sl_twin $pad]
       set new_hold [eco_worst min $endpoint]
