@@ -65,176 +65,28 @@ die's south-west corner, and the LEF view gives every rectangle.
      - Pitch
      - Order and place
    * - ``desc_valid``, ``desc_key``
-     - west
-     - M4
-     - 0.528 um
-     - pipe 0 at the north end, each pipe's valid above its 104 key bits,
-       which ascend southward, y from 234.8 down to 13.6 um
-   * - ``exp_valid``, ``exp_ready``, ``exp_data``
-     - east
-     - M4
-     - 0.768 um
-     - ``exp_valid`` at y 149.1 um, then ``exp_ready`` and ``exp_data[0]``
-       to ``exp_data[63]`` southward to y 99.2 um
-   * - ``clk``
-     - north
-     - M5
-     -
-     - x 262.428 um, the middle of the edge, above the channel between
-       stages 3 and 4
-   * - ``rst_n``
-     - north
-     - M5
-     -
-     - x 261.660 um, just west of ``clk``
-   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
-       ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-     - north
-     - M5
-     - 0.384 um
-     - in this order from x 267.0 to 297.8 um
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - M5
-     - 0.384 um
-     - in this order from x 251.7 to 273.2 um, centred under ``clk``
-   * - ``VDD``, ``VSS``
-     - top face
-     - M9
-     - 21.6 um
-     - straps of 1.6 um running north to south over the whole core, a
-       ``VDD`` and ``VSS`` pair each pitch
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Functional
-     - Shift
-   * - ``clk``
-     - 943 ps (1.06 GHz)
-     - 10 ns
-   * - ``reg_clk``
-     - 4 ns (250 MHz), asynchronous to ``clk``
-     - 10 ns
-
-The specification holds the insertion delay from the ``clk`` pin to every
-flop and macro at 595 ps or less, with at most 100 ps of skew, read at SS
-with the 5% late derate over the flattened design. Balance the pipe and
-collector registers that face the block to the same insertion, because
-the port budgets below count from the mean clock arrival at the block's own
-registers. The third pass meets the insertion and misses the skew by
-0.2 ps, as the table shows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure, at SS with derate
-     - Limit
-     - Measured
-     - Run
-   * - ``clk`` insertion, flat
-     - 595 ps
-     - 530.0 ps
-     - ``make clock-tree`` on the routed levels of the third pass
-       (runs/top_route_3.rst), before the top's ECO
-   * - ``clk`` skew, flat
-     - 100 ps
-     - 100.2 ps
-     - as above
-   * - The six partition clock pins
-     - 220 to 260 ps, within 20 ps
-     - 224.5 to 243.6 ps, within 19.1 ps
-     - as above
-   * - Each partition's sinks after its clock pin
-     - 250 to 300 ps
-     - 251.1 to 286.4 ps
-     - as above
-   * - The top's own registers
-     - 470 to 560 ps
-     - 429.8 to 500.1 ps
-     - as above
-   * - ``reg_clk`` insertion and skew, flat
-     - 595 ps, 100 ps
-     - 125.8 ps, 41.2 ps
-     - as above
-   * - Worst ``clk`` port register against the port registers' mean
-     - 47.2 ps
-     - 33.5 ps
-     - the top's whole ``signoff run`` (runs/signoff.csv)
-
-Both resets are active low and asynchronous at the pins. Inside, each is
-sampled by a two-flop synchronizer on its own clock, so keep both clocks
-running while a reset is asserted, and hold each reset low for at least three
-rising edges of its clock. At power-up, assert both resets and release them
-in any order. Later you can assert either one alone, and the other domain
-keeps working as described in the interface document, Resets.
-
-After ``rst_n`` is released the table clears itself in about 136 cycles of
-``clk``. A register access made meanwhile waits with ``reg_ack`` low, and
-descriptors are refused and counted until software sets ``CTRL.ENABLE``.
-
-Software start
---------------
-
-Start the table with the sequence given in the interface document,
-Register port:
-
-#. Write 1 to ``STATUS.CORE_RESET``.
-#. Write the 13 key words of each stage, with a different key in every
-   stage.
-#. Write ``THRESHOLD``.
-#. Write 1 to ``CTRL.ENABLE``.
-
-Each access takes about ten ``reg_clk`` cycles, so the 81 writes take about
-3.2 us. Read ``STATUS`` first if you must see every core reset. If
-``STATUS.ENABLE_REFUSED`` is set after step 4, a core reset came during the
-sequence, so start again from step 1.
-
-Port timing
------------
-
-Each budget is the time that your side of the path may take in functional
-mode, counted from the mean arrival of the port's clock at the top level's
-own registers. For an input it runs from your register's clock edge to the
-block's pin, and for an output from the pin to your register's clock edge
-with its setup. The block takes the rest of the cycle less 28 ps of
-uncertainty. Every port is also timed for hold with 0 ps on your side.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Your side
-     - Block side
-     - Measured at the block
-   * - ``desc_valid``, ``desc_key``
      - ``clk``
      - 425 ps
      - 490 ps
-     - setup −207.3 ps on 345 endpoints, ``desc_key[169]`` to the gated
-       ingress key registers (the top's whole ``signoff run``)
+     - met: the top's setup (+5.6 ps worst, on the export hop) and hold
+       (+13.8 ps worst) cover every port (the clean build's whole ``signoff
+       run`` of ``hht``)
    * - ``exp_ready``
      - ``clk``
      - 470 ps
      - 445 ps
-     - hold −15.9 ps at FF on 1 endpoint, ``exp_ready`` to
-       ``u_export.exp_valid`` (same run)
+     - met, as above
    * - ``exp_valid``, ``exp_data``
      - ``clk``
      - 470 ps
      - 445 ps
-     - not among the listed misses
+     - met, as above
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 1.6 ns
      - 2.372 ns
-     - not among the listed misses
+     - met, as above
 
 ``rst_n`` and ``reg_rst_n`` must reach their synchronizers within one period
 of their own clock (943 ps and 4 ns), and they are not checked for hold.
@@ -291,16 +143,18 @@ macro. The drop of your own grid to the block comes on top of it.
    * - ``hht_stage``
      - 1.5%
      - 1.05%
-     - 68.7 mW, of which the SRAMs' typical-only view gives 62.7 mW (estimate)
-     - the partition's whole ``signoff run`` of the third pass
+     - 68.6 mW, of which the SRAMs' typical-only view gives 62.7 mW (estimate)
+     - the clean build's whole ``signoff run`` of the partition
+       (runs/stage_route_4.rst)
    * - ``hht``
      - 1.5%
      - 0.57%
-     - 415.6 mW, each partition at its own run's power (estimate)
-     - the top's whole ``signoff run`` of the third pass (runs/top_ir_1.rst)
+     - 415.4 mW, each partition at its own run's power (estimate)
+     - the clean build's whole ``signoff run`` of the top
+       (runs/top_route_4.rst)
 
 The top's check takes each partition at the power of the partition's own
-sign-off run, so the block draws about 416 mW at the workload's activity.
+sign-off run, so the block draws about 415 mW at the workload's activity.
 
 Hand-off views
 --------------

@@ -74,8 +74,55 @@ The far pins hang on the chain's end.
 Figures
 -------
 
-Clock tree step of the fourth pass (``REVISION=pass4``, 4 threads, this
-commit's flow on the third pass's partition), at SS with placement
+Clock tree step of the fourth pass (``REVISION=pass4``, 4 threads, the flow
+of commit 9d3dea7 on the third pass's partition), at SS with placement
 estimates: the strips' subtrees delayed to 527.5 to 529.7 ps, the top's
 leaves balanced to 517.6 to 530.5 ps against a target of 531.7 ps, and five
 nets detoured with 54 repeaters.
+
+Routed, ``make top-clock-leaves`` (routed minus estimate, by group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Third pass
+     - Fourth pass
+     - Clean rebuild (``REVISION=base``, flow of commit 792d5f1)
+   * - west (ingress)
+     - −62.9 to −55.3 ps
+     - −64.3 to −57.8 ps
+     - −47.6 to −41.6 ps
+   * - east (export)
+     - −42.3 to −37.7 ps
+     - −42.7 to −37.3 ps
+     - −33.7 to −27.5 ps
+   * - north (register block)
+     - −9.7 to −7.0 ps
+     - −15.8 to −11.8 ps
+     - −6.7 to −4.6 ps
+   * - all top leaves of ``clk``, routed
+     - 429.9 to 499.6 ps
+     - 456.0 to 522.8 ps
+     - 460.6 to 520.5 ps
+
+The feeds moved the west and east strips 25 to 30 ps later, because their
+roots are now delayed from a later start, but they did not remove the
+difference between estimate and routing. Per-cell arrivals on the fourth
+pass (a probe script, not kept) show why: along the west feed each 60 um
+span read about 7 ps less routed than estimated (the repeater's delay 23.5
+against 28.2 ps, its input slew 19 against 31 ps), and the trunk's spine,
+with its wide rule, lost 14 ps by its first repeaters and 30 to 36 ps by
+its ends. The estimate puts every clock wire on M5, while the router lays a
+horizontal clock span on M6, the only horizontal clock layer, at 62% of
+M5's resistance, and the trunk wider still. The difference therefore grows
+with the horizontal length above each strip, which is largest for the west
+and east strips.
+
+Still open, attempt two of this class: the top's west registers arrive up
+to 9.4 ps before the window's 470 ps, and the groups are not within 10 ps.
+The cause now stands measured; the fix not yet tried is to estimate
+horizontal clock wires with M6's resistance and capacitance and vertical
+ones with M5's (``set_wire_rc -clock`` with separate horizontal and
+vertical values), and the trunk with its rule's width, before the tree is
+balanced.

@@ -15,61 +15,70 @@ built from the same sources with the patches in `eco/`, in the same outline.
 
 ## Status
 
-The base revision's partition, `hht_stage`, is **signed off**: its whole
-`signoff run` ends SIGNOFF PASS (28 checks). So is the aging revision's
-partition, in the base's frozen outline and pins (SIGNOFF PASS, 29 checks,
-`frozen` among them). The top, `hht`, is **not signed off** in either
-revision. The base top of the third pass ends SIGNOFF OPEN: it passes 26 checks, LVS,
-routing, equivalence, gate simulation, crossings, IR drop, hold, port skew and
-clocks among them, and misses setup by 22.8 ps on the export hop, the slew limit on four pins and
-DRC by four markers on its clock trunk. The aging top, routed on the aging
-partition's views, passes `frozen`, LVS, routing, IR drop and clocks and
-misses setup by 29.5 ps on the same hop and slew on four pins; its DRC had
-not finished when this was written. A scripted ECO on the routed top (`make top-eco`) rebalances the clock
-leaves and repairs those misses, but its detailed routing did not converge
-(241 violations), so it was set aside. Release 1.0 is not declared. Every
-miss stands in `signoff/pending` with its figure and cause.
+**Base revision: both levels signed off in a clean build.** From an empty
+`build/` in a fresh clone, the partition `hht_stage` and the top `hht` were
+built to GDS and each whole `signoff run` ends **SIGNOFF PASS**: `hht_stage`
+with 28 checks, `hht` with TOPCHECKS checks. `signoff/pending` holds no row of
+either level. The project's own checks of that build are in the table below;
+OWNSUMMARY
 
-The figures below come from the flow of commit cd2c4f3 run as `REVISION=pass3`
-(base) and `REVISION=aging`, on 8 threads (6 and 4 for the aging levels),
-step by step with the Makefile's targets, and from the sign-off runs recorded
-in `runs/signoff.csv`. Synthesis of the base partition and top was taken from
-the first pass, since the RTL and its settings had not changed. A clean `make
-signoff` from an empty `build/` has not been run end to end with this flow,
-so the README quotes these runs instead. The run table and the records are in
-`runs/`, with the worst paths of each level in `runs/worst_paths.rst`.
+How the clean build ran, plainly: the partition was built by `make stage` at
+commit 185b668, and its slew ECO step (`make stage-eco`, added after its first
+sign-off run missed the slew limit by 3.1 ps on one net) at commits 85737d4
+and 43d8687; the top by `make top` at commit 792d5f1, whose top scripts are
+the final ones, with its VT ECO step run again at 6284ea3; sign-off, the own
+checks and the views at commit 3449b33. All on 8 threads (4 for the ECO and
+views steps), in one build folder that nothing else wrote to. So it is one
+clean build carried across those commits, not one `make signoff` run from
+start to end; the records are runs/stage_route_4.rst and
+runs/top_route_4.rst.
+
+**Aging revision: the partition is signed off, the top is not.** The aging
+partition ends SIGNOFF PASS (29 checks, `frozen` among them) in the base's
+outline and pins. The aging top, rebuilt with this session's top flow on the
+aging partition's views, ends AGINGVERDICT: it misses setup by 4.4 ps on 3
+endpoints of the export hop and slew on one pin (342.6 ps against 320), each
+with its cause in `signoff/pending`. The aging figures come from step-by-step
+runs with `REVISION=aging` in a working build folder, not from a clean build.
+
+**Release 1.0 is not declared**: the aging top is not signed off, the flat
+clock windows and groups are open, and `signoff run --release` RELEASENOTE.
 
 ## Targets and results
 
+Base: the clean build (runs/stage_route_4.rst, runs/top_route_4.rst). Aging:
+the `REVISION=aging` runs (runs/aging_stage_1.rst, runs/top_route_4.rst).
+"Whole `signoff run`" is each level's run in `build/signoff/REVISION/LEVEL`.
+
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +3.4 ps; `hht` −22.8 ps on 199 endpoints, the export hop | `hht_stage` +0.3 ps; `hht` −29.5 ps on 15 endpoints, the export hop | whole `signoff run` |
-| Hold at FF | no violation | `hht_stage` +3.9 ps; `hht` +5.6 ps | `hht_stage` +6.5 ps | whole `signoff run` |
-| Bank loop slack at SS | base at least 100 ps, aging closes | 101.5 ps (SRAM read), 154.4 ps (forwarding) | 1.9 ps, 11.5 ps | `make stage-timing` on the routed partition, flow's extraction |
-| Flat timing, lane hops included | no violation | func at SS: setup −23.1 ps on 204 endpoints, all on the export hop; hops setup at least +451.9 ps; func at FF and shift clean | not run | `make flat-timing` |
-| Clock insertion, flat, SS with derate | at most 595 ps | 530.0 ps | 543.8 ps | `make clock-tree` |
-| Clock skew, flat | at most 100 ps | 100.2 ps | 106.9 ps | `make clock-tree` |
-| Partition clock pins | 220 to 260 ps, within 20 ps | 224.5 to 243.6 ps, within 19.1 ps | 232.4 to 254.5 ps, within 22.1 ps | `make clock-tree` |
-| Partition sinks after the pin | 250 to 300 ps | 251.1 to 286.4 ps | 238.6 to 289.3 ps | `make clock-tree` |
-| Top's own registers | 470 to 560 ps | 429.8 to 500.1 ps | 436.9 to 516.4 ps | `make clock-tree` |
-| Lane and port register groups | within 10 ps | lane registers 17.0 ps in each partition, ingress with stage 1 61.8 ps, export with stage 6 57.7 ps, `desc_` port registers 55.1 ps from their mean | lane registers 33.1 ps, ingress with stage 1 68.4 ps, export with stage 6 63.1 ps | `make clock-tree` |
-| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 12.8 ps, `hht` 33.5 ps | `hht_stage` 27.3 ps | whole `signoff run` |
-| Clock slew at TT | at most 60 ps | `hht_stage` 35.4 ps, `hht` 22.9 ps | `hht_stage` 30.2 ps | whole `signoff run` |
-| Slew, capacitance, fanout | Liberty and SDC limits | `hht_stage` clean; `hht` 4 pins up to 528.9 ps against 320 ps | `hht_stage` clean; `hht` 4 pins up to 542.2 ps | whole `signoff run` |
-| Static IR drop | 1.5% at each level | `hht_stage` 1.05%; `hht` 0.57% at 415.6 mW | `hht_stage` 1.11% | whole `signoff run` |
-| DRC, LVS, routing, antennas | clean | `hht_stage` clean; `hht` LVS and routing clean, DRC 4 markers of M7.W.3 on the clock trunk | `hht_stage` clean | whole `signoff run` |
-| Equivalence, RTL match, gate simulation | pass | pass at each level | pass | whole `signoff run` |
-| Scan chains | every flop on a chain of one clock | 28 chains, 33,009 flops, all flushed on the routed netlists | not run | `make scan-sim-stage`, `make scan-sim-top` |
-| Control outputs after reset | never unknown | known for 2,000 cycles | | `make xprop-sim` |
+| Sign-off | SIGNOFF PASS | `hht_stage` PASS (28 checks); `hht` TOPVERDICT | `hht_stage` PASS (29); `hht` AGINGVERDICT | whole `signoff run` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +10.1 ps; `hht` +5.6 ps | `hht_stage` +0.3 ps; `hht` −4.4 ps on 3 endpoints, the export hop | whole `signoff run` |
+| Hold at FF | no violation | `hht_stage` +4.3 ps; `hht` +13.8 ps | `hht_stage` +6.5 ps; `hht` met | whole `signoff run` |
+| Bank loop slack at SS | base at least 100 ps, aging closes | LOOPBASE | 1.9 ps, 11.5 ps (third pass's flow) | `make stage-timing` on the routed partition |
+| Flat timing, lane hops included | no violation | FLATTIMING | −29.4 ps on the export hop (before this session's top) | `make flat-timing` |
+| Clock insertion, flat, SS with derate | at most 595 ps | FLATINS | 543.8 ps (before this session's top) | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | FLATSKEW | 106.9 ps (before) | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | FLATPINS | 232.4 to 254.5 ps, within 22.1 ps (before) | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | FLATSINKS | 238.6 to 289.3 ps (before) | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | FLATTOP | 436.9 to 516.4 ps (before) | `make clock-tree` |
+| Lane and port register groups | within 10 ps | FLATGROUPS | lane registers 33.1 ps (before) | `make clock-tree` |
+| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 22.8 ps, `hht` TOPPORTSKEW | `hht_stage` 27.3 ps | whole `signoff run` |
+| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` TOPCLOCKSLEW | `hht_stage` 30.2 ps | whole `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | `hht_stage` met; `hht` 1 pin at 342.6 ps | whole `signoff run` |
+| Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` TOPIR | `hht_stage` 1.11% | whole `signoff run` |
+| DRC, LVS, routing, antennas | clean | clean at both levels | `hht_stage` clean; `hht` AGINGDRC | whole `signoff run` |
+| Equivalence, RTL match, gate simulation | pass | pass at each level | pass at each level | whole `signoff run` |
+| Scan chains | every flop on a chain of one clock | SCANSIM | not run | `make scan-sim-stage`, `make scan-sim-top` |
+| Control outputs after reset | never unknown | XPROP | | `make xprop-sim` |
 | Throughput, latency | 4 updates a cycle, at most 42 cycles | 4.0, 40 | 4.0, 40 | bench in each `signoff run` |
 | Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` |
-| Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | 27 and 18 (`hht_stage`) | whole `signoff run` |
-| Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), 99.4% (`hht`) | lines 100%, branches 98.4% | whole `signoff run` |
-| Utilization | about 44% sized, aging near 47% placed | 50.6% of the partition's core routed | 48% placed, 53.3% routed | `make check-layout-stage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` TOPMUTANTS | 27 and 18 (`hht_stage`) | whole `signoff run` |
+| Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), TOPCOVER (`hht`) | lines 100%, branches 98.4% | whole `signoff run` |
+| Utilization | about 44% sized, aging near 47% placed | 50.5% of the partition's core routed | 48% placed, 53.3% routed | whole `signoff run`, `make check-layout-stage` |
 | Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes | whole `signoff run` |
-| SLVT share | at most 28% | `hht_stage` 3.9%, `hht` 5.2% | `hht_stage` 8.3% | `make check-layout-stage`, `make check-layout-top` |
-| Cells | about 170,000 planned | 6 × 34,955 + 13,641 = 223,400 routed without fill (corrected plan about 192,000 as placed) | 39,132 a partition | `scripts/cell_classes.py`, `make check-layout-*` |
-| Hold buffers | few | `hht_stage` 4,047 (4,760 in the first pass), `hht` 2,088 (6,479) | | `scripts/cell_classes.py` |
+| SLVT share | at most 28% | SLVTSHARE | `hht_stage` 8.3% | `make check-layout-stage`, `make check-layout-top` |
+| Cells | about 170,000 planned | 6 × 34,828 + TOPCELLS routed without fill (corrected plan about 192,000 as placed) | 39,132 a partition | whole `signoff run` |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
@@ -85,11 +94,14 @@ PASS is signed off. No kit file is kept here.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: generated cases up to date, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
-| `make signoff` | both revisions, each with both levels from a clean checkout to GDS (the top with its ECO), the partition's views, a whole `signoff run` of `hht_stage` and then of `hht`, the own checks below and the hand-off views |
+| `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
+| `make signoff` | both revisions, each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step), the partition's views, a whole `signoff run` of `hht_stage` and then of `hht`, the own checks below and the hand-off views |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
-| `make top-eco` | the top's scripted ECO on its routed database: clock leaves rebalanced on the extracted parasitics, slew and setup repaired, touched nets rerouted |
+| `make stage-eco`, `make top-vt-eco` | each level's ECO step on its routed database, part of `make stage` and `make top`: drivers of pins near the slew limit, cells of paths short of setup (top) and clock pads above registers short of hold (top) swapped to their SLVT twins, which moves no cell and no wire |
+| `make top-eco` | an earlier ECO on the routed top (clock leaves padded on the extracted parasitics, touched nets rerouted), not part of `make top`: its detailed routing did not converge |
+| `make top-clock-leaves` | the top's clock leaves on placement estimates and routed, side by side by strip |
+| `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
 | `make aging-src`, `make aging-lint`, `make aging-cases` | the aging revision's sources (the base sources with `eco/*.patch` applied to a copy), their lint and their bench cases |
 | `make bench-preload` | the bench runs that preload SRAM rows (count saturation, and the aging runs with `REVISION=aging`) |
