@@ -10,10 +10,10 @@ and the 48 SRAM macros inside them. It routes signals on M2 to M7 and
 carries its power grid on M8 and M9. Its ports and registers are specified
 in the interface document, and its plan and floorplan in the specification.
 
-The block is not signed off yet. Every measured figure in this guide comes
-from the third pass of the base revision (``REVISION=pass3``) and its
-sign-off runs, named with the run that made it, and the Status section lists
-what is still open.
+The base revision is signed off at both levels in a clean build; the aging
+revision's top is not. Every measured figure in this guide comes from the
+clean build of the base revision and its sign-off runs, named with the run
+that made it, and the Status section lists what is still open.
 
 Instantiation
 -------------
@@ -253,10 +253,9 @@ views, in this order:
 
 You can also run the steps one at a time with ``make stage``, ``make
 signoff-stage``, ``make top``, ``make signoff-top`` and ``make views``.
-Both revisions' sign-off runs write to ``build/signoff/hht_stage`` and
-``build/signoff/hht``, so write a revision's views before you run sign-off on
-the other revision. ``make views`` refuses parasitics from a run of the
-other revision's database.
+Each revision's sign-off runs write to ``build/signoff/REVISION/hht_stage``
+and ``build/signoff/REVISION/hht``. ``make views`` refuses parasitics from a
+run of the other revision's database.
 
 Estimates
 ---------
@@ -272,19 +271,17 @@ estimates:
 * every power and IR-drop figure, because the SRAM power is only what its
   view and the specification's 2 mW state, and the top's load comes from
   the placed partition
-* the mean clock arrival of 643.2 ps, read before routing
 
 Status
 ------
 
-The base revision's partition and the aging revision's partition are signed
-off (SIGNOFF PASS), the aging one in the base's frozen outline and pins. The
-base top is routed and streamed to GDS and passes every sign-off check but
-setup, by 22.8 ps on the export hop, the slew limit on four pins, and four
-DRC markers on its clock trunk. A scripted ECO on the routed top answers
-these and has not yet completed. The aging top has not been routed to the
-end. Every miss is listed in ``signoff/pending`` with its figure and cause,
+Both levels of the base revision end SIGNOFF PASS in a clean build
+(runs/stage_route_4.rst, runs/top_route_4.rst), and so does the aging
+revision's partition, in the base's frozen outline and pins. The aging top
+misses setup by 4.4 ps on three endpoints of the export hop and the slew
+limit on one pin. Over the flattened design the insertion and the skew are
+met, and the specification's tighter clock windows and 10 ps groups are
+not. Every miss is listed in ``signoff/pending`` with its figure and cause,
 and the README gives the figures with the runs that made them. The
 partition outline, the die and the pins are frozen (the specification, RTL
-freeze). Views are written with ``make views REVISION=pass3`` from the third
-pass.
+freeze). Views are written with ``make views REVISION=base``.

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is a run that decided something. The rows of commit fb9f6bc come
-from one ``make all`` on a clean clone and are the ones the README quotes.
+Each row is a run that decided something. The README quotes the clean
+rebuild's rows (``hht_stage`` and ``hht`` clean rebuild) and the aging rows.
 Figures are at placement, with
 ideal clocks and estimated parasitics, read at SS for setup and FF for hold,
 so they are estimates. The SRAM has a typical-only view, derated by 10%.
@@ -254,6 +254,40 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - slew on 4 pins up to 542.2 ps; ``frozen`` passes; flat insertion
        543.8 ps, skew 106.9 ps; 14,227 cells
      - ``aging_stage_1.rst``
+   * - ``hht`` fourth pass (``REVISION=pass4``)
+     - 9d3dea7
+     - GDS, whole ``signoff run`` (not recorded)
+     - met
+     - −8.0 ps at FF, 1 endpoint (scan path)
+     - slew 1 pin at 328.8 ps; DRC clean (no M7.W.3); top leaves routed
+       456.0 to 522.8 ps
+     - ``top_route_4.rst``, ``top_clock_3.rst``
+   * - ``hht_stage`` clean rebuild
+     - 185b668 (flow), 85737d4 and 43d8687 (ECO), 3449b33 (sign-off)
+     - GDS, whole ``signoff run`` with ``--record`` and with ``--release``,
+       SIGNOFF PASS both
+     - +10.1 ps
+     - +4.3 ps
+     - drop 1.05%, 68.6 mW; bank loop 107.5 ps; 34,828 cells, 50.5%; the
+       first run failed slew by 3.1 ps before the ECO
+     - ``stage_route_4.rst``
+   * - ``hht`` clean rebuild
+     - 792d5f1 (flow), 6284ea3 (ECO), 3449b33 (sign-off)
+     - GDS, whole ``signoff run``; TOPRUNS
+     - +5.6 ps
+     - +13.8 ps
+     - drop 0.57% at 415.4 mW; flat insertion 543.6 ps, skew 83.4 ps,
+       windows and groups open; 13,777 cells
+     - ``top_route_4.rst``
+   * - ``hht`` aging, this session's top
+     - 9d3dea7 with the builder's rule off (flow), 6284ea3 (ECO check)
+     - GDS, whole ``signoff run``, SIGNOFF FAIL (28 passed; slack and
+       electrical open, no record row)
+     - −4.4 ps, 3 endpoints (export hop)
+     - met
+     - slew 1 pin at 342.6 ps; DRC clean; flat insertion 519.5 ps, skew
+       84.7 ps
+     - ``top_route_4.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

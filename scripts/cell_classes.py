@@ -6,7 +6,7 @@ import sys
 
 # instance name prefixes that the flow and the clock scripts give
 CLOCK_PREFIXES = ("clkbuf", "clkload", "delaybuf", "clkpad_", "sram_clock_buffer", "stage_clock_", "strip_clock_", "clone_")
-REPAIR_PREFIXES = ("place", "rebuffer", "wire", "input", "output", "split", "clone", "max_cap", "max_length", "load_slew")
+REPAIR_PREFIXES = ("place", "rebuffer", "wire", "detour_", "input", "output", "split", "clone", "max_cap", "max_length", "load_slew")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(")
 
