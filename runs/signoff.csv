@@ -9,20 +9,20 @@ hht,bench_stage5_contention,0.0493
 hht,bench_stage6_contention,0.0449
 hht,bench_stages,6
 hht,bench_updates_per_cycle,4
-hht,cell_area_um2,2092.03
+hht,cell_area_um2,2101.53
 hht,core_area_um2,128715
 hht,die_area_um2,130380
 hht,excepted_endpoints,976
 hht,exceptions,16
-hht,hold_slack_ns,0.005598
+hht,hold_slack_ns,0.013771
 hht,latency_slack_cycles,2
 hht,max_delays_ns,4.943
 hht,period_ns,0.943
-hht,power_mw,415.578
-hht,setup_slack_ns,-0.022814
+hht,power_mw,415.435
+hht,setup_slack_ns,0.005587
 hht,synth_cells,9879
 hht,timed_endpoints,12954
-hht,wire_length_um,190899
+hht,wire_length_um,192387
 hht_stage,bench_latency_cycles,40
 hht_stage,bench_stage1_contention,0.1577
 hht_stage,bench_stage1_grant_rate,3.199
@@ -33,18 +33,18 @@ hht_stage,bench_stage5_contention,0.0493
 hht_stage,bench_stage6_contention,0.0449
 hht_stage,bench_stages,6
 hht_stage,bench_updates_per_cycle,4
-hht_stage,cell_area_um2,5057.18
+hht_stage,cell_area_um2,5041.5
 hht_stage,core_area_um2,14595.9
 hht_stage,die_area_um2,15209.9
 hht_stage,excepted_endpoints,0
 hht_stage,exceptions,2
-hht_stage,hold_slack_ns,0.003933
+hht_stage,hold_slack_ns,0.004279
 hht_stage,period_ns,0.943
-hht_stage,power_mw,68.6732
-hht_stage,setup_slack_ns,0.003394
+hht_stage,power_mw,68.6339
+hht_stage,setup_slack_ns,0.010069
 hht_stage,synth_cells,28447
 hht_stage,timed_endpoints,22588
-hht_stage,wire_length_um,306416
+hht_stage,wire_length_um,305857
 hht_stage.aging,bench_latency_cycles,40
 hht_stage.aging,bench_stage1_contention,0.1577
 hht_stage.aging,bench_stage1_grant_rate,3.199
