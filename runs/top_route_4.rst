@@ -89,7 +89,19 @@ part. The ECO's log::
   [INFO FLW-0611] Setup ECO: 4 cells swapped to SLVT, worst setup 5.6 ps
 
 Sign-off's timing and electrical checks alone (``--only slack,electrical``)
-then read setup +5.6 ps at SS, hold +13.8 ps at FF and no slew miss.
+then read setup +5.6 ps at SS, hold +13.8 ps at FF and no slew miss. With
+the base top's three pending rows removed (commit 3449b33), its whole
+``signoff run`` (``make signoff-top``) passed 28 checks, DRC and LVS among
+them, and failed only ``record``, whose row still held the third pass's
+setup of −22.8 ps. The run with ``--record`` then ended **SIGNOFF PASS**
+(28 checks) and wrote the row: IR drop 0.57% at 415.4 mW, port skew
+31.8 ps, clock slew 21.2 ps at TT, 13,777 cells.
+
+Own checks of the clean build (``make own-checks`` at 3449b33): scan shift
+on both routed netlists, the four-state run, both layout checks and flat
+timing in both modes at SS and FF pass; the flat clock check meets
+insertion (543.6 ps) and skew (83.4 ps) and misses its windows and groups
+(``signoff/pending``, the ``flat:`` rows).
 
 Aging top (``REVISION=aging``)
 ------------------------------

@@ -18,7 +18,8 @@ built from the same sources with the patches in `eco/`, in the same outline.
 **Base revision: both levels signed off in a clean build.** From an empty
 `build/` in a fresh clone, the partition `hht_stage` and the top `hht` were
 built to GDS and each whole `signoff run` ends **SIGNOFF PASS**: `hht_stage`
-with 28 checks, `hht` with TOPCHECKS checks. `signoff/pending` holds no row of
+with 28 checks, `hht` with 28 checks (the runs with `--record`, which wrote
+`runs/signoff.csv`). `signoff/pending` holds no row of
 either level. The project's own checks of that build are in the table
 below: scan shift on both routed netlists, the four-state run, the layout
 checks and flat timing in both modes at SS and FF pass. The flat clock check
@@ -38,11 +39,11 @@ across those commits, not one `make signoff` from start to end. The records
 are runs/stage_route_4.rst and runs/top_route_4.rst. Whether a second clean
 build of one commit repeats this layout exactly was not tested, and the
 rebuild differs from the third pass's partition in layout (same synthesized
-netlist), so the issue's "rebuilds unchanged" comparison is open.
+netlist), so it is not yet shown that the base rebuilds unchanged.
 
 **Aging revision: the partition is signed off, the top is not.** The aging
 partition ends SIGNOFF PASS (29 checks, `frozen` among them) in the base's
-outline and pins. The aging top, rebuilt with this session's top flow on the
+outline and pins (flow of commit cd2c4f3). The aging top, rebuilt with the current top flow on the
 aging partition's views, ends SIGNOFF FAIL: 28 checks pass, DRC, LVS,
 `frozen`, gate simulation and IR drop among them; it misses setup by 4.4 ps
 on 3 endpoints of the export hop and slew on one pin (342.6 ps against 320),
@@ -52,7 +53,8 @@ check fails because `runs/signoff.csv` has no row of the aging top (no
 runs with `REVISION=aging` in a working build folder, not from a clean build.
 
 **Release 1.0 is not declared**: the aging top is not signed off, the flat
-clock windows and groups are open, and `signoff run --release` RELEASENOTE.
+clock windows and groups are open, and `signoff run --release` was run on the base levels only: `hht_stage` ends
+SIGNOFF PASS under the release bars, and `hht` TOPRELEASE.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ the `REVISION=aging` runs (runs/aging_stage_1.rst, runs/top_route_4.rst).
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | `hht_stage` PASS (28 checks); `hht` TOPVERDICT | `hht_stage` PASS (29); `hht` FAIL: 28 checks pass; `slack` and `electrical` open, `record` not written | whole `signoff run` |
+| Sign-off | SIGNOFF PASS | `hht_stage` PASS (28 checks); `hht` PASS (28) | `hht_stage` PASS (29); `hht` FAIL: 28 checks pass; `slack` and `electrical` open, `record` not written | whole `signoff run` |
 | Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +10.1 ps; `hht` +5.6 ps | `hht_stage` +0.3 ps; `hht` −4.4 ps on 3 endpoints, the export hop | whole `signoff run` |
 | Hold at FF | no violation | `hht_stage` +4.3 ps; `hht` +13.8 ps | `hht_stage` +6.5 ps; `hht` met | whole `signoff run` |
 | Bank loop slack at SS | base at least 100 ps, aging closes | 107.5 ps (SRAM read), 143.7 ps (forwarding) | 1.9 ps, 11.5 ps (third pass's flow) | `make stage-timing` on the routed partition |
