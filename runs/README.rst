@@ -274,7 +274,8 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
    * - ``hht`` clean rebuild
      - 792d5f1 (flow), 6284ea3 (ECO), 3449b33 (sign-off)
      - GDS, whole ``signoff run`` (failed only ``record``, against the third
-       pass's row), then with ``--record``: SIGNOFF PASS, 28 checks; TOPRELEASE
+       pass's row), then with ``--record``: SIGNOFF PASS, 28 checks; with
+       ``--release``: SIGNOFF PASS, 29 checks
      - +5.6 ps
      - +13.8 ps
      - drop 0.57% at 415.4 mW; flat insertion 543.6 ps, skew 83.4 ps,

@@ -95,7 +95,8 @@ the base top's three pending rows removed (commit 3449b33), its whole
 them, and failed only ``record``, whose row still held the third pass's
 setup of −22.8 ps. The run with ``--record`` then ended **SIGNOFF PASS**
 (28 checks) and wrote the row: IR drop 0.57% at 415.4 mW, port skew
-31.8 ps, clock slew 21.2 ps at TT, 13,777 cells.
+31.8 ps, clock slew 21.2 ps at TT, 13,777 cells. The run with ``--release``
+after it ended SIGNOFF PASS, 29 checks, ``record`` among them.
 
 Own checks of the clean build (``make own-checks`` at 3449b33): scan shift
 on both routed netlists, the four-state run, both layout checks and flat

@@ -53,8 +53,9 @@ check fails because `runs/signoff.csv` has no row of the aging top (no
 runs with `REVISION=aging` in a working build folder, not from a clean build.
 
 **Release 1.0 is not declared**: the aging top is not signed off, the flat
-clock windows and groups are open, and `signoff run --release` was run on the base levels only: `hht_stage` ends
-SIGNOFF PASS under the release bars, and `hht` TOPRELEASE.
+clock windows and groups are open, and `signoff run --release` was run on the base levels only: under the
+release bars `hht_stage` ends SIGNOFF PASS (28 checks) and `hht` ends
+SIGNOFF PASS (29 checks, `record` among them), at commit bce28fe's record.
 
 ## Targets and results
 
