@@ -226,13 +226,22 @@ all:
 # sign-off: both revisions, each with both levels from a clean checkout to
 # GDS, the partition's views, the signoff command at each level (partition
 # first, since the top's levels check reads its run), the project's own
-# checks of the routed design and the hand-off views
+# checks of the routed design and the hand-off views.
+# The two revisions are built side by side, each flow with its thread count
+# pinned (SIGNOFF_CORES_base, SIGNOFF_CORES_aging), every step of one
+# revision in order (-j1). The aging revision's sign-off waits for the base
+# level it is frozen against. Each signoff run records its figures in
+# runs/signoff.csv (--record); make release then runs the release bars.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-revision signoff-stage signoff-top own-checks
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_CORES_base ?= 8
+SIGNOFF_CORES_aging ?= 6
+SIGNOFF_FLAGS ?= --record
+.PHONY: signoff signoff-revision signoff-stage signoff-top own-checks release
 signoff:
-	$(MAKE) signoff-revision REVISION=base
-	$(MAKE) signoff-revision REVISION=aging
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-base-views signoff-aging-views
 
+# one revision alone, every step in order
 signoff-revision:
 	$(MAKE) stage
 	$(MAKE) signoff-stage
@@ -241,15 +250,46 @@ signoff-revision:
 	$(MAKE) own-checks
 	$(MAKE) views
 
+# $(1) revision, $(2) and $(3) the base's steps that its stage and top
+# sign-off wait for
+revision_make = $(MAKE) -j1 REVISION=$(1) NUM_CORES=$(SIGNOFF_CORES_$(1))
+define revision_steps
+.PHONY: signoff-$(1)-stage signoff-$(1)-top signoff-$(1)-check-stage signoff-$(1)-check-top signoff-$(1)-own signoff-$(1)-views
+signoff-$(1)-stage:
+	$$(call revision_make,$(1)) stage
+signoff-$(1)-top: signoff-$(1)-stage
+	$$(call revision_make,$(1)) top
+signoff-$(1)-check-stage: signoff-$(1)-stage $(2)
+	$$(call revision_make,$(1)) signoff-stage
+signoff-$(1)-check-top: signoff-$(1)-top signoff-$(1)-check-stage $(3)
+	$$(call revision_make,$(1)) signoff-top
+signoff-$(1)-own: signoff-$(1)-check-top
+	$$(call revision_make,$(1)) -k own-checks
+signoff-$(1)-views: signoff-$(1)-own
+	$$(call revision_make,$(1)) views
+endef
+$(eval $(call revision_steps,base,,))
+$(eval $(call revision_steps,aging,signoff-base-stage,signoff-base-top))
+
+# the release bars on every configuration, after make signoff has recorded
+# each level's figures
+release:
+	for rev in base aging; do for level in hht_stage hht; do \
+	  $(MAKE) signoff-$$( [ $$level = hht ] && echo top || echo stage ) REVISION=$$rev SIGNOFF_FLAGS=--release \
+	    SIGNOFF_OUT_SUFFIX=.release || status=1; \
+	done; done; exit $${status:-0}
+
 # The aging revision has configurations of its own, with a [frozen] table
 # against the base revision's database.
 SIGNOFF_SUFFIX = $(if $(filter aging,$(REVISION)),.aging)
 
 signoff-stage:
-	signoff run signoff/hht_stage$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht_stage
+	signoff run signoff/hht_stage$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$(REVISION)/hht_stage$(SIGNOFF_OUT_SUFFIX)
 
 signoff-top:
-	signoff run signoff/hht$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)/hht
+	signoff run signoff/hht$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$(REVISION)/hht$(SIGNOFF_OUT_SUFFIX)
 
 own-checks:
 	$(MAKE) -k scan-sim-stage scan-sim-top xprop-sim check-layout-stage check-layout-top clock-tree flat-timing

@@ -246,11 +246,13 @@ views, in this order:
 
 .. code-block:: sh
 
-   # both levels to GDS with the partition's abstract, sign-off, own checks
-   make signoff REVISION=base
-   # hand-off views into build/views/base
-   make views REVISION=base
+   # both levels to GDS with the partition's abstract, sign-off, own
+   # checks and the hand-off views into build/views/base
+   make signoff-revision REVISION=base
 
+``make signoff`` builds both revisions side by side (the base with 8
+threads, the aging revision with 6), each signoff run with ``--record``;
+``make release`` then runs the release bars on all four configurations.
 You can also run the steps one at a time with ``make stage``, ``make
 signoff-stage``, ``make top``, ``make signoff-top`` and ``make views``.
 Each revision's sign-off runs write to ``build/signoff/REVISION/hht_stage``

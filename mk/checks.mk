@@ -1,6 +1,6 @@
 # Layout, clock tree and flat timing checks
 
-CHECKS_DIR = $(CURDIR)/build/checks
+CHECKS_DIR = $(CURDIR)/build/checks/$(REVISION)
 CHECK_THREADS ?= 2
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 1 -exit
 STA_BATCH = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit

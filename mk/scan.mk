@@ -3,8 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 REVISION ?= base
 SCAN_RESULTS ?= $(CURDIR)/build/flow/results/asap7
-SCAN_BUILD ?= $(CURDIR)/build/scan
-XPROP_BUILD ?= $(CURDIR)/build/xprop
+SCAN_BUILD ?= $(CURDIR)/build/scan/$(REVISION)
+XPROP_BUILD ?= $(CURDIR)/build/xprop/$(REVISION)
 SCAN_THREADS ?= 4
 
 # Icarus gives the partition a true four-state run in a few minutes. The top

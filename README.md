@@ -109,7 +109,8 @@ PASS is signed off. No kit file is kept here.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
-| `make signoff` | both revisions, each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step), the partition's views, a whole `signoff run` of `hht_stage` and then of `hht`, the own checks below and the hand-off views |
+| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; `make signoff-revision REVISION=...` builds one revision |
+| `make release` | `signoff run --release` on the four configurations, after `make signoff` |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
 | `make stage-eco`, `make top-vt-eco` | each level's ECO step on its routed database, part of `make stage` and `make top`: drivers of pins near the slew limit, cells of paths short of setup (top) and clock pads above registers short of hold (top) swapped to their SLVT twins, which moves no cell and no wire |
