@@ -325,7 +325,10 @@ no cell over them. A net whose pins lie on opposite sides of the row, north
 against south or west against east, more than 100 um apart, is therefore
 buffered around the row through the nearer strip, with a repeater every
 60 um, and never as one span over it: such spans of 220 um broke the slew
-limit at up to 529 ps in the third pass.
+limit at up to 529 ps in the third pass. A net whose pins lie on adjacent
+sides, a west or east strip against the north or south strip, more than
+100 um apart, is buffered along its path through the strips, round the
+corner: the rebuilt aging top kept such a span of 227 um at 342.6 ps.
 
 The sizes below are derived from the estimates of the customer's
 requirements, Estimates, and are reset by trial synthesis. The outline is

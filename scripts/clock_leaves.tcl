@@ -2,7 +2,7 @@
 
 # Reads a database with placement estimates (as the clock tree step balances
 # it) or, where LEAF_SPEF names a file, with extracted parasitics, and writes
-# one line a leaf to LEAF_OUT: root port, net, registers, mean arrival in ps,
+# one line a leaf (and one a partition clock pin) to LEAF_OUT: root port, net, registers, mean arrival in ps,
 # and the cell that drives it. Comparing the two shows where routing moved
 # the leaves away from the estimate the tree was balanced on.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -16,7 +16,13 @@ if {[info exists ::env(LEAF_SPEF)] && $::env(LEAF_SPEF) ne ""} {
   read_spef $::env(LEAF_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  # the clock wire estimate that the tree step uses, or the set_wire_rc
+  # arguments in LEAF_WIRE_RC
+  if {[info exists ::env(LEAF_WIRE_RC)] && $::env(LEAF_WIRE_RC) ne ""} {
+    set_wire_rc -clock {*}$::env(LEAF_WIRE_RC)
+  } else {
+    source $::env(HHT_BLOCK_DIR)/clock_rc.tcl
+  }
   estimate_parasitics -placement
 }
 set out [open $::env(LEAF_OUT) w]
@@ -27,6 +33,13 @@ foreach port {clk reg_clk} {
     puts $out [format "%s %s %d %.1f %s" $port [$net getName] $registers $mean [$head getName]]
     incr count
   }
+}
+# the partitions' clock pins, as one-pin leaves of their own
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "hht_stage"} continue
+  set pin [get_pins [$inst getName]/clk]
+  set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  puts $out [format "clk %s/clk 1 %.1f %s" [$inst getName] [get_property $pin arrival_max_rise] [$driver getName]]
 }
 close $out
 if {$count == 0} {

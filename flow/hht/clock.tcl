@@ -1,8 +1,7 @@
 # Top level clock tree setup
 
-# Estimate clock wires on M5, whose resistance is well under the platform's
-# default for clock nets.
-set_wire_rc -clock -layer M5
+# clock wire estimate by direction, calibrated on the routed tree
+source $::env(HHT_BLOCK_DIR)/clock_rc.tcl
 source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
 source $::env(HHT_BLOCK_DIR)/detour.tcl
 
@@ -73,34 +72,97 @@ foreach side {west east} order {{2 1 0} {3 4 5}} {
   }
 }
 
-# Pad the earliest branch with one more buffer at its head until the six
-# arrivals lie within 12 ps, timed with propagated clocks and only the slow
-# corner's delays.
-[[$block findInst stage_clock_root] findITerm A] connect $clock_net
-set_propagated_clock [get_clocks clk]
-for {set round 0} {$round < 24} {incr round} {
+# Pad masters to try, from the longest delay to the shortest. A pad of one
+# size only (BUFx4, about 27 ps) left the clean rebuild's partition pins
+# 20 ps past the trunk's target, and on the calibrated wire estimate the
+# branch rounds no longer met their spread with it, since each pad overshot.
+set ::hht_trunk_pads {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# Take out the pad that drives a clock cell's input, and reconnect the cell
+# to the pad's own feed.
+proc hht_trunk::unpad {head} {
+  set input [$head findITerm A]
+  if {$input eq "NULL"} { set input [$head findITerm CLK] }
+  set net [$input getNet]
+  set pad [[hht_clock::driver $net] getInst]
+  set feed [[$pad findITerm A] getNet]
+  $input disconnect
+  [$pad findITerm A] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $feed
+}
+
+# the partition pins' arrivals, earliest first, as index and time
+proc hht_trunk::pin_times {branches} {
   estimate_parasitics -placement
   set times {}
   dict for {index entry} $branches {
     lappend times [list $index [hht_trunk::arrival [lindex $entry 0]]]
   }
-  set times [lsort -real -index 1 $times]
-  lassign [lindex $times 0] early early_time
-  set late_time [lindex $times end 1]
-  set spread [expr {$late_time - $early_time}]
-  utl::info FLW 582 [format "Trunk round %d: spread %.1f ps, earliest partition pin %d" $round $spread $early]
-  if {$spread <= 12} break
-  lassign [dict get $branches $early] iterm depth
-  set head [$block findInst stage_clock_branch_${early}_0]
+  return [lsort -real -index 1 $times]
+}
+
+proc hht_trunk::spread {times} {
+  return [expr {[lindex $times end 1] - [lindex $times 0 1]}]
+}
+
+# the sum of squared distances from the pins' mean, which padding either of
+# two equally early pins lowers, where the spread alone would not change
+proc hht_trunk::cost {times} {
+  set values [lmap entry $times {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [tcl::mathop::+ {*}[lmap value $values {expr {($value - $mean) ** 2}}]]
+}
+
+# a pad in front of a branch's head buffer
+proc hht_trunk::pad_branch {index depth master} {
+  set block [ord::get_db_block]
+  set head [$block findInst stage_clock_branch_${index}_0]
   set feed [[$head findITerm A] getNet]
   [$head findITerm A] disconnect
   lassign [$head getLocation] x y
-  set padded [hht_trunk::buffer stage_clock_pad_${early}_$depth BUFx4_ASAP7_75t_L $x [expr {$y + 1080}] $feed]
+  set padded [hht_trunk::buffer stage_clock_pad_${index}_$depth $master $x [expr {$y + 1080}] $feed]
   [$head findITerm A] connect $padded
+  return $head
+}
+
+# Pad the earliest branch at its head until the six arrivals lie within
+# 10 ps, timed with propagated clocks and only the slow corner's delays. Each
+# round tries every pad master and keeps the one that brings the arrivals
+# closest together (hht_trunk::cost); the rounds stop when none does.
+[[$block findInst stage_clock_root] findITerm A] connect $clock_net
+set_propagated_clock [get_clocks clk]
+hht_trunk::wire_rc
+for {set round 0} {$round < 24} {incr round} {
+  set times [hht_trunk::pin_times $branches]
+  set early [lindex $times 0 0]
+  set spread [hht_trunk::spread $times]
+  utl::info FLW 582 [format "Trunk round %d: spread %.1f ps, earliest partition pin %d" $round $spread $early]
+  if {$spread <= 10} break
+  lassign [dict get $branches $early] iterm depth
+  set best [hht_trunk::cost $times]
+  set best_master ""
+  foreach master $::hht_trunk_pads {
+    set head [hht_trunk::pad_branch $early $depth $master]
+    set tried [hht_trunk::cost [hht_trunk::pin_times $branches]]
+    hht_trunk::unpad $head
+    if {$tried < $best - 1} {
+      set best $tried
+      set best_master $master
+    }
+  }
+  if {$best_master eq ""} {
+    utl::info FLW 595 [format "Trunk: no pad brings the pins closer than a spread of %.1f ps" $spread]
+    break
+  }
+  hht_trunk::pad_branch $early $depth $best_master
   dict set branches $early [list $iterm [expr {$depth + 1}]]
 }
+set times [hht_trunk::pin_times $branches]
 unset_propagated_clock [get_clocks clk]
 set ::hht_trunk_times $times
+source $::env(HHT_BLOCK_DIR)/clock_rc.tcl
 
 # hide the trunk from the tree builder
 [[$block findInst stage_clock_root] findITerm A] disconnect
@@ -182,6 +244,16 @@ foreach inst [$block getInsts] {
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets " "]}"
 
+# the partition pins' mean arrival, on the trunk's wire estimate; the other
+# clock nets' estimate is set again for the steps that follow
+proc hht_trunk::pin_mean {} {
+  hht_trunk::wire_rc
+  estimate_parasitics -placement
+  set times [lmap iterm $::hht_stage_clock_pins {hht_trunk::arrival $iterm}]
+  source $::env(HHT_BLOCK_DIR)/clock_rc.tcl
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # After the tree is built: hang the trunk on clk, and pad its root until the
 # partition pins' mean arrival reaches the trunk's target.
 proc hht_trunk::attach {} {
@@ -190,16 +262,30 @@ proc hht_trunk::attach {} {
   set root [$block findInst stage_clock_root]
   [$root findITerm A] connect $clock_net
   set target $::env(HHT_TRUNK_TARGET)
+  # Pad the root with the master that brings the pins' mean nearest the
+  # target, until no pad brings it nearer.
   for {set depth 0} {$depth < 40} {incr depth} {
-    estimate_parasitics -placement
-    set times [lmap iterm $::hht_stage_clock_pins {hht_trunk::arrival $iterm}]
-    set pin_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    utl::info FLW 584 [format "Trunk delay %d: partition pins from %.1f to %.1f ps, mean %.1f ps" \
-      $depth [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $pin_mean]
-    if {$pin_mean + 6 >= $target} break
-    hht_clock::pad $root BUFx4_ASAP7_75t_L
+    set pin_mean [hht_trunk::pin_mean]
+    utl::info FLW 584 [format "Trunk delay %d: partition pins' mean %.1f ps against %.1f ps" $depth $pin_mean $target]
+    set best [expr {abs($pin_mean - $target)}]
+    set best_master ""
+    foreach master $::hht_trunk_pads {
+      hht_clock::pad $root $master
+      set tried [expr {abs([hht_trunk::pin_mean] - $target)}]
+      hht_trunk::unpad $root
+      if {$tried < $best - 0.5} {
+        set best $tried
+        set best_master $master
+      }
+    }
+    if {$best_master eq ""} break
+    hht_clock::pad $root $best_master
     set root [hht_clock::parent $root]
   }
+  set pin_mean [hht_trunk::pin_mean]
+  set times [lmap iterm $::hht_stage_clock_pins {hht_trunk::arrival $iterm}]
+  utl::info FLW 596 [format "Trunk: partition pins from %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $pin_mean]
   set ::hht_pin_mean $pin_mean
 
   # Keep the trunk on wide, spaced wires. M6 and M7 take the width tables'

@@ -84,8 +84,9 @@ export HHT_PIN_SLEW_OFFSET = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HHT_ROOT)/flow/common/post_cts.tcl
 
-# Nets whose pins lie on opposite sides of the partition row, more than
-# 100 um apart, are buffered around it every 60 um before repair (detour.tcl).
+# Nets whose pins lie on opposite sides of the partition row, or on adjacent
+# sides, more than 100 um apart, are buffered around it every 60 um before
+# repair (detour.tcl).
 export HHT_DETOUR_MIN = 100
 export HHT_DETOUR_STEP = 60
 export HHT_DETOUR_BUFFER = BUFx8_ASAP7_75t_L

@@ -13,6 +13,13 @@
 # than HHT_DETOUR_MIN apart, is instead buffered along the nearer strip around
 # the row: a chain of repeaters, HHT_DETOUR_STEP apart, through the west or
 # east strip. The far pins then hang on the chain's end.
+#
+# A pair on adjacent sides (a west or east strip against the north or south
+# strip) has one L-shaped path through the strips and one across the row. The
+# rebuilt aging top kept a 227 um span of that kind, from a repair buffer in
+# the east strip to a register in the north strip, at 342.6 ps of slew
+# (runs/top_route_4.rst). Such a pair more than HHT_DETOUR_MIN apart is
+# buffered along its path through the strips, round the corner.
 
 namespace eval hht_detour {
   variable count 0
@@ -46,9 +53,14 @@ proc hht_detour::side {box x y} {
 }
 
 # Both L-shaped paths between two points cross the row when the points lie
-# on opposite sides of it, north against south or west against east.
+# on opposite sides of it, north against south or west against east; one of
+# them does when they lie on adjacent sides.
 proc hht_detour::crosses {a b} {
-  return [expr {($a eq "north" && $b eq "south") || ($a eq "south" && $b eq "north") ||
+  set ns {north south}
+  set we {west east}
+  if {$a eq "inside" || $b eq "inside" || $a eq $b} { return 0 }
+  return [expr {([lsearch $ns $a] >= 0) != ([lsearch $ns $b] >= 0) ||
+                ($a eq "north" && $b eq "south") || ($a eq "south" && $b eq "north") ||
                 ($a eq "west" && $b eq "east") || ($a eq "east" && $b eq "west")}]
 }
 
@@ -72,7 +84,18 @@ proc hht_detour::path {box from to} {
   set south_y [expr {([$core yMin] + $y0) / 2}]
   set north_y [expr {($y1 + [$core yMax]) / 2}]
   set fs [hht_detour::side $box $fx $fy]
-  if {$fs eq "north" || $fs eq "south"} {
+  set ts [hht_detour::side $box $tx $ty]
+  set fns [expr {$fs eq "north" || $fs eq "south"}]
+  set tns [expr {$ts eq "north" || $ts eq "south"}]
+  if {$fns != $tns} {
+    # adjacent sides: round the corner, down or up the west or east strip
+    # and along the north or south strip
+    if {$fns} {
+      return [list $from [list $tx $fy] $to]
+    }
+    return [list $from [list $fx $ty] $to]
+  }
+  if {$fns} {
     # round the west or east end, whichever is shorter
     set via [expr {abs($fx - $west_x) + abs($tx - $west_x) <= abs($fx - $east_x) + abs($tx - $east_x) ? $west_x : $east_x}]
     return [list $from [list $via $fy] [list $via $ty] $to]
@@ -133,68 +156,92 @@ proc hht_detour::run {} {
       }
     }
     if {![llength $far]} continue
-    # the far pins' centre
-    set sum_x 0
-    set sum_y 0
+    # one chain for the far pins of each side; a far port keeps them in one
+    set groups {}
     foreach sink $far {
-      lassign [hht_detour::location $sink] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set to [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
-    set path [hht_detour::path $box $from $to]
-    set stops [hht_detour::stops $path $step]
-    if {![llength $stops]} continue
-    # The chain starts on the net and drives the far pins from its end. A far
-    # port keeps its own net: the driver and the near pins then move to a new
-    # net at the chain's head, and the chain's end drives the port's net.
-    set far_port 0
-    foreach sink $far {
-      if {[string match *dbBTerm* $sink]} { set far_port 1 }
-    }
-    if {$far_port} {
-      if {[string match *dbBTerm* $driver]} {
-        utl::error FLW 591 "Net [$net getName] runs from port to port across the partition row"
+      if {[string match *dbBTerm* $sink]} {
+        set groups [dict create all $far]
+        break
       }
-      set feed [odb::dbNet_create $block detour_head_[incr count]_net]
-      foreach iterm [concat [list $driver] $sinks] {
-        if {[lsearch -exact $far $iterm] >= 0} continue
-        if {[string match *dbBTerm* $iterm]} {
-          utl::error FLW 594 "Net [$net getName] has ports on both sides of the partition row"
-        }
-        $iterm disconnect
-        $iterm connect $feed
-      }
-      set tail $net
-    } else {
-      set feed $net
-      set tail ""
+      dict lappend groups [hht_detour::side $box {*}[hht_detour::location $sink]] $sink
     }
-    set last [expr {[llength $stops] - 1}]
-    foreach stop $stops position [lsearch -all [lrepeat [llength $stops] 0] 0] {
-      set index [incr count]
-      set inst [odb::dbInst_create $block $master detour_$index]
-      lassign $stop x y
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $feed
-      if {$position == $last && $tail ne ""} {
-        set feed $tail
-      } else {
-        set feed [odb::dbNet_create $block detour_${index}_net]
-      }
-      [$inst findITerm Y] connect $feed
-      incr repeaters
-    }
-    if {$tail eq ""} {
-      foreach sink $far {
-        $sink disconnect
-        $sink connect $feed
+    dict for {far_side far} $groups {
+      set added [hht_detour::chain $net $driver $sinks $far $box $from $step $master]
+      if {$added} {
+        incr chains
+        incr repeaters $added
       }
     }
-    incr chains
-    utl::info FLW 592 [format "Net %s: %d pins across the partition row, %d repeaters around it" \
-      [$net getName] [llength $far] [llength $stops]]
   }
   utl::info FLW 593 "Detoured $chains nets around the partition row with $repeaters repeaters"
+}
+
+# Buffer one net's far pins along a path around the row; returns the number
+# of repeaters.
+proc hht_detour::chain {net driver sinks far box from step master} {
+  variable count
+  set block [ord::get_db_block]
+  # the far pins' centre
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign [hht_detour::location $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set to [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  set path [hht_detour::path $box $from $to]
+  set stops [hht_detour::stops $path $step]
+  if {![llength $stops]} { return 0 }
+  set repeaters 0
+  # The chain starts on the net and drives the far pins from its end. A far
+  # port keeps its own net: the driver and the near pins then move to a new
+  # net at the chain's head, and the chain's end drives the port's net.
+  set far_port 0
+  foreach sink $far {
+    if {[string match *dbBTerm* $sink]} { set far_port 1 }
+  }
+  if {$far_port} {
+    if {[string match *dbBTerm* $driver]} {
+      utl::error FLW 591 "Net [$net getName] runs from port to port across the partition row"
+    }
+    set feed [odb::dbNet_create $block detour_head_[incr count]_net]
+    foreach iterm [concat [list $driver] $sinks] {
+      if {[lsearch -exact $far $iterm] >= 0} continue
+      if {[string match *dbBTerm* $iterm]} {
+        utl::error FLW 594 "Net [$net getName] has ports on both sides of the partition row"
+      }
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    set tail $net
+  } else {
+    set feed $net
+    set tail ""
+  }
+  set last [expr {[llength $stops] - 1}]
+  foreach stop $stops position [lsearch -all [lrepeat [llength $stops] 0] 0] {
+    set index [incr count]
+    set inst [odb::dbInst_create $block $master detour_$index]
+    lassign $stop x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    if {$position == $last && $tail ne ""} {
+      set feed $tail
+    } else {
+      set feed [odb::dbNet_create $block detour_${index}_net]
+    }
+    [$inst findITerm Y] connect $feed
+    incr repeaters
+  }
+  if {$tail eq ""} {
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $feed
+    }
+  }
+  utl::info FLW 592 [format "Net %s: %d pins across or round the partition row, %d repeaters around it" \
+    [$net getName] [llength $far] [llength $stops]]
+  return $repeaters
 }
