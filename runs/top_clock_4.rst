@@ -88,3 +88,9 @@ branch rounds stopped at a spread of 10.1 ps, the root at a mean of
 240.3 ps (pins 234.4 to 244.6 ps), the top's registers' target at
 509.6 ps. 33 nets were detoured with 102 repeaters (5 nets and 54 before),
 the added ones on adjacent sides of the row.
+
+Routed in the working tree (aging top, 4 threads, from that tree step):
+``make top-clock-leaves REVISION=aging`` read routed minus estimate −23.5
+to +9.8 ps (west −23.5 to −18.7, east +1.9 to +9.8, north −5.4 to +6.0),
+partition pins 225.8 to 241.4 ps routed (within 15.6 ps), the top's
+registers 470.7 to 516.1 ps routed, from the port without derate.

@@ -9,9 +9,8 @@
 # and so is one that stays over the limit itself, for sign-off to judge.
 #
 # Where ECO_SETUP_MARGIN is set, each endpoint whose setup slack lies under
-# that many ps gets
-# the combinational cells of its worst path swapped to SLVT, one at a time,
-# while hold allows.
+# that many ps gets the combinational cells of its worst path, and the clock
+# gate whose enable it is, swapped to SLVT, one at a time, while hold allows.
 #
 # Where ECO_HOLD_MARGIN is set, each endpoint whose hold slack at any corner
 # lies under that many ps gets its capture clock earlier: the pad buffers of the
@@ -145,6 +144,17 @@ for {set round 0} {$setup_margin ne "" && $round < 10} {incr round} {
       if {[$inst isBlock] || [[$inst getMaster] isSequential] || [eco_sl_twin $inst] eq "NULL"} continue
       lappend cells $inst
     }
+    # A clock gate's enable is checked against the gate's own clock, which
+    # arrives a subtree earlier than its registers, and the SLVT gate needs
+    # about 10 ps less setup at SS (ICGx2: 34.8 against 44.5 ps in the slow
+    # Liberty). The gate is tried first.
+    set end_cells [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$end_cells ne ""} {
+      set end_inst [sta::sta_to_db_inst $end_cells]
+      if {[string match ICG* [[$end_inst getMaster] getName]] && [eco_sl_twin $end_inst] ne "NULL"} {
+        set cells [linsert $cells 0 $end_inst]
+      }
+    }
     lappend work [list $endpoint $cells]
   }
   set progress 0
@@ -153,6 +163,8 @@ for {set round 0} {$setup_margin ne "" && $round < 10} {incr round} {
     if {[dict exists $tried $endpoint]} continue
     dict set tried $endpoint 1
     set setup [eco_worst max $endpoint]
+    # an earlier endpoint's swaps may have mended this one already
+    if {$setup >= $setup_margin} continue
     set hold_floor [expr {min(0, [eco_worst min])}]
     foreach inst $cells {
       # an earlier endpoint may have swapped a shared cell already

@@ -226,6 +226,11 @@ proc hht_detour::chain {net driver sinks far box from step master} {
     lassign $stop x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # Repair must keep the chain: in the first trial of the adjacent-side
+    # chains, timing repair took repeaters out again (its unbuffering move)
+    # and left a 226 um span at 349.5 ps of slew, and repair buffers then
+    # crossed the row straight.
+    $inst setDoNotTouch 1
     [$inst findITerm A] connect $feed
     if {$position == $last && $tail ne ""} {
       set feed $tail
