@@ -94,6 +94,7 @@ export HHT_DETOUR_BUFFER = BUFx8_ASAP7_75t_L
 # routing
 export HHT_CLOCK_LAYERS = M5-M7
 export PRE_GLOBAL_ROUTE_TCL = $(HHT_ROOT)/flow/common/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HHT_BLOCK_DIR)/post_grt.tcl
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(HHT_BLOCK_DIR)/rc.tcl

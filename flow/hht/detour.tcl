@@ -226,11 +226,6 @@ proc hht_detour::chain {net driver sinks far box from step master} {
     lassign $stop x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    # Repair must keep the chain: in the first trial of the adjacent-side
-    # chains, timing repair took repeaters out again (its unbuffering move)
-    # and left a 226 um span at 349.5 ps of slew, and repair buffers then
-    # crossed the row straight.
-    $inst setDoNotTouch 1
     [$inst findITerm A] connect $feed
     if {$position == $last && $tail ne ""} {
       set feed $tail
@@ -238,6 +233,13 @@ proc hht_detour::chain {net driver sinks far box from step master} {
       set feed [odb::dbNet_create $block detour_${index}_net]
     }
     [$inst findITerm Y] connect $feed
+    # Repair must keep the chain: in the first trial of the adjacent-side
+    # chains, timing repair took repeaters out again (its unbuffering move)
+    # and left a 226 um span at 349.5 ps of slew, and repair buffers then
+    # crossed the row straight. The mark comes off after the last repair
+    # (hht_detour::release), since a marked cell can't be connected to the
+    # supplies or swapped.
+    $inst setDoNotTouch 1
     incr repeaters
   }
   if {$tail eq ""} {
@@ -249,4 +251,16 @@ proc hht_detour::chain {net driver sinks far box from step master} {
   utl::info FLW 592 [format "Net %s: %d pins across or round the partition row, %d repeaters around it" \
     [$net getName] [llength $far] [llength $stops]]
   return $repeaters
+}
+
+# Take the repair mark off the repeaters, after global routing's repair.
+proc hht_detour::release {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match detour_* [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr count
+    }
+  }
+  utl::info FLW 597 "Detour repeaters released for the later steps: $count"
 }
