@@ -11,6 +11,9 @@
 # Where ECO_SETUP_MARGIN is set, each endpoint whose setup slack lies under
 # that many ps gets the combinational cells of its worst path, and the clock
 # gate whose enable it is, swapped to SLVT, one at a time, while hold allows.
+# An endpoint still under zero then gets its capture clock later, by SLVT
+# clock cells above it swapped to LVT, while hold and the other endpoints
+# allow.
 #
 # Where ECO_HOLD_MARGIN is set, each endpoint whose hold slack at any corner
 # lies under that many ps gets its capture clock earlier: the pad buffers of the
@@ -190,6 +193,80 @@ for {set round 0} {$setup_margin ne "" && $round < 10} {incr round} {
   if {!$progress} break
 }
 utl::info FLW 611 "Setup ECO: $setup_swaps cells swapped to SLVT, worst setup [format %.1f [eco_worst max]] ps"
+
+# the LVT twin of an SLVT clock cell, or NULL
+proc eco_l_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  }
+  return NULL
+}
+
+# the second-worst setup slack over all endpoints but one, in ps
+proc eco_worst_other {endpoint} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path endpoint]] eq $endpoint} continue
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Setup, capture side: an endpoint still under ECO_SETUP_MARGIN after the
+# path swaps gets its capture clock later, by SLVT clock cells of the tree
+# above its clock pin (nearest first) swapped back to LVT, one at a time. A
+# swap is kept only if the endpoint's slack rises, every other endpoint
+# stays at or above the margin, or where the worst of them was below it, no
+# lower, and hold stays at or above ECO_HOLD_MARGIN, or where it was below
+# that, no lower. On the trial aging top this took the export hop's worst
+# enable from -2.2 to +1.5 ps with one leaf buffer (runs/top_route_5.rst).
+set capture_swaps 0
+set hold_keep [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+for {set round 0} {$setup_margin ne "" && $round < 4} {incr round} {
+  set work [lmap path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+    get_full_name [get_property $path endpoint]
+  }]
+  utl::info FLW 613 "Capture round $round: [llength $work] endpoints under $setup_margin ps"
+  set progress 0
+  foreach endpoint $work {
+    set cells [get_cells -quiet -of_objects [get_pins -quiet $endpoint]]
+    if {$cells eq ""} continue
+    set end_inst [sta::sta_to_db_inst $cells]
+    set clock_pin [$end_inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set tree {}
+    set driver [hht_clock::driver [$clock_pin getNet]]
+    for {set inst [expr {$driver eq "" ? "" : [$driver getInst]}]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+      if {[eco_l_twin $inst] ne "NULL"} { lappend tree $inst }
+      if {[llength $tree] > 12} break
+    }
+    set setup [eco_worst max $endpoint]
+    set other_floor [expr {min($setup_margin, [eco_worst_other $endpoint])}]
+    set hold_floor [expr {min($hold_keep, [eco_worst min])}]
+    foreach inst $tree {
+      if {$setup >= $setup_margin} break
+      set old [$inst getMaster]
+      $inst swapMaster [eco_l_twin $inst]
+      set new_setup [eco_worst max $endpoint]
+      set new_other [eco_worst_other $endpoint]
+      set new_hold [eco_worst min]
+      if {$new_setup > $setup + 0.2 && $new_other >= $other_floor && $new_hold >= $hold_floor} {
+        utl::info FLW 614 [format "%s: setup %.1f to %.1f ps with clock cell %s to LVT, others from %.1f ps, worst hold %.1f ps" \
+          $endpoint $setup $new_setup [$inst getName] $new_other $new_hold]
+        set setup $new_setup
+        incr capture_swaps
+        set progress 1
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  if {!$progress} break
+}
+if {$setup_margin ne ""} {
+  utl::info FLW 615 "Capture ECO: $capture_swaps clock cells swapped to LVT, worst setup [format %.1f [eco_worst max]] ps"
+}
 
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ""}]
 set hold_swaps 0
