@@ -27,11 +27,17 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
 read_db $::env(ECO_ODB)
+# The parasitics come before the constraints: the port budgets count from the
+# register nearest the mean clock arrival, which the constraints choose when
+# they are read. Read the other way round, the step chose a register of the
+# east strip where sign-off chose one of the west strip, 21.7 ps earlier, and
+# the release build's base top passed this step and then missed setup at
+# sign-off by 16.0 ps on scan_out[25] (runs/release_1.rst).
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 unset -nocomplain ::env(HHT_SCAN_FREE)
 read_sdc $::env(HHT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
 # The specification's on-chip variation, which sign-off applies and the
 # flow's constraints leave out: without it the release build's base top
 # passed this step and then missed setup at sign-off by 16.0 ps on a scan
