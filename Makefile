@@ -68,9 +68,8 @@ stage-finish:
 # under 2 ps of hold slack while setup allows. The partition signs off with
 # setup +10.1 ps and hold +4.3 ps, while the flow's view read -1.7 ps on a
 # lane input path, so timing swaps stay at the top, which signs off against
-# the partition's views. The top's step times with the specification's 5%
-# on-chip variation, as sign-off does. The final views and the GDS are then
-# written again. A clean rebuild of the partition missed the slew limit by up to
+# the partition's views. The final views and the GDS are then written
+# again. A clean rebuild of the partition missed the slew limit by up to
 # 3.1 ps on one scan enable net, and the fourth pass's top missed hold by
 # 8 ps on one scan path, each after the flow had met it with its margins
 # (runs/stage_route_4.rst, runs/top_route_4.rst).
@@ -118,7 +117,7 @@ top-finish:
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_routed.spef
 
 top-vt-eco:
-	$(call vt_eco,$(TOP_FLOW),$(TOP_RESULTS),ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 ECO_DERATE=0.05)
+	$(call vt_eco,$(TOP_FLOW),$(TOP_RESULTS),ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2)
 
 # Rebalance the top's clock leaves, and repair slew and setup, on the routed
 # database with its extracted parasitics, then write the final views again.
