@@ -9,20 +9,44 @@ hht,bench_stage5_contention,0.0493
 hht,bench_stage6_contention,0.0449
 hht,bench_stages,6
 hht,bench_updates_per_cycle,4
-hht,cell_area_um2,2101.53
+hht,cell_area_um2,2119.44
 hht,core_area_um2,128715
 hht,die_area_um2,130380
 hht,excepted_endpoints,976
 hht,exceptions,16
-hht,hold_slack_ns,0.013771
+hht,hold_slack_ns,0.013162
 hht,latency_slack_cycles,2
 hht,max_delays_ns,4.943
 hht,period_ns,0.943
-hht,power_mw,415.435
-hht,setup_slack_ns,0.005587
+hht,power_mw,415.391
+hht,setup_slack_ns,0.004414
 hht,synth_cells,9879
 hht,timed_endpoints,12954
-hht,wire_length_um,192387
+hht,wire_length_um,193533
+hht.aging,bench_latency_cycles,40
+hht.aging,bench_stage1_contention,0.1577
+hht.aging,bench_stage1_grant_rate,3.199
+hht.aging,bench_stage2_contention,0.0965
+hht.aging,bench_stage3_contention,0.072
+hht.aging,bench_stage4_contention,0.0539
+hht.aging,bench_stage5_contention,0.0493
+hht.aging,bench_stage6_contention,0.0449
+hht.aging,bench_stages,6
+hht.aging,bench_updates_per_cycle,4
+hht.aging,cell_area_um2,2192.93
+hht.aging,core_area_um2,128715
+hht.aging,die_area_um2,130380
+hht.aging,excepted_endpoints,1204
+hht.aging,exceptions,16
+hht.aging,hold_slack_ns,0.013181
+hht.aging,latency_slack_cycles,2
+hht.aging,max_delays_ns,4.943
+hht.aging,period_ns,0.943
+hht.aging,power_mw,416.82
+hht.aging,setup_slack_ns,0.001733
+hht.aging,synth_cells,10332
+hht.aging,timed_endpoints,13214
+hht.aging,wire_length_um,197930
 hht_stage,bench_latency_cycles,40
 hht_stage,bench_stage1_contention,0.1577
 hht_stage,bench_stage1_grant_rate,3.199

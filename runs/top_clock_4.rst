@@ -94,3 +94,44 @@ Routed in the working tree (aging top, 4 threads, from that tree step):
 to +9.8 ps (west −23.5 to −18.7, east +1.9 to +9.8, north −5.4 to +6.0),
 partition pins 225.8 to 241.4 ps routed (within 15.6 ps), the top's
 registers 470.7 to 516.1 ps routed, from the port without derate.
+
+Release build
+-------------
+
+``make clock-tree`` on the release build (runs/release_1.rst), at SS with
+the derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Window
+     - Clean rebuild (before)
+     - Release, base
+     - Release, aging
+   * - partition clock pins
+     - 220 to 260 ps, within 20 ps
+     - 242.6 to 261.6 ps, within 18.9 ps
+     - 239.9 to 251.3 ps, within 11.4 ps (met)
+     - 242.3 to 253.9 ps, within 11.6 ps (met)
+   * - the top's own registers
+     - 470 to 560 ps
+     - 460.1 to 521.3 ps
+     - 445.3 to 505.4 ps (missed)
+     - 471.6 to 526.0 ps (met)
+   * - insertion, skew
+     - 595 ps, 100 ps
+     - 543.6 ps, 83.4 ps
+     - 533.3 ps, 88.0 ps
+     - 543.2 ps, 71.6 ps
+
+``make top-clock-leaves`` (routed minus estimate, no derate): aging −21.3
+to +18.8 ps (west −21.3 to −16.0, north −4.5 to +11.1, east +2.8 to
++18.8); base −45.6 to +4.9 ps, of which the north strip's registers −45.6
+to −42.0 ps. The base's north strip was not a miss of the estimate: global
+routing's timing repair swapped 11 of its 51 clock pads from LVT to SLVT
+(12 SLVT pads at the tree step, 23 after global routing), while it mended
+scan port paths that the dont-touch detour repeaters had left slow
+(runs/top_route_5.rst). Keeping repair off the clock pads, and detour
+repeaters that are fast enough unsized, are the next steps; neither was
+run.
