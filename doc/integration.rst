@@ -68,9 +68,9 @@ die's south-west corner, and the LEF view gives every rectangle.
      - ``clk``
      - 425 ps
      - 490 ps
-     - met: the top's setup (+5.6 ps worst, on the export hop) and hold
-       (+13.8 ps worst) cover every port (the clean build's whole ``signoff
-       run`` of ``hht``)
+     - met: the top's setup (+4.4 ps worst, base; +1.7 ps, aging) and hold
+       (+13.2 ps worst in both) cover every port (the release build's whole
+       ``signoff run`` of ``hht``, runs/release_1.rst)
    * - ``exp_ready``
      - ``clk``
      - 470 ps
@@ -274,16 +274,49 @@ estimates:
   view and the specification's 2 mW state, and the top's load comes from
   the placed partition
 
+Clocks as measured
+------------------
+
+Release build (runs/release_1.rst), ``make clock-tree`` over the flattened
+design at SS with the constraints' 5% derate, from the ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Aging
+   * - insertion, latest register
+     - 533.3 ps
+     - 543.2 ps
+   * - skew over every register of ``clk``
+     - 88.0 ps
+     - 71.6 ps
+   * - partition clock pins
+     - 239.9 to 251.3 ps
+     - 242.3 to 253.9 ps
+   * - the top's own registers
+     - 445.3 to 505.4 ps
+     - 471.6 to 526.0 ps
+   * - ``reg_clk`` insertion, skew
+     - 130.6 ps, 41.8 ps
+     - 128.7 ps, 41.5 ps
+
+The sign-off runs of ``hht`` read the clock latency at the ports' reference
+register as 450.2 ps (base) and 470.7 ps (aging), the port skew as 30.8 and
+30.4 ps and the clock slew at TT as 23.4 and 30.2 ps. Budget your clock
+source to the ``clk`` pin with the insertion above: the block's port budgets
+count from its registers' mean arrival.
+
 Status
 ------
 
-Both levels of the base revision end SIGNOFF PASS in a clean build
-(runs/stage_route_4.rst, runs/top_route_4.rst), and so does the aging
-revision's partition, in the base's frozen outline and pins. The aging top
-misses setup by 4.4 ps on three endpoints of the export hop and the slew
-limit on one pin. Over the flattened design the insertion and the skew are
-met, and the specification's tighter clock windows and 10 ps groups are
-not. Every miss is listed in ``signoff/pending`` with its figure and cause,
-and the README gives the figures with the runs that made them. The
-partition outline, the die and the pins are frozen (the specification, RTL
-freeze). Views are written with ``make views REVISION=base``.
+Every level of both revisions ends SIGNOFF PASS under the release bars
+(``signoff run --release``) on the release build (runs/release_1.rst). Over the flattened design the insertion, the skew and the
+partition-pin window are met (and the aging top's register window), and the specification's other clock windows,
+its 10 ps groups and flat timing in ``func`` at SS are not. Every miss is
+listed in ``signoff/pending`` with its figure and cause, and the README
+gives the figures with the runs that made them. The partition outline, the
+die and the pins are frozen (the specification, RTL freeze). Views are
+written with ``make views REVISION=base`` and ``make views REVISION=aging``
+(24 files each in the release build).

@@ -290,6 +290,53 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - slew 1 pin at 342.6 ps; DRC clean; flat insertion 519.5 ps, skew
        84.7 ps
      - ``top_route_4.rst``
+   * - ``hht`` aging, trials of this round
+     - de4f26f, 41d925a, e589755 and 51e1fbc (flow, working tree)
+     - GDS, the flow's extraction only
+     - −13.93 ps before the ECO step; −2.2 ps after the gate swap; +3.8 ps
+       after the capture swaps
+     - met
+     - 4 slew pins with repair free to remove the detour repeaters, none
+       once they were kept
+     - ``top_route_5.rst``
+   * - ``hht_stage`` release build, base
+     - e589755 (flow), 51e1fbc (ECO, sign-off), b20a245 (views)
+     - GDS, whole ``signoff run`` with ``--record`` (27 checks) and with
+       ``--release`` (28), SIGNOFF PASS both
+     - +10.1 ps
+     - +4.3 ps
+     - same netlists, layout and sign-off figures as the clean rebuild
+     - ``release_1.rst``
+   * - ``hht_stage`` release build, aging
+     - e589755 (flow), 51e1fbc (ECO, sign-off), b20a245 (views)
+     - GDS, whole ``signoff run`` with ``--record`` (28 checks) and with
+       ``--release`` (29), SIGNOFF PASS both
+     - +0.3 ps
+     - +6.5 ps
+     - drop 1.11% at 68.9 mW; bank loop 1.9 ps; 39,132 cells
+     - ``release_1.rst``
+   * - ``hht`` release build, base
+     - e589755 (flow to routing), b20a245 (finishing, ECO, sign-off, own
+       checks, views)
+     - GDS, whole ``signoff run`` with ``--record``: SIGNOFF PASS, 28 checks
+       (the run before the ECO fix failed setup by 16.0 ps); with
+       ``--release``: SIGNOFF PASS, 29 checks
+     - +4.4 ps
+     - +13.2 ps
+     - drop 0.57% at 415.4 mW; flat insertion 533.3 ps, skew 88.0 ps, pins
+       within 11.4 ps; 13,786 cells
+     - ``release_1.rst``
+   * - ``hht`` release build, aging
+     - e589755 (flow to routing), b20a245 (finishing, ECO, sign-off, own
+       checks, views)
+     - GDS, whole ``signoff run`` with ``--record``: SIGNOFF FAIL, 27 checks
+       passed, only two stale pending rows failed; with ``--release`` after
+       their removal: SIGNOFF PASS, 30 checks
+     - +1.7 ps
+     - +13.2 ps
+     - drop 0.57% at 416.8 mW; flat insertion 543.2 ps, skew 71.6 ps, the
+       top's registers in their window; 14,334 cells
+     - ``release_1.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

@@ -83,3 +83,89 @@ partition, built here with 6 threads, gave the same sign-off figures as the
 aging partition recorded earlier (8 threads, flow of commit cd2c4f3); its
 layouts were not compared. The tops' flow changed in this round, so no
 earlier top is comparable, and no second build of the tops was made.
+
+Tops
+----
+
+Each top's ECO step (``flow/common/vt_eco.tcl``) at b20a245:
+
+- base: one slew swap; 17 setup swaps, among them nine of the detour
+  repeaters on ``scan_in[26]``'s chain to ``u_reg_core.cfg_addr[7]`` (−57.5
+  to +6.2 ps) and eight on ``scan_out[25]``'s (−52.6 to +4.4 ps); no
+  capture or hold swap; worst setup +4.4 ps on the flow's extraction;
+- aging: no slew swap; 19 setup swaps (scan port chains and the export
+  entries' clock gates); two capture swaps (the entry gates' leaf buffer
+  and one pad) took the export hop from −2.2 to +4.7 ps; worst setup
+  +3.8 ps.
+
+Whole ``signoff run`` with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hht``, base
+     - ``hht``, aging
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF FAIL: 27 checks pass; ``slack`` and ``electrical`` fail
+       only on ``pending/...`` items, the rows of the previous build's
+       misses, under which nothing fails any more
+   * - setup at SS
+     - +4.4 ps, ``u_reg_core.cfg_wdata[11]`` to ``scan_out[25]``
+     - +1.7 ps, ``u_ingress.desc_merged_count[29]`` to ``scan_out[25]``;
+       +3.8 ps on the export hop
+   * - hold at FF
+     - +13.2 ps
+     - +13.2 ps
+   * - slew
+     - met
+     - met, worst 298.3 ps
+   * - IR drop, power
+     - 0.57% at 415.4 mW
+     - 0.57% at 416.8 mW
+   * - port skew, clock slew at TT
+     - 30.8 ps, 23.4 ps
+     - 30.4 ps, 30.2 ps
+   * - DRC, LVS
+     - clean
+     - clean
+   * - cells
+     - 13,786
+     - 14,334
+
+Whole ``signoff run --release`` after this commit's pending list (the
+aging top's two stale rows removed): ``hht`` SIGNOFF PASS, 29 checks
+(``record`` among them); ``hht.aging`` SIGNOFF PASS, 30 checks (``frozen``
+and ``record`` among them).
+
+The first base top run, before the ECO step read its parasitics first,
+failed setup by 16.0 ps on ``scan_out[25]`` (its figures are in the history
+of ``runs/signoff.csv``). The ``--record`` runs wrote both tops' rows.
+
+Own checks
+----------
+
+``make own-checks`` for each revision (``build/checks/REVISION``):
+
+- scan shift: SCAN PASS on both routed netlists of both revisions (28
+  chains; 33,009 flops base, 33,350 aging);
+- four-state run: XPROP PASS in both;
+- layout: PASS at both levels of both revisions (SLVT 4.0% and 5.2% base,
+  8.3% and 5.9% aging);
+- flat timing: ``func`` at FF and ``shift`` at SS and FF pass; ``func`` at
+  SS fails setup, base −27.7 ps on 1 endpoint, aging −9.6 ps on 2. The
+  base's, read by a probe, is ``scan_in[26]`` to the scan input of
+  ``u_reg_core.cfg_addr[7]`` through 11 detour repeaters: the flattened
+  design's port reference is a partition register 21 ps later than the
+  top's own, which sign-off and the ECO step use;
+- clock tree: insertion, skew and the partition-pin window met in both;
+  the aging top's registers met; the partitions' sinks, the base top's
+  registers and the 10 ps groups missed (runs/top_clock_4.rst,
+  runs/stage_clock_2.rst).
+
+Views
+-----
+
+``make views`` wrote 24 files with a manifest into ``build/views/base``
+and ``build/views/aging``.

@@ -1,10 +1,11 @@
-Worst paths of the clean rebuild
-================================
+Worst paths
+===========
 
-Excerpts of the setup reports of the whole ``signoff run`` of each level of
-the clean rebuild (``REVISION=base``, runs/stage_route_4.rst and
-runs/top_route_4.rst; ``timing/func/SS/setup.rpt``), at SS with the
-derates, times in ns.
+Excerpts of the setup reports of the whole ``signoff run`` of each level
+(``timing/func/SS/setup.rpt``), at SS with the derates, times in ns: the
+partition of the clean rebuild, which the release build repeated exactly
+(runs/stage_route_4.rst, runs/release_1.rst), and both tops of the release
+build.
 
 ``hht_stage``, slack +0.0101 ns, a lane input through its hold padding::
 
@@ -23,18 +24,35 @@ derates, times in ns.
 The lane inputs carry the lane-hop hold margin in their budget, and the two
 hold buffers that it costs are most of this path.
 
-``hht``, slack +0.0056 ns, the export hop into an entry's clock gate, after
-the VT ECO swapped three cells of this path to SLVT::
+``hht`` of the release build (runs/release_1.rst), base, slack +0.0044
+ns: a scan output in functional mode, 11 detour repeaters round the
+partition row from the north strip to the south edge, eight of them swapped
+to SLVT by the ECO step; the port's budget counts from the west strip's
+reference register::
 
-  Endpoint: u_export.g_entry[15].u_entry_gate.u_icg
-                      0.0188    0.0016    0.2336 ^ u_stage6/clk (hht_stage)
-       2   24.5579    0.1262    0.3966    0.6301 v u_stage6/lane_out_count[83] (hht_stage)
-                      0.0792    0.0063    1.1997 v u_export.g_entry[15].u_entry_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
-                                          1.1997   data arrival time
-                      0.0168    0.0008    1.2848 ^ u_export.g_entry[15].u_entry_gate.u_icg/CLK (ICGx2_ASAP7_75t_L)
-                               -0.0280    1.2568   clock uncertainty
-                                          1.2053   data required time
-                                          0.0056   slack (MET)
+  Endpoint: scan_out[25] (output port clocked by clk)
+                      0.0197    0.0012    0.4508 ^ u_reg_core.cfg_wdata[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       1    9.0253    0.0202    0.0374    0.8937 v detour_62/Y (BUFx8_ASAP7_75t_SL)
+       1   12.7232    0.0245    0.0467    0.9403 v detour_63/Y (BUFx8_ASAP7_75t_SL)
+       1   10.1841    0.0243    0.0576    0.9980 v detour_64/Y (BUFx8_ASAP7_75t_L)
+       1   10.8683    0.0242    0.0537    1.0517 v detour_65/Y (BUFx8_ASAP7_75t_L)
+       1    6.9032    0.0209    0.0538    1.1054 v detour_66/Y (BUFx8_ASAP7_75t_L)
+                      0.0126    0.0007    1.1350 v scan_out[25] (out)
+                      0.0236    0.0056    1.4174 ^ u_ingress.lane_digest[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                               -0.2500    1.1394   output external delay
 
-The export entries' clock gate enables, which take stage 6's lane counts,
-are the tightest endpoints of the export hop.
+``hht``, aging, slack +0.0038 ns, the export hop into an entry's clock gate
+(the aging compare logic is longer than the base's); the ECO step swapped
+the gates of two entries to SLVT and moved the entry gates' clock later
+by two LVT swaps above them::
+
+  Endpoint: u_export.g_entry[1].u_entry_gate.u_icg
+                      0.0213    0.0019    0.2404 ^ u_stage6/clk (hht_stage)
+       3   14.4471    0.0759    0.4631    0.7035 v u_stage6/lane_out_count[50] (hht_stage)
+                      0.0281    0.0064    1.2307 v u_export.g_entry[1].u_entry_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
+                      0.0154    0.0006    1.3027 ^ u_export.g_entry[1].u_entry_gate.u_icg/CLK (ICGx2_ASAP7_75t_L)
+                               -0.0401    1.2345   library setup time
+                                          0.0038   slack (MET)
+
+The aging top's worst setup is +0.0017 ns on ``scan_out[25]``, a path of
+the same kind as the base's.

@@ -15,84 +15,88 @@ built from the same sources with the patches in `eco/`, in the same outline.
 
 ## Status
 
-**Base revision: both levels signed off in a clean build.** From an empty
-`build/` in a fresh clone, the partition `hht_stage` and the top `hht` were
-built to GDS and each whole `signoff run` ends **SIGNOFF PASS**: `hht_stage`
-with 28 checks, `hht` with 28 checks (the runs with `--record`, which wrote
-`runs/signoff.csv`). `signoff/pending` holds no row of
-either level. The project's own checks of that build are in the table
-below: scan shift on both routed netlists, the four-state run, the layout
-checks and flat timing in both modes at SS and FF pass. The flat clock check
-meets insertion (543.6 ps against 595) and skew (83.4 ps against 100) but
-misses its windows and 10 ps groups, which stay open in `signoff/pending`
-with their causes.
+**Release 1.0 is the release build of commit b20a245's files.** The
+commits after b20a245 change only the pending list, the records and the
+documents. Every level of both revisions ends **SIGNOFF PASS** under the
+release bars (`signoff run --release`) on the release build. The release
+is not complete against the specification: the project's own flat checks
+over both levels miss the clock windows of the partitions' sinks and (base)
+of the top's registers, the 10 ps groups, and flat timing in `func` at SS,
+which stay open in `signoff/pending` with their causes.
 
-How the clean build ran, plainly: the partition was built by `make stage` at
-commit 185b668, and its slew ECO step (`make stage-eco`, added after its
-first sign-off run missed the slew limit by 3.1 ps on one net) ran at
-commits 85737d4 and 43d8687; the top was built by `make top` at commit
-792d5f1, whose top scripts are the final ones, and its VT ECO step ran again
-at 6284ea3; sign-off, the own checks and the views ran at commit 3449b33.
-Synthesis to GDS ran on 8 threads, the partition's ECO and views, the own
-checks and the hand-off views on 4. It is one clean build folder carried
-across those commits, not one `make signoff` from start to end. The records
-are runs/stage_route_4.rst and runs/top_route_4.rst. Whether a second clean
-build of one commit repeats this layout exactly was not tested, and the
-rebuild differs from the third pass's partition in layout (same synthesized
-netlist), so it is not yet shown that the base rebuilds unchanged.
+The release build (runs/release_1.rst): a fresh clone with an empty
+`build/`, built by `make signoff` (base on 8 flow threads, aging on 6,
+sign-off on 8). It started at commit e589755; the checkout moved to 51e1fbc
+while the partitions were routing, and the tops' finishing and ECO steps,
+their sign-off runs, the own checks and the views were run again at
+b20a245, after the first base top sign-off showed that the ECO step had
+read its port budgets from another reference register (16.0 ps of setup
+hidden). The steps that ran earlier read the same files as at b20a245, but
+no single `make signoff` ran from start to end at one commit. The figures
+below are that build's, with the project files of this commit.
 
-**Aging revision: the partition is signed off, the top is not.** The aging
-partition ends SIGNOFF PASS (29 checks, `frozen` among them) in the base's
-outline and pins (flow of commit cd2c4f3). The aging top, rebuilt with the current top flow on the
-aging partition's views, ends SIGNOFF FAIL: 28 checks pass, DRC, LVS,
-`frozen`, gate simulation and IR drop among them; it misses setup by 4.4 ps
-on 3 endpoints of the export hop and slew on one pin (342.6 ps against 320),
-each open under a row of `signoff/pending` with its cause, and its `record`
-check fails because `runs/signoff.csv` has no row of the aging top (no
-`--record` run of it was made). The aging figures come from step-by-step
-runs with `REVISION=aging` in a working build folder, not from a clean build.
+| Level | `signoff run --record` | `signoff run --release` |
+| --- | --- | --- |
+| `hht_stage`, base | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `hht`, base | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
+| `hht_stage`, aging | SIGNOFF PASS, 28 checks (`frozen` among them) | SIGNOFF PASS, 29 checks |
+| `hht`, aging | SIGNOFF FAIL: 27 checks pass, and two pending rows of the previous build had nothing left under them (the tool asks to remove them, which this commit does); every figure met | SIGNOFF PASS, 30 checks (`frozen` and `record` among them), with those rows removed |
 
-**Release 1.0 is not declared**: the aging top is not signed off, the flat
-clock windows and groups are open, and `signoff run --release` was run on the base levels only: under the
-release bars `hht_stage` ends SIGNOFF PASS (28 checks) and `hht` ends
-SIGNOFF PASS (29 checks, `record` among them), at commit bce28fe's record.
+- **Base rebuilds unchanged.** The base partition of the release build has
+  the same synthesized and final netlists, the same layout and the same 110
+  sign-off figures as the previous clean build's, made before the aging work
+  landed (`scripts/compare_builds.py`). The aging partition repeated its
+  recorded sign-off figures exactly. The tops' flow changed in this round,
+  so no earlier top is comparable, and no second build of one commit was
+  made for them.
+- **Own checks of the release build:** scan shift on both routed netlists,
+  the four-state run and both layout checks pass in both revisions; flat
+  timing passes in `func` at FF and in `shift` at SS and FF, and misses
+  `func` at SS (base −27.7 ps on 1 endpoint, aging −9.6 ps on 2, scan port
+  paths through detour repeaters, timed against the flattened design's
+  reference register). The flat clock check meets insertion and skew in
+  both revisions and the partition-pin window (now within 11.4 and 11.6 ps),
+  the aging top's register window, and misses the partitions' sink window,
+  the base top's register window and the 10 ps groups.
+- **Views:** `make views` wrote 24 files with a manifest for each revision.
 
 ## Targets and results
 
-Base: the clean build (runs/stage_route_4.rst, runs/top_route_4.rst). Aging:
-the `REVISION=aging` runs (runs/aging_stage_1.rst, runs/top_route_4.rst).
-"Whole `signoff run`" is each level's run in `build/signoff/REVISION/LEVEL`.
+Release build (runs/release_1.rst); the partitions' figures equal the
+previous clean build's (runs/stage_route_4.rst, runs/aging_stage_1.rst).
+"Whole `signoff run`" is each level's `--record` run in
+`build/signoff/REVISION/LEVEL`.
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | `hht_stage` PASS (28 checks); `hht` PASS (28) | `hht_stage` PASS (29); `hht` FAIL: 28 checks pass; `slack` and `electrical` open, `record` not written | whole `signoff run` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +10.1 ps; `hht` +5.6 ps | `hht_stage` +0.3 ps; `hht` −4.4 ps on 3 endpoints, the export hop | whole `signoff run` |
-| Hold at FF | no violation | `hht_stage` +4.3 ps; `hht` +13.8 ps | `hht_stage` +6.5 ps; `hht` met | whole `signoff run` |
-| Bank loop slack at SS | base at least 100 ps, aging closes | 107.5 ps (SRAM read), 143.7 ps (forwarding) | 1.9 ps, 11.5 ps (third pass's flow) | `make stage-timing` on the routed partition |
-| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF: `func` at SS setup +3.3 ps, hold +16.9 ps; lane hops setup at least +462.1 ps, hold at least +132.2 ps | `func` at SS setup −4.6 ps on 3 endpoints of the export hop | `make flat-timing` |
-| Clock insertion, flat, SS with derate | at most 595 ps | 543.6 ps | 519.5 ps | `make clock-tree` |
-| Clock skew, flat | at most 100 ps | 83.4 ps | 84.7 ps | `make clock-tree` |
-| Partition clock pins | 220 to 260 ps, within 20 ps | 242.6 to 261.6 ps, within 18.9 ps; `u_stage3` and `u_stage4` over 260 ps | 209.3 to 230.3 ps, within 21.0 ps | `make clock-tree` |
-| Partition sinks after the pin | 250 to 300 ps | 236.5 to 282.0 ps | 238.5 to 289.3 ps | `make clock-tree` |
-| Top's own registers | 470 to 560 ps | 460.1 to 521.3 ps | 434.8 to 492.5 ps | `make clock-tree` |
-| Lane and port register groups | within 10 ps | lane registers 42.8 ps in each partition, ingress with stage 1 50.3 ps, export with stage 6 34.6 ps, port registers up to 39.4 ps off their mean | lane registers 33.1 ps, ingress with stage 1 58.9 ps, export with stage 6 43.6 ps | `make clock-tree` |
-| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 22.8 ps, `hht` 31.8 ps | `hht_stage` 27.3 ps | whole `signoff run` |
-| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 21.2 ps | `hht_stage` 30.2 ps | whole `signoff run` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | `hht_stage` met; `hht` 1 pin at 342.6 ps | whole `signoff run` |
-| Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` 0.57% at 415.4 mW | `hht_stage` 1.11% | whole `signoff run` |
-| DRC, LVS, routing, antennas | clean | clean at both levels | `hht_stage` clean; `hht` clean | whole `signoff run` |
+| Sign-off | SIGNOFF PASS | `hht_stage` PASS (28 checks, release); `hht` PASS (29, release) | `hht_stage` PASS (29, release); `hht` PASS (30, release) | whole `signoff run --release` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +10.1 ps; `hht` +4.4 ps (`scan_out[25]`) | `hht_stage` +0.3 ps; `hht` +1.7 ps (`scan_out[25]`), +3.8 ps on the export hop | whole `signoff run` |
+| Hold at FF | no violation | `hht_stage` +4.3 ps; `hht` +13.2 ps | `hht_stage` +6.5 ps; `hht` +13.2 ps | whole `signoff run` |
+| Bank loop slack at SS | base at least 100 ps, aging closes | 107.5 ps (SRAM read), 143.7 ps (forwarding) | 1.9 ps, 11.5 ps | `make stage-timing` on the routed partition |
+| Flat timing, lane hops included | no violation | `func` at SS setup −27.7 ps on 1 endpoint (`scan_in[26]` to a scan input); met at FF and in `shift`; lane hops setup at least +473.3 ps | `func` at SS setup −9.6 ps on 2 endpoints; met at FF and in `shift` | `make flat-timing` |
+| Clock insertion, flat, SS with derate | at most 595 ps | 533.3 ps | 543.2 ps | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | 88.0 ps | 71.6 ps | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | 239.9 to 251.3 ps, within 11.4 ps | 242.3 to 253.9 ps, within 11.6 ps | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | 236.4 to 282.0 ps | 238.5 to 289.3 ps | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | 445.3 to 505.4 ps | 471.6 to 526.0 ps | `make clock-tree` |
+| Lane and port register groups | within 10 ps | lane registers 42.8 ps in each partition, ingress with stage 1 61.0 ps, export with stage 6 34.5 ps, port registers up to 55.8 ps off their mean | lane registers 33.1 ps, ingress with stage 1 62.0 ps, export with stage 6 40.0 ps, `exp_` ports 7.5 ps (met), `desc_` and `scan_` 14.0 and 40.8 ps off | `make clock-tree` |
+| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 22.8 ps, `hht` 30.8 ps | `hht_stage` 27.3 ps, `hht` 30.4 ps | whole `signoff run` |
+| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 23.4 ps | `hht_stage` 30.2 ps, `hht` 30.2 ps | whole `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | met at both levels | whole `signoff run` |
+| Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` 0.57% at 415.4 mW | `hht_stage` 1.11% at 68.9 mW; `hht` 0.57% at 416.8 mW | whole `signoff run` |
+| DRC, LVS, routing, antennas | clean | clean at both levels | clean at both levels | whole `signoff run` |
 | Equivalence, RTL match, gate simulation | pass | pass at each level | pass at each level | whole `signoff run` |
-| Scan chains | every flop on a chain of one clock | 28 chains, 33,009 flops, all flushed on the routed netlists | not run | `make scan-sim-stage`, `make scan-sim-top` |
-| Control outputs after reset | never unknown | known for 2,000 cycles | | `make xprop-sim` |
+| Scan chains | every flop on a chain of one clock | 28 chains, 33,009 flops, all flushed on the routed netlists | 28 chains, 33,350 flops, all flushed | `make scan-sim-stage`, `make scan-sim-top` |
+| Control outputs after reset | never unknown | known for 2,000 cycles | known for 2,000 cycles | `make xprop-sim` |
 | Throughput, latency | 4 updates a cycle, at most 42 cycles | 4.0, 40 | 4.0, 40 | bench in each `signoff run` |
 | Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` |
-| Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | 27 and 18 (`hht_stage`) | whole `signoff run` |
-| Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), lines 100%, branches 99.4% (`hht`) | lines 100%, branches 98.4% | whole `signoff run` |
+| Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | `hht_stage` 27 and 18, `hht` 28 and 15 | whole `signoff run` |
+| Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), lines 100%, branches 99.4% (`hht`) | lines 100%, branches 98.4% (`hht_stage`), 99.4% (`hht`) | whole `signoff run` |
 | Utilization | about 44% sized, aging near 47% placed | 50.5% of the partition's core routed | 48% placed, 53.3% routed | whole `signoff run`, `make check-layout-stage` |
-| Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes | whole `signoff run` |
-| SLVT share | at most 28% | `hht_stage` 4.0%, `hht` 6.0% | `hht_stage` 8.3% | `make check-layout-stage`, `make check-layout-top` |
-| Cells | about 170,000 planned | 6 × 34,828 + 13,777 = 222,745 routed without fill (corrected plan about 192,000 as placed) | 39,132 a partition | whole `signoff run` |
-| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 765, 2,104, 1,490 | | `scripts/cell_classes.py` on the routed netlists |
+| Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes at both levels | whole `signoff run` |
+| SLVT share | at most 28% | `hht_stage` 4.0%, `hht` 5.2% | `hht_stage` 8.3%, `hht` 5.9% | `make check-layout-stage`, `make check-layout-top` |
+| Cells | about 170,000 planned | 6 × 34,828 + 13,786 = 222,754 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,334 = 249,126 | whole `signoff run` |
+| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 617, 2,124, 1,627 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 625, 2,156, 1,760 | `scripts/cell_classes.py` on the routed netlists |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
