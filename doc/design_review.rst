@@ -258,8 +258,22 @@ open unless a fix is named.
      - Accepted, documented
    * - Count saturation is not reached by the bench.
      - Saturation at 16,777,215 needs 2^24 updates of one flow. The sum's
-       saturation arm is the one uncovered branch.
-     - Open
+       saturation arm is the one uncovered branch of the bench that the
+       signoff command runs.
+     - The preload run ``saturate`` (``make bench-preload``, part of
+       ``make ci``) starts from a preloaded row and reaches and holds the
+       limit, and fails on a patched count that wraps; the signoff
+       command's bench and coverage do not include it
+   * - The flat clock check reads a partition's clock pin after the
+       partition's own ``clk`` net.
+     - The flattened netlist has no timing point at a hierarchical pin, so
+       ``make clock-tree`` reads each partition's pin at the cells that its
+       ``clk`` net drives first. The net's wire from the pin to those cells
+       (about 10 ps at SS: the top alone reads the pins at 230.1 to 241.5 ps
+       on the release build, the flat check 239.9 to 251.3 ps) counts to the
+       trunk's window, not to the partition's. Found by reasoning while
+       tracing the partition's early sinks (runs/clock_trial_1.rst).
+     - Open; the check is unchanged
    * - Seven mutants survive.
      - Each changes nothing at the ports, by the reasoning in the run record
        of the bench and mutants.

@@ -1,0 +1,239 @@
+# Routed clock leaf balancing by VT swaps: a trial (make clock-trial)
+
+# Not part of the flow. It reads a routed level (TRIAL_ODB, the partition, or
+# the top with TRIAL_LEVEL = top) with its extracted parasitics at each
+# corner (TRIAL_SPEF_SLOW, TRIAL_SPEF_FAST) and reports its clock sinks' late
+# arrivals at SS, the spread of its lane registers (at the top, the registers
+# of the desc_ and exp_ ports) and the worst setup and hold slack. It then
+# moves each clock leaf toward TRIAL_TARGET by swapping clock cells above it
+# between their SLVT, LVT and (with TRIAL_RVT) RVT twins, which keep the
+# footprint and the pins, so no cell moves and no wire changes, takes back
+# the slowing steps that cost setup, and reports the same figures again.
+# With TRIAL_OUT set it writes the swapped database there. The extraction is
+# not redone: no wire changes, only the twins' pin capacitances differ.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
+read_db $::env(TRIAL_ODB)
+if {[info exists ::env(TRIAL_RVT_LEF)] && $::env(TRIAL_RVT_LEF) ne ""} {
+  read_lef -library $::env(TRIAL_RVT_LEF)
+}
+# The parasitics come before the constraints, whose port budgets count from
+# the registers' mean clock arrival; the constraints are read again after
+# the swaps.
+read_spef -corner slow $::env(TRIAL_SPEF_SLOW)
+read_spef -corner fast $::env(TRIAL_SPEF_FAST)
+set ::clock_tree_built 1
+proc constraints {} {
+  read_sdc $::env(HHT_SDC)
+  set_propagated_clock [all_clocks]
+  if {!$::top_level} { set_clock_latency -source 0 [all_clocks] }
+}
+# In a partition, count from the latest arrival at the cells that the clk
+# net drives first, where the flat clock check reads the partition's clock
+# port. At the top (TRIAL_LEVEL = top), count from the clk port as the
+# constraints time it, and leave alone every cell above a partition's clock
+# pin, so that only the top's own registers move.
+set top_level [expr {[info exists ::env(TRIAL_LEVEL)] && $::env(TRIAL_LEVEL) eq "top"}]
+constraints
+proc reference {} {
+  expr {$::top_level ? 0.0 : [hht_clock::port_arrival clk]}
+}
+set locked {}
+if {$top_level} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [string match fakeregfile* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [hht_clock::driver [$iterm getNet]]
+    for {set cell [expr {$driver eq "" ? "" : [$driver getInst]}]} {$cell ne ""} {set cell [hht_clock::parent $cell]} {
+      dict set locked $cell 1
+    }
+  }
+  utl::info FLW 805 "[dict size $locked] clock cells above the partitions' clock pins left alone"
+}
+
+set target [expr {[info exists ::env(TRIAL_TARGET)] ? $::env(TRIAL_TARGET) : 275.0}]
+set tolerance [expr {[info exists ::env(TRIAL_TOLERANCE)] ? $::env(TRIAL_TOLERANCE) : 5.0}]
+set rounds [expr {[info exists ::env(TRIAL_ROUNDS)] ? $::env(TRIAL_ROUNDS) : 12}]
+set window [expr {$top_level ? {470.0 560.0} : {250.0 300.0}}]
+set lane_limit 10.0
+
+# the lane registers: first registers after lane_in_* and last before
+# lane_out_*, at the top those after desc_* and before exp_*
+set lane_cells {}
+set in_ports [expr {$top_level ? "desc_*" : "lane_in_*"}]
+set out_ports [expr {$top_level ? "exp_*" : "lane_out_*"}]
+foreach pin [get_fanout -from [get_ports $in_ports] -endpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  dict set lane_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+foreach pin [get_fanin -to [get_ports $out_ports] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  dict set lane_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+
+# every sink's late arrival at SS, and the figures
+proc sink_times {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "CLOCK"} continue
+      if {![hht_clock::is_sink $iterm]} continue
+      dict set times "[$inst getName]/[[$iterm getMTerm] getName]" [hht_clock::arrival $iterm]
+    }
+  }
+  return $times
+}
+
+proc report {label} {
+  set port [reference]
+  set times [dict map {name time} [sink_times] { expr {$time - $port} }]
+  if {![llength $::lane_cells] || ![dict size $times]} {
+    utl::error FLW 803 "[dict size $::lane_cells] lane registers and [dict size $times] clock sinks found"
+  }
+  set values [lsort -real [dict values $times]]
+  set lanes {}
+  dict for {name time} $times {
+    if {[dict exists $::lane_cells [string range $name 0 [expr {[string last / $name] - 1}]]]} { lappend lanes $time }
+  }
+  set lanes [lsort -real $lanes]
+  set outside 0
+  foreach time $values {
+    if {$time < [lindex $::window 0] || $time > [lindex $::window 1]} { incr outside }
+  }
+  utl::info FLW 801 [format "%s: %d sinks %.1f to %.1f ps (%d outside %.0f to %.0f), %d lane registers %.1f to %.1f ps (spread %.1f), setup %.1f ps, hold %.1f ps" \
+    $label [llength $values] [lindex $values 0] [lindex $values end] $outside {*}$::window \
+    [llength $lanes] [lindex $lanes 0] [lindex $lanes end] [expr {[lindex $lanes end] - [lindex $lanes 0]}] \
+    [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]]}] [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]]}]]
+}
+
+# The next VT twin of a clock cell, slower (SLVT, LVT, RVT) or faster, or
+# "" where it has none. RVT is on the ladder only with TRIAL_RVT set, since
+# the flow loads no RVT library.
+set ladder {SL L}
+if {[info exists ::env(TRIAL_RVT)] && $::env(TRIAL_RVT)} { lappend ladder R }
+proc twin {inst faster} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> stem vt]} { return "" }
+  set position [lsearch -exact $::ladder $vt]
+  if {$position < 0} { return "" }
+  set next [lindex $::ladder [expr {$faster ? $position - 1 : $position + 1}]]
+  if {$next eq ""} { return "" }
+  set master [[ord::get_db] findMaster $stem$next]
+  if {$master eq "NULL"} { return "" }
+  return $master
+}
+
+report before
+# each cell's VT steps so far, at most TRIAL_MOVES (default 1)
+set swapped {}
+set slowed {}
+set move_limit [expr {[info exists ::env(TRIAL_MOVES)] ? $::env(TRIAL_MOVES) : 1}]
+proc moves {inst} {
+  expr {[dict exists $::swapped $inst] ? [dict get $::swapped $inst] : 0}
+}
+for {set round 0} {$round < $rounds} {incr round} {
+  set port [reference]
+  set leaves [lmap leaf [hht_clock::leaves clk] { lreplace $leaf 1 1 [expr {[lindex $leaf 1] - $port}] }]
+  # each clock cell's earliest and latest leaf, and each leaf's chain
+  set lowest {}
+  set highest {}
+  set chains {}
+  foreach leaf $leaves {
+    lassign $leaf net mean count head
+    set chain {}
+    for {set inst $head} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+      lappend chain $inst
+      if {![dict exists $lowest $inst] || $mean < [dict get $lowest $inst]} { dict set lowest $inst $mean }
+      if {![dict exists $highest $inst] || $mean > [dict get $highest $inst]} { dict set highest $inst $mean }
+      if {[llength $chain] > 40} break
+    }
+    dict set chains $net [lreverse $chain]
+  }
+  # an early leaf slows the highest cell above it whose latest leaf stays
+  # under the target's top, a late one speeds up the highest cell whose
+  # earliest leaf is late; a cell moves a step a round
+  set picks {}
+  foreach leaf $leaves {
+    lassign $leaf net mean count head
+    if {$mean < $target - $tolerance} {
+      foreach inst [dict get $chains $net] {
+        if {[moves $inst] >= $::move_limit || [dict exists $locked $inst]} continue
+        if {[dict get $highest $inst] > $target} continue
+        if {[twin $inst 0] eq ""} continue
+        dict set picks $inst 0
+        break
+      }
+    } elseif {$mean > $target + $tolerance} {
+      foreach inst [dict get $chains $net] {
+        if {[moves $inst] >= $::move_limit || [dict exists $locked $inst]} continue
+        if {[dict get $lowest $inst] < $target} continue
+        if {[twin $inst 1] eq ""} continue
+        dict set picks $inst 1
+        break
+      }
+    }
+  }
+  if {![dict size $picks]} break
+  dict for {inst faster} $picks {
+    $inst swapMaster [twin $inst $faster]
+    dict incr swapped $inst
+    dict incr slowed $inst [expr {$faster ? -1 : 1}]
+  }
+  set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  utl::info FLW 802 [format "Round %d: %d leaves %.1f to %.1f ps before it, %d cells swapped (%d slower, %d faster)" \
+    $round [llength $leaves] [lindex $means 0] [lindex $means end] [dict size $picks] \
+    [llength [lsearch -all [dict values $picks] 0]] [llength [lsearch -all [dict values $picks] 1]]]
+}
+constraints
+# Setup guard: while a path misses setup and its launching register's clock
+# was slowed, take back the slowing step nearest that register, and keep
+# that cell from moving again.
+set guard 0
+for {set step 0} {$step < 40} {incr step} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} break
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -group_path_count 1] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+  }
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} break
+  set cell [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  set clock_pin [$cell findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} break
+  set taken 0
+  set driver [hht_clock::driver [$clock_pin getNet]]
+  for {set inst [expr {$driver eq "" ? "" : [$driver getInst]}]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+    if {![dict exists $slowed $inst] || [dict get $slowed $inst] <= 0} continue
+    $inst swapMaster [twin $inst 1]
+    dict incr slowed $inst -1
+    dict set locked $inst 1
+    set taken 1
+    incr guard
+    break
+  }
+  if {!$taken} break
+}
+utl::info FLW 806 "Setup guard: $guard slowing steps taken back"
+
+constraints
+report after
+report_checks -path_delay max -group_path_count 6 -format end
+report_checks -path_delay max -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -format end
+# the latest and earliest leaves, with the cells above them
+set port [reference]
+set leaves [lsort -real -index 1 [lmap leaf [hht_clock::leaves clk] { lreplace $leaf 1 1 [expr {[lindex $leaf 1] - $port}] }]]
+foreach leaf [concat [lrange $leaves 0 2] [lrange $leaves end-4 end]] {
+  lassign $leaf net mean count head
+  set chain {}
+  for {set inst $head} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+    lappend chain "[$inst getName]:[regsub {_ASAP7_75t} [[$inst getMaster] getName] {}]"
+  }
+  utl::info FLW 804 [format "leaf %s, %d sinks at %.1f ps: %s" [$net getName] $count $mean [join [lreverse $chain] " > "]]
+}
+if {[info exists ::env(TRIAL_OUT)] && $::env(TRIAL_OUT) ne ""} {
+  write_db $::env(TRIAL_OUT)
+}
