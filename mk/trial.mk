@@ -23,13 +23,18 @@ TRIAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(F
   DONT_USE_CELLS="$(DONT_USE)"
 TRIAL_STAGE_FLOW = $(TRIAL_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht_stage/config.mk
 TRIAL_TOP_FLOW = $(TRIAL_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
+# The partition's leaves are brought to 278 ps after its first clock
+# cells, 3 ps after the middle of its 250 to 300 ps window: the flat design
+# read the aging partition's earliest sinks 3.7 ps before the partition
+# alone did, and missed the window by 1 ps with 275 (runs/clock_trial_1.rst).
+TRIAL_STAGE_TARGET ?= 278
 # The top's own leaves are brought to the mean of the balanced partitions'
-# lane registers in the flat design, as the first trial read it
-# (runs/clock_trial_1.rst).
-TRIAL_TOP_TARGET ?= 517
+# lane registers in the flat design, which the flat clock check reads on the
+# trial's partition with the build's top; TRIAL_TOP_TARGET overrides it.
+TRIAL_TOP_TARGET ?=
 TRIAL_ECO = ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 \
   RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl
-.PHONY: clock-trial clock-trial-stage clock-trial-top clock-trial-checks
+.PHONY: clock-trial clock-trial-stage clock-trial-top clock-trial-checks lane-mean-case
 
 clock-trial: clock-trial-stage clock-trial-top clock-trial-checks
 
@@ -48,7 +53,7 @@ define trial_level
 endef
 
 clock-trial-stage:
-	$(call trial_level,$(TRIAL_STAGE_FLOW),$(STAGE_RESULTS),$(TRIAL_STAGE),hht_stage,TRIAL_TOLERANCE=3)
+	$(call trial_level,$(TRIAL_STAGE_FLOW),$(STAGE_RESULTS),$(TRIAL_STAGE),hht_stage,TRIAL_TARGET=$(TRIAL_STAGE_TARGET) TRIAL_TOLERANCE=3)
 	for corner in slow fast typical; do \
 	  $(TRIAL_STAGE_FLOW) ASAP7_USE_VT="LVT SLVT RVT" CORNERS=$$corner ABSTRACT_CORNER=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/hht_stage/abstract.tcl RUN_LOG_NAME_STEM=trial_abstract_$$corner run || exit 1; \
@@ -56,7 +61,13 @@ clock-trial-stage:
 	echo 'read_db $(TRIAL_STAGE)/6_final.odb; write_verilog $(TRIAL_STAGE)/6_final.v' | $(OPENROAD_BATCH)
 
 clock-trial-top: clock-trial-stage
-	$(call trial_level,$(TRIAL_TOP_FLOW),$(TOP_RESULTS),$(TRIAL_TOP),hht,TRIAL_LEVEL=top TRIAL_TARGET=$(TRIAL_TOP_TARGET) TRIAL_TOLERANCE=4)
+	@rm -rf $(TRIAL_CHECKS)/partition_step && mkdir -p $(TRIAL_TOP)
+	-@$(MAKE) --no-print-directory clock-tree CHECKS_DIR=$(TRIAL_CHECKS)/partition_step CHECK_VTS="LVT SLVT RVT" \
+	  FLAT_STAGE_NETLIST=$(TRIAL_STAGE)/6_final.v FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+	  FLAT_STAGE_SPEF=$(STAGE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef >/dev/null
+	python3 scripts/lane_mean.py $(TRIAL_CHECKS)/partition_step/clock/clock_tree.rpt $(TRIAL_TOP_TARGET) >$(TRIAL_TOP)/target.txt
+	@echo "clock-trial: top target $$(cat $(TRIAL_TOP)/target.txt) ps"
+	$(call trial_level,$(TRIAL_TOP_FLOW),$(TOP_RESULTS),$(TRIAL_TOP),hht,TRIAL_LEVEL=top TRIAL_TARGET=$$(cat $(TRIAL_TOP)/target.txt) TRIAL_TOLERANCE=4)
 	echo 'read_db $(TRIAL_TOP)/6_final.odb; write_verilog $(TRIAL_TOP)/6_final.v' | $(OPENROAD_BATCH)
 
 # The flat checks read the build's flow parasitics, which the swaps leave
@@ -77,3 +88,13 @@ clock-trial-checks: clock-trial-top
 	done
 	@cat $(TRIAL_CHECKS)/summary.txt
 	@! grep -q -v -e ': PASS: ' -e ': SIGNOFF PARTIAL ' $(TRIAL_CHECKS)/summary.txt
+
+# The top target's reader on a report of six lane groups, and failing on one
+# that lacks stage 3's
+lane-mean-case:
+	@mkdir -p build/checks/cases
+	@test "$$(python3 scripts/lane_mean.py tests/cases/clock_tree_lanes.rpt)" = 521.1 \
+	  || { echo "FAIL: lane_mean on six lane groups did not read 521.1"; exit 1; }
+	@python3 scripts/expect_failure.py --name lane_mean_missing --expect 'not of u_stage1 to u_stage6' \
+	  --log build/checks/cases/lane_mean_missing.log -- python3 scripts/lane_mean.py tests/cases/clock_tree_lanes_missing.rpt
+	@echo "PASS: lane_mean read six groups and failed on five as expected"

@@ -1,0 +1,36 @@
+"""Mean clock arrival of the partitions' lane registers in a flat clock report.
+
+Reads the report of scripts/clock_tree.tcl and prints the mean of the six
+"clk group u_stageN lanes" means, in ps, for make clock-trial's top target.
+A second argument, when given and not empty, is printed instead. Exits 1
+when the report is missing or does not hold exactly one lane group for each
+of the six partitions.
+"""
+import re
+import sys
+
+
+def main():
+    if len(sys.argv) > 2 and sys.argv[2].strip():
+        print(float(sys.argv[2]))
+        return 0
+    try:
+        text = open(sys.argv[1]).read()
+    except (IndexError, OSError) as error:
+        print(f"lane_mean: no report: {error}", file=sys.stderr)
+        return 1
+    means = {}
+    for stage, mean in re.findall(r"^clk group (u_stage\d) lanes, \d+ registers, .*?, mean ([0-9.]+),", text, re.M):
+        if stage in means:
+            print(f"lane_mean: {stage} lanes listed twice", file=sys.stderr)
+            return 1
+        means[stage] = float(mean)
+    if sorted(means) != [f"u_stage{n}" for n in range(1, 7)]:
+        print(f"lane_mean: lane groups of {sorted(means)} found, not of u_stage1 to u_stage6", file=sys.stderr)
+        return 1
+    print(f"{sum(means.values()) / len(means):.1f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
