@@ -226,7 +226,9 @@ all:
 # sign-off: both revisions, each with both levels from a clean checkout to
 # GDS, the partition's views, the signoff command at each level (partition
 # first, since the top's levels check reads its run), the project's own
-# checks of the routed design and the hand-off views.
+# checks of the routed design and the hand-off views. A miss of the own
+# checks does not stop the views or the other revision; make signoff then
+# ends with an error that names the revision.
 # The two revisions are built side by side, each flow with its thread count
 # pinned (SIGNOFF_CORES_base, SIGNOFF_CORES_aging), every step of one
 # revision in order (-j1). The aging revision's sign-off waits for the base
@@ -239,7 +241,13 @@ SIGNOFF_CORES_aging ?= 6
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-revision signoff-stage signoff-top own-checks release
 signoff:
+	rm -f build/checks/base/own-checks.status build/checks/aging/own-checks.status
 	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-base-views signoff-aging-views
+	@status=0; for rev in base aging; do \
+	  if [ "$$(cat build/checks/$$rev/own-checks.status 2>/dev/null)" != 0 ]; then \
+	    echo "signoff: the own checks of the $$rev revision did not all pass (build/checks/$$rev)"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # one revision alone, every step in order
 signoff-revision:
@@ -264,7 +272,8 @@ signoff-$(1)-check-stage: signoff-$(1)-stage $(2)
 signoff-$(1)-check-top: signoff-$(1)-top signoff-$(1)-check-stage $(3)
 	$$(call revision_make,$(1)) signoff-top
 signoff-$(1)-own: signoff-$(1)-check-top
-	$$(call revision_make,$(1)) -k own-checks
+	@mkdir -p build/checks/$(1)
+	$$(call revision_make,$(1)) -k own-checks; echo $$$$? >build/checks/$(1)/own-checks.status
 signoff-$(1)-views: signoff-$(1)-own
 	$$(call revision_make,$(1)) views
 endef
