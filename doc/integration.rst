@@ -69,8 +69,8 @@ die's south-west corner, and the LEF view gives every rectangle.
      - 425 ps
      - 490 ps
      - met: the top's setup (+4.4 ps worst, base; +1.7 ps, aging) and hold
-       (+13.2 ps worst in both) cover every port (the release build's whole
-       ``signoff run`` of ``hht``, runs/release_1.rst)
+       (+13.2 ps worst in both) cover every port (the release builds' whole
+       ``signoff run`` of ``hht``, runs/release_1.rst, runs/release_2.rst)
    * - ``exp_ready``
      - ``clk``
      - 470 ps
@@ -277,7 +277,8 @@ estimates:
 Clocks as measured
 ------------------
 
-Release build (runs/release_1.rst), ``make clock-tree`` over the flattened
+Release build 2 at commit 50dc34f (runs/release_2.rst; the same figures as
+release build 1, runs/release_1.rst), ``make clock-tree`` over the flattened
 design at SS with the constraints' 5% derate, from the ``clk`` pin:
 
 .. list-table::
@@ -311,12 +312,16 @@ count from its registers' mean arrival.
 Status
 ------
 
-Every level of both revisions ends SIGNOFF PASS under the release bars
-(``signoff run --release``) on the release build (runs/release_1.rst). Over the flattened design the insertion, the skew and the
+Release 1.0 is commit 50dc34f. Every level of both revisions ends SIGNOFF
+PASS under the release bars (``signoff run --release``) on release build 2,
+one ``make signoff`` at that commit (runs/release_2.rst). Over the flattened design the insertion, the skew and the
 partition-pin window are met (and the aging top's register window), and the specification's other clock windows,
 its 10 ps groups and flat timing in ``func`` at SS are not. Every miss is
 listed in ``signoff/pending`` with its figure and cause, and the README
 gives the figures with the runs that made them. The partition outline, the
 die and the pins are frozen (the specification, RTL freeze). Views are
 written with ``make views REVISION=base`` and ``make views REVISION=aging``
-(24 files each in the release build).
+(24 files each in release build 2). A clock trial on the routed databases
+(``make clock-trial``, runs/clock_trial_1.rst) meets the partitions' and
+the tops' register windows by VT swaps, but it is not part of the release:
+the released databases and views are those of ``make signoff``.

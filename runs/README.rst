@@ -337,6 +337,36 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - drop 0.57% at 416.8 mW; flat insertion 543.2 ps, skew 71.6 ps, the
        top's registers in their window; 14,334 cells
      - ``release_1.rst``
+   * - Release build 2, both levels of both revisions
+     - 50dc34f (every step; own checks and views of part of it by hand
+       after ``make signoff`` stopped at the base's own-check misses)
+     - GDS, whole ``signoff run`` with ``--record`` and with ``--release``
+       on each level: SIGNOFF PASS in all eight
+     - as release build 1
+     - as release build 1
+     - same netlists, layouts and sign-off figures as release build 1 at
+       both levels of the base; the aging revision's final netlists,
+       layouts and figures the same, but for the aging top's verdict and
+       source paths in the synthesized netlists
+     - ``release_2.rst``
+   * - Clock trial, base, first run
+     - 5bd7801 on release build 1's databases (and again on release
+       build 2's)
+     - VT swaps on the routed levels, ``signoff --only slack,clocks,electrical``
+     - ``hht`` +0.9 ps
+     - ``hht`` +1.1 ps
+     - partition sinks 261.4 to 288.6 ps, top's registers 491.5 to
+       523.8 ps; lane registers 20.3 ps; flat ``func`` at SS −2.4 ps
+     - ``clock_trial_1.rst``
+   * - Clock trial, base and aging
+     - 69b45c6 on release build 2's databases
+     - VT swaps on the routed levels, ``signoff --only slack,clocks,electrical``
+       passes at both levels of both revisions
+     - base ``hht`` +3.0 ps, aging ``hht`` +0.1 ps
+     - base ``hht_stage`` +1.2 ps, aging ``hht`` +6.3 ps
+     - both windows met in both revisions; flat ``func`` at SS met (base),
+       −0.7 ps (aging); groups: aging all but two met, base none
+     - ``clock_trial_1.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

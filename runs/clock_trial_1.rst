@@ -3,10 +3,11 @@ Clock leaves balanced by VT swaps on the routed levels: a trial
 
 A further attempt on the flat clock rows (``flat:clock-tree:partition-sinks``,
 ``top-registers`` and ``groups`` in ``signoff/pending``) and on flat timing
-(``flat:timing``). It works on the routed databases of a build, after
-``make signoff``, and is not part of ``make signoff``: ``make clock-trial``
-(``mk/trial.mk``, ``scripts/leaf_vt_trial.tcl``) writes its results to the
-flow revision ``base_trial`` beside the build's own.
+(``flat:timing``, ``flat.aging:timing``). It works on the routed databases
+of a build, after ``make signoff``, and is not part of ``make signoff``:
+``make clock-trial`` (``mk/trial.mk``, ``scripts/leaf_vt_trial.tcl``,
+``scripts/lane_mean.py``) writes its results to the flow revision
+``REVISION_trial`` beside the build's own.
 
 Why on the routed databases
 ---------------------------
@@ -24,116 +25,154 @@ What the trial does
 
 1. Partition: every clock leaf's mean arrival at SS, with the constraints'
    derate, counted from the cells that the ``clk`` net drives first (where
-   the flat check reads the partition's pin), is brought toward 275 ps, the
-   middle of the 250 to 300 ps window: an early leaf slows the highest
-   clock cell above it whose latest leaf is not after the target, a late
-   leaf speeds up the highest cell whose earliest leaf is not before it,
-   one VT step a round, each cell at most three steps, tolerance 3 ps. The
-   partition is read with sign-off's extraction at SS and FF.
+   the flat check reads the partition's pin), is brought toward
+   ``TRIAL_STAGE_TARGET``: an early leaf slows the highest clock cell above
+   it whose latest leaf is not after the target, a late leaf speeds up the
+   highest cell whose earliest leaf is not before it, one VT step a round,
+   each cell at most three steps, tolerance 3 ps. The partition is read with
+   sign-off's extraction at SS and FF, on its own constraints.
 2. The ECO step (``flow/common/vt_eco.tcl``, as at the top: setup and hold
    margins of 2 ps) mends what the later clocks cost.
 3. The partition's timing views are written again, one corner a session.
-4. Top, on those views: the same balancing for the top's own registers only
-   (the 23 clock cells above the partitions' pins are left alone), toward
-   517 ps, the mean of the balanced partitions' lane registers in the flat
-   design read on the partition alone; tolerance 4 ps. A setup guard then
-   takes back the slowing step nearest the launching register of any path
-   that misses setup, then the ECO step.
-5. The flat clock check and flat timing (``func`` at SS and FF) on the two
+4. The flat clock check on the trial's partition with the build's top reads
+   the mean of the six partitions' lane registers; that is the top's target.
+5. Top, on the new views: the same balancing for the top's own registers
+   only (the 23 clock cells above the partitions' pins are left alone),
+   tolerance 4 ps; a setup guard then takes back the slowing step nearest
+   the launching register of any path that misses setup; then the ECO step.
+6. The flat clock check and flat timing (``func`` at SS and FF) on the two
    netlists with the build's flow extraction, and ``signoff run --only
    slack,clocks,electrical`` on each level (sign-off extracts again).
 
 RVT is on the ladder: the flow builds with LVT and SLVT only, so the trial's
 sessions and its flat checks load the RVT libraries too (``CHECK_VTS``).
 
-Run
----
+Runs
+----
 
-On the release build's databases (the build of runs/release_1.rst, commit
-b20a245's flow), base revision, one thread a session.
+First run, base, on release build 1's databases (runs/release_1.rst), at
+commit 5bd7801 with a partition target of 275 ps and a top target of 517 ps
+set by hand from the flat check. The flat design then read the partitions'
+sinks at 261.4 to 288.6 ps and the lane registers within 20.3 ps, while the
+partition alone had read them within 10.5 ps; the aging partition at 275 ps
+read its earliest sink 3.7 ps earlier flat than alone, 1 ps under the
+window. So the target became 278 ps, and the top's target is now read by
+the flat check (commit 69b45c6). The first run repeated exactly on release
+build 2's databases, which equal release build 1's.
 
-Partition balancing: 5,139 sinks from 239.9 to 283.6 ps before, 269.7 to
-290.2 ps after, the 520 lane registers from a 41.0 ps spread to 10.5 ps
-(272.8 to 283.3 ps), read on the partition alone. The ECO step then swapped
-34 cells to SLVT (lane input paths and one lane input clock gate) and left
-one scan input at −0.4 ps of hold on the flow's reading.
+Final runs: ``make clock-trial`` and ``make clock-trial REVISION=aging`` at
+commit 69b45c6 on release build 2's databases (runs/release_2.rst), one
+thread a session, sign-off with 3 cores.
 
-Top balancing: the top's own ``clk`` registers from 445.3 to 505.4 ps to all
-inside 470 to 560 ps; the setup guard took back 4 steps; the ECO step
-swapped nothing (worst setup +2.2 ps on the flow's reading).
+- Partition, base: 5,139 sinks from 239.9 to 283.6 ps to 270.8 to 290.2 ps
+  alone, lane registers from a 41.0 ps spread to 8.8 ps; the ECO step
+  swapped 23 cells to SLVT and left one scan input at −0.4 ps of hold on
+  the flow's reading (sign-off reads +1.2 ps). Top target 521.1 ps; the
+  guard took back 5 steps; the ECO step swapped 1 cell.
+- Partition, aging: 5,186 sinks from 242.3 to 291.7 ps to 266.2 to 288.6 ps
+  alone, lane registers from 33.1 ps to 8.4 ps; the ECO step swapped 96
+  cells to SLVT and put 8 clock cells back to LVT. Top target 526.2 ps; no
+  guard step; the ECO step swapped nothing.
 
-.. list-table:: Release build against the trial (flat checks on the flow's extraction)
+.. list-table:: Release build 2 against the trial (flat checks on the flow's extraction)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Release build
-     - Trial
+     - Base, release
+     - Base, trial
+     - Aging, release
+     - Aging, trial
    * - Partition sinks after the pin
      - 250 to 300 ps
-     - 236.4 to 282.0 ps
-     - 261.4 to 288.6 ps in each partition (met)
+     - 236.4 to 282.0
+     - 261.3 to 288.6 (met)
+     - 238.5 to 289.3
+     - 263.8 to 287.5 (met)
    * - Top's own registers
      - 470 to 560 ps
-     - 445.3 to 505.4 ps
-     - 491.5 to 523.8 ps (met)
-   * - Partition pins
-     - 220 to 260 ps, within 20
-     - 239.9 to 251.3 ps
-     - the same (the trunk is not touched)
+     - 445.3 to 505.4
+     - 491.5 to 525.8 (met)
+     - 471.6 to 526.0 (met)
+     - 519.7 to 531.9 (met)
    * - Insertion, skew
-     - 595 ps, 100 ps
-     - 533.3 ps, 88.0 ps
-     - 539.4 ps, 47.9 ps
+     - 595, 100 ps
+     - 533.3, 88.0
+     - 539.3, 47.9
+     - 543.2, 71.6
+     - 541.1, 35.3
    * - Lane registers of a partition
-     - within 10 ps
-     - 42.8 ps
-     - 20.3 ps
-   * - Ingress with stage 1, stage 6 with export
-     - within 10 ps
-     - 61.0 ps, 34.5 ps
-     - 16.5 ps, 19.1 ps
-   * - ``desc_``, ``exp_``, ``scan_`` port registers off their mean
-     - within 10 ps
-     - 19.2, 55.8, 53.1 ps
-     - 15.2, 21.6, 25.7 ps
+     - 10 ps
+     - 42.8
+     - 17.8
+     - 33.1
+     - 8.3 (met)
+   * - Ingress with stage 1
+     - 10 ps
+     - 61.0
+     - 18.0
+     - 62.0
+     - 10.1
+   * - Stage 6 with export
+     - 10 ps
+     - 34.5
+     - 12.7
+     - 40.0
+     - 15.0
+   * - ``desc_``, ``exp_``, ``scan_`` registers off their mean
+     - 10 ps
+     - 19.2, 55.8, 53.1
+     - 27.0, 28.7, 28.4
+     - 14.0, 7.5, 40.8
+     - 3.5, 3.6, 8.7 (met)
    * - Flat timing, ``func`` at SS
      - no violation
-     - setup −27.7 ps on 1 endpoint
-     - setup −2.4 ps on 1 endpoint, hold +3.9 ps
+     - setup −27.7 on 1 endpoint
+     - met: setup +4.0, hold +7.0
+     - setup −9.6 on 2 endpoints
+     - setup −0.7 on 1 endpoint, hold +12.6
    * - Flat timing, ``func`` at FF
      - no violation
      - met
      - met
+     - met
+     - met
    * - ``signoff --only slack,clocks,electrical``, ``hht_stage``
      - pass
-     - (whole run) setup +10.1 ps, hold +4.3 ps, port skew 22.8 ps
-     - pass: setup +3.9 ps, hold +1.3 ps, port skew 13.5 ps
+     - (whole run) setup +10.1, hold +4.3
+     - pass: setup +3.0, hold +1.2, port skew 13.9
+     - (whole run) setup +0.3, hold +6.5
+     - pass: setup +2.0, hold +7.4, port skew 12.1
    * - the same, ``hht``
      - pass
-     - (whole run) setup +4.4 ps, hold +13.2 ps, port skew 30.8 ps
-     - pass: setup +0.9 ps, hold +1.1 ps, port skew 28.9 ps
+     - (whole run) setup +4.4, hold +13.2
+     - pass: setup +3.0, hold +3.1, port skew 28.9
+     - (whole run) setup +1.7, hold +13.2
+     - pass: setup +0.1, hold +6.3, port skew 30.4
 
 Reading
 -------
 
-- The partition window and the top's register window are met on the
-  routed levels without moving a wire, and sign-off's timing groups pass
-  at both levels; flat timing at SS falls from −27.7 ps to −2.4 ps, since
-  the top's reference register and the flattened design's are now nearly
-  the same. The cost is margin: hold +1.1 ps at the top and +1.3 ps in the
-  partition, against +13.2 and +4.3.
-- The lane group is not met. On the partition alone its registers spread
-  10.5 ps; in the flat design the same registers spread 20.3 ps. The flat
-  design drives the partition's ``clk`` net from the trunk's branch buffer
+- The partitions' window and the tops' register window are met in both
+  revisions on the routed levels, without moving a wire, and sign-off's
+  timing groups pass at both levels of both revisions. Flat timing in
+  ``func`` at SS is met in the base revision and misses by 0.7 ps in the
+  aging one, since the tops' reference registers and the flattened design's
+  are now nearly the same. The cost is margin: the base top's hold falls
+  from +13.2 to +3.1 ps and the partition's from +4.3 to +1.2 ps.
+- The aging revision meets every group but two (ingress with stage 1 by
+  0.1 ps, stage 6 with export by 5.0 ps). The base's lane registers read
+  8.8 ps on the partition alone and 17.8 ps in the flat design: the flat
+  design drives the partition's ``clk`` net from the trunk's branch buffer,
   where the partition's constraints give the port a driving cell. The
   extraction is not the cause: sign-off's SPEF of the partition has the
   size of the flow's, and the flat check gives the same figures with
-  either (both read, release build and trial). The trial balanced on the
-  partition alone; balancing on the flat design was not run, and the cause
-  of the difference was not traced further.
-- The port groups improve but stay over 10 ps: the setup guard kept some
-  of the ports' registers early.
+  either (both read on release build 1 and on the first trial). Balancing
+  on the flat design was not run, and the cause of the difference was not
+  traced further.
+- In the base top the guard took back five slowing steps on the ports'
+  registers, so the port groups stay 27 to 29 ps off their mean, worse
+  than the first run's 15 to 26 ps.
 
 Weakness of the flat clock check found on the way
 -------------------------------------------------
@@ -141,13 +180,14 @@ Weakness of the flat clock check found on the way
 The flat check reads a partition's clock pin at the cells that the
 partition's ``clk`` net drives first, since the flattened netlist has no
 timing point at a hierarchical pin. The wire of that net from the pin to
-those cells therefore counts to the trunk, not to the partition. On the
-release build the top alone (with the partitions' views) reads the pins at
-230.1 to 241.5 ps, the flat check 239.9 to 251.3 ps: about 10 ps of the
+those cells therefore counts to the trunk, not to the partition. On release
+build 1 the top alone (with the partitions' views) reads the pins at 230.1
+to 241.5 ps, the flat check 239.9 to 251.3 ps: about 10 ps of the
 partition's own wire moves from the partition's window to the trunk's. With
 the pins read at the pin, the trial's partition sinks would lie about 10 ps
-later (about 271 to 299 ps) and the pins about 10 ps earlier (230 to 242
-ps), both still inside their windows. The check is unchanged.
+later (about 271 to 299 ps base) and the pins about 10 ps earlier (230 to
+242 ps), both still inside their windows. The check is unchanged; the
+design review's table lists it.
 
 Not done
 --------
@@ -155,5 +195,5 @@ Not done
 - The trial's databases have no new GDS and no whole ``signoff run``;
   DRC, LVS and the rest were not run on them.
 - The trial is not in ``make signoff``; bringing it in needs a whole
-  rebuild of both revisions at one commit and their sign-off.
-- The aging revision was not tried.
+  rebuild of both revisions at one commit and their sign-off, which was
+  not run.

@@ -15,57 +15,68 @@ built from the same sources with the patches in `eco/`, in the same outline.
 
 ## Status
 
-**Release 1.0 is the release build of commit b20a245's files.** The
-commits after b20a245 change only the pending list, the records and the
-documents. Every level of both revisions ends **SIGNOFF PASS** under the
-release bars (`signoff run --release`) on the release build. The release
-is not complete against the specification: the project's own flat checks
-over both levels miss the clock windows of the partitions' sinks and (base)
-of the top's registers, the 10 ps groups, and flat timing in `func` at SS,
-which stay open in `signoff/pending` with their causes.
+**Release 1.0 is commit 50dc34f, built from an empty `build/` with that
+commit's files alone** (release build 2, runs/release_2.rst; base on 8
+flow threads, aging on 6, sign-off on 8), and then judged by `signoff run
+--release` on each configuration. One `make signoff` ran every build and
+sign-off step of both revisions, and
+stopped at the base revision's own checks, whose known misses failed it,
+before the base views and the aging revision's own checks and views; those
+three steps then ran by hand with the same make targets at 50dc34f (`make
+signoff` now goes on past an own-check miss and fails at its end). Every
+level of both revisions ends **SIGNOFF PASS** under the release bars. The
+commits after 50dc34f add a clock trial that is not part of
+`make signoff` (`make clock-trial`, below) and change records, the
+pending list and documents; the figures below are release build 2's.
 
-The release build (runs/release_1.rst): a fresh clone with an empty
-`build/`, built by `make signoff` (base on 8 flow threads, aging on 6,
-sign-off on 8). It started at commit e589755; the checkout moved to 51e1fbc
-while the partitions were routing, and the tops' finishing and ECO steps,
-their sign-off runs, the own checks and the views were run again at
-b20a245, after the first base top sign-off showed that the ECO step had
-read its port budgets from another reference register (16.0 ps of setup
-hidden). The steps that ran earlier read the same files as at b20a245, but
-no single `make signoff` ran from start to end at one commit. The figures
-below are that build's, with the project files of this commit.
+The release is not complete against the specification: the project's own
+flat checks over both levels miss the clock windows of the partitions'
+sinks and (base) of the top's registers, the 10 ps groups, and flat timing
+in `func` at SS. They stay open in `signoff/pending` with their causes and
+attempts.
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
 | `hht_stage`, base | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `hht`, base | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
 | `hht_stage`, aging | SIGNOFF PASS, 28 checks (`frozen` among them) | SIGNOFF PASS, 29 checks |
-| `hht`, aging | SIGNOFF FAIL: 27 checks pass, and two pending rows of the previous build had nothing left under them (the tool asks to remove them, which this commit does); every figure met | SIGNOFF PASS, 30 checks (`frozen` and `record` among them), with those rows removed |
+| `hht`, aging | SIGNOFF PASS, 29 checks (`frozen` among them) | SIGNOFF PASS, 30 checks (`frozen` and `record` among them) |
 
-- **Base rebuilds unchanged.** The base partition of the release build has
-  the same synthesized and final netlists, the same layout and the same 110
-  sign-off figures as the previous clean build's, made before the aging work
-  landed (`scripts/compare_builds.py`). The aging partition repeated its
-  recorded sign-off figures exactly. The tops' flow changed in this round,
-  so no earlier top is comparable, and no second build of one commit was
-  made for them.
-- **Own checks of the release build:** scan shift on both routed netlists,
-  the four-state run and both layout checks pass in both revisions; flat
-  timing passes in `func` at FF and in `shift` at SS and FF, and misses
-  `func` at SS (base −27.7 ps on 1 endpoint, aging −9.6 ps on 2, scan port
-  paths through detour repeaters, timed against the flattened design's
-  reference register). The flat clock check meets insertion and skew in
-  both revisions and the partition-pin window (now within 11.4 and 11.6 ps),
-  the aging top's register window, and misses the partitions' sink window,
-  the base top's register window and the 10 ps groups.
+- **Both levels rebuild unchanged.** Release build 2 has the same
+  synthesized and final netlists, layout and sign-off figures (110 for the
+  partition, 119 for the top) as release build 1 (runs/release_1.rst),
+  whose steps had run partly at three commits with the same flow files, at
+  both levels of the base revision. The aging revision's final netlists, layouts and sign-off figures equal release build 1's too, except the aging top's verdict (release build 1's `--record` run of it failed on two stale pending rows) and the source paths in the synthesized netlists, which name the scratch folder that `build/` links to. The base partition has now
+  been built three times to the same results, the first before the aging
+  work landed.
+- **Own checks** (the same reports as release build 1): scan shift on both
+  routed netlists, the four-state run and both layout checks pass in both
+  revisions; flat timing passes in `func` at FF and in `shift` at SS and
+  FF, and misses `func` at SS (base −27.7 ps on 1 endpoint, aging −9.6 ps on
+  2: port paths timed against the flattened design's reference register).
+  The flat clock check meets insertion, skew and the partition-pin window
+  in both revisions and the aging top's register window, and misses the
+  partitions' sink window, the base top's register window and the 10 ps
+  groups.
 - **Views:** `make views` wrote 24 files with a manifest for each revision.
+- **Clock trial** (runs/clock_trial_1.rst): `make clock-trial` balances the
+  routed levels' clock leaves by VT swaps (no cell moves, no wire changes)
+  and mends timing with the ECO step. On release build 2's databases it
+  meets the partitions' sink window and the top's register window in both
+  revisions, and flat timing in `func` at SS in the base revision (the aging one misses by 0.7 ps); of the 10 ps groups the aging revision meets all but two, the base none. Signoff's slack, clocks and electrical groups
+  pass on the trial's databases at both levels. It is not yet a step of
+  `make signoff`: taking it in needs a whole build of both revisions and
+  their sign-off, which was not run, so the released databases keep the
+  misses above.
 
 ## Targets and results
 
-Release build (runs/release_1.rst); the partitions' figures equal the
-previous clean build's (runs/stage_route_4.rst, runs/aging_stage_1.rst).
-"Whole `signoff run`" is each level's `--record` run in
-`build/signoff/REVISION/LEVEL`.
+Release build 2 at commit 50dc34f (runs/release_2.rst); every figure
+equals release build 1's (runs/release_1.rst), and the partitions' equal
+the clean build's before it (runs/stage_route_4.rst,
+runs/aging_stage_1.rst). "Whole `signoff run`" is each level's `--record`
+run in `build/signoff/REVISION/LEVEL`. The clock trial's figures are in
+runs/clock_trial_1.rst, not in this table.
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
@@ -112,13 +123,14 @@ PASS is signed off. No kit file is kept here.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
-| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; `make signoff-revision REVISION=...` builds one revision |
+| `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, the clock trial's lane-mean reader and its failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
+| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
 | `make release` | `signoff run --release` on the four configurations, after `make signoff` |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
 | `make stage-eco`, `make top-vt-eco` | each level's ECO step on its routed database, part of `make stage` and `make top`: drivers of pins near the slew limit, cells of paths short of setup and the clock gate of a short enable (top), and clock pads above registers short of hold (top) swapped to their SLVT twins, and clock cells above a still-short endpoint swapped back to LVT (top), which moves no cell and no wire |
 | `make top-eco` | an earlier ECO on the routed top (clock leaves padded on the extracted parasitics, touched nets rerouted), not part of `make top`: its detailed routing did not converge |
+| `make clock-trial` | after `make signoff`: the clock leaves of the routed partition and of the top's own registers balanced by VT swaps toward their windows (`TRIAL_STAGE_TARGET`, `TRIAL_TOP_TARGET`), the ECO step after each, the partition's views again, then the flat clock check, flat timing in `func` and `signoff run --only slack,clocks,electrical` at both levels, into the revision `REVISION_trial`; not part of `make signoff` |
 | `make top-clock-leaves` | the top's clock leaves and partition clock pins on the tree step's wire estimate and routed, side by side by strip |
 | `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
