@@ -2,9 +2,12 @@ Release build 2
 ===============
 
 A fresh clone of main at commit 50dc34f with an empty ``build/`` (a link to
-an empty scratch folder), built by one ``make signoff`` from start to end at
-that commit: both revisions side by side, the base with 8 flow threads and
-the aging revision with 6, each signoff run with ``--record`` and 8 cores.
+an empty scratch folder), built with that commit's files alone: one ``make
+signoff``, which ran every build and sign-off step and stopped before three
+of its last steps (below), and those three steps by hand. Both revisions
+were built side by side, the base with 8 flow threads and the aging
+revision with 6, each signoff run with ``--record`` and 8 cores. The
+checkout did not move during the build.
 The flow files of 50dc34f are those of b20a245, the files of release build
 1 (runs/release_1.rst); the commits between change only records, the
 pending list and documents.
