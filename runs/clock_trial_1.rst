@@ -162,14 +162,20 @@ Reading
   from +13.2 to +3.1 ps and the partition's from +4.3 to +1.2 ps.
 - The aging revision meets every group but two (ingress with stage 1 by
   0.1 ps, stage 6 with export by 5.0 ps). The base's lane registers read
-  8.8 ps on the partition alone and 17.8 ps in the flat design: the flat
-  design drives the partition's ``clk`` net from the trunk's branch buffer,
-  where the partition's constraints give the port a driving cell. The
-  extraction is not the cause: sign-off's SPEF of the partition has the
-  size of the flow's, and the flat check gives the same figures with
-  either (both read on release build 1 and on the first trial). Balancing
-  on the flat design was not run, and the cause of the difference was not
-  traced further.
+  8.8 ps after the balancing step and 17.8 ps in the flat design. Traced
+  (a probe, not kept, printing each lane register's arrival on the
+  partition alone and in the flat design, after the trial's ECO step): the
+  two readings agree within 1.6 to 5.3 ps register by register, and the
+  spread comes from the ECO step. To mend setup on ``lane_in_valid[1]`` to
+  the enable of ``g_lane_in[1].u_input_gate.u_icg`` (−9.8 to +27.0 ps) it
+  swapped that clock gate to SLVT, which moved lane 1's 65 input registers
+  to 263.0 to 276.3 ps while the other lane registers stay at 273.5 to
+  282.3 ps. The aging partition's ECO step swapped no lane input gate. The
+  extraction is not the cause either: sign-off's SPEF of the partition has
+  the size of the flow's, and the flat check gives the same figures with
+  either (both read on release build 1 and on the first trial). Mending
+  that enable path by its data cells, or balancing the leaves again after
+  the ECO step, was not run.
 - In the base top the guard took back five slowing steps on the ports'
   registers, so the port groups stay 27 to 29 ps off their mean, worse
   than the first run's 15 to 26 ps.
