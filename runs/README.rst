@@ -281,7 +281,7 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - drop 0.57% at 415.4 mW; flat insertion 543.6 ps, skew 83.4 ps,
        windows and groups open; 13,777 cells
      - ``top_route_4.rst``
-   * - ``hht`` aging, this session's top
+   * - ``hht`` aging, fourth pass's top
      - 9d3dea7 with the builder's rule off (flow), 6284ea3 (ECO check)
      - GDS, whole ``signoff run``, SIGNOFF FAIL (28 passed; slack and
        electrical open, no record row)
