@@ -29,7 +29,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
 # stage partition, from synthesis to GDS and its views
 stage:
-	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-eco stage-abstract
+	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-eco stage-balance stage-abstract
 
 stage-synth:
 	$(if $(filter aging,$(REVISION)),$(MAKE) aging-cases)
@@ -82,16 +82,18 @@ endef
 stage-eco:
 	$(call vt_eco,$(STAGE_FLOW),$(STAGE_RESULTS))
 
-# Write the partition's views from the placed database, one corner a session.
+# Write the partition's views from its final database, one corner a session
+# (from the placed database in make ci-early), with the RVT libraries that
+# the clock balancing step may use.
 stage-abstract:
 	for corner in slow fast typical; do \
-	  $(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner ABSTRACT_CORNER=$$corner \
+	  $(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) CORNERS=$$corner ABSTRACT_CORNER=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/hht_stage/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
 # top level, with the partition's views
 top:
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-vt-eco
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-vt-eco top-balance
 
 top-synth:
 	$(if $(filter aging,$(REVISION)),$(MAKE) aging-cases)
@@ -159,7 +161,8 @@ IMAGE_ODB ?= $(STAGE_RESULTS)/3_place.odb
 IMAGE_PNG ?= $(basename $(IMAGE_ODB)).png
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS ?= $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_LEF)/fakeregfile_128x64.lef
 layout-image:
 	echo 'read_db $(IMAGE_ODB); write_def $(basename $(IMAGE_PNG)).def' | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_image.py -rd layout_def=$(basename $(IMAGE_PNG)).def -rd png=$(IMAGE_PNG) \

@@ -89,8 +89,9 @@ $(CHECKS_DIR)/placed/hht.v: $(PLACED_TOP_ODB)
 	echo 'read_db $<; write_verilog $@' | $(OPENROAD_BATCH)
 
 # The platform's WC_NLDM and BC_NLDM lists for the flavours in CHECK_VTS (L and
-# SL, as the flow builds; the clock trial adds R), and the SRAM.
-CHECK_VTS ?= LVT SLVT
+# SL, as the flow builds, and R, which the clock balancing step adds), and
+# the SRAM.
+CHECK_VTS ?= LVT SLVT RVT
 PLATFORM_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,$(CHECK_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(PLATFORM_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(PLATFORM_NLDM)/fakeregfile_128x64.lib

@@ -15,9 +15,9 @@ SCAN_TOP_SIMULATOR ?= verilator
 
 .PHONY: scan-sim-stage scan-sim-top scan-sim-cut scan-sim-top-cut scan-sim-cases scan-models scan-odb-netlists xprop-sim xprop-case
 
-# cell models from the typical Liberty of both threshold flavours
+# cell models from the typical Liberty of the three threshold flavours
 SCAN_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SCAN_LIBS = $(foreach vt,LVT SLVT,\
+SCAN_LIBS = $(foreach vt,LVT SLVT RVT,\
 	$(SCAN_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
 	$(SCAN_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
 	$(SCAN_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \

@@ -112,7 +112,7 @@ views-top-models:
 	  test -f $(STAGE_RESULTS)/hht_stage_$$corner.lib \
 	    || { echo "views: FAIL: $(STAGE_RESULTS)/hht_stage_$$corner.lib is missing; it comes from make stage-abstract" >&2; exit 1; }; \
 	  echo "views: hht at the $$corner corner"; \
-	  $(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(VIEWS_THREADS) CORNERS=$$corner \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) NUM_CORES=$(VIEWS_THREADS) CORNERS=$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(STAGE_RESULTS)/hht_stage_typical.lib' \
 	    VIEWS_CORNER=$$corner VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$$spef VIEWS_OUT=$(top_models) \
 	    LOG_DIR=$(VIEWS_WORK)/logs RUN_SCRIPT=$(CURDIR)/scripts/views_top.tcl RUN_LOG_NAME_STEM=views_top_$$corner run \

@@ -1,7 +1,7 @@
 """Mean clock arrival of the partitions' lane registers in a flat clock report.
 
 Reads the report of scripts/clock_tree.tcl and prints the mean of the six
-"clk group u_stageN lanes" means, in ps, for make clock-trial's top target.
+"clk group u_stageN lanes" means, in ps, for the top's clock balancing target (make top-balance).
 A second argument, when given and not empty, is printed instead. Exits 1
 when the report is missing or does not hold exactly one lane group for each
 of the six partitions.

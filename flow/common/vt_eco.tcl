@@ -156,12 +156,20 @@ for {set round 0} {$setup_margin ne "" && $round < 10} {incr round} {
     # A clock gate's enable is checked against the gate's own clock, which
     # arrives a subtree earlier than its registers, and the SLVT gate needs
     # about 10 ps less setup at SS (ICGx2: 34.8 against 44.5 ps in the slow
-    # Liberty). The gate is tried first.
+    # Liberty). The gate is tried first; after the clock balancing step
+    # (ECO_GATE_LAST) it is tried last, since a faster gate clocks all of its
+    # registers earlier: the trial's partition ECO swapped lane 1's input
+    # gate and spread the balanced lane registers from 8.8 to 17.8 ps
+    # (runs/clock_trial_1.rst).
     set end_cells [get_cells -quiet -of_objects [get_property $path endpoint]]
     if {$end_cells ne ""} {
       set end_inst [sta::sta_to_db_inst $end_cells]
       if {[string match ICG* [[$end_inst getMaster] getName]] && [eco_sl_twin $end_inst] ne "NULL"} {
-        set cells [linsert $cells 0 $end_inst]
+        if {[info exists ::env(ECO_GATE_LAST)] && $::env(ECO_GATE_LAST)} {
+          lappend cells $end_inst
+        } else {
+          set cells [linsert $cells 0 $end_inst]
+        }
       }
     }
     lappend work [list $endpoint $cells]

@@ -1,28 +1,29 @@
-# Routed clock leaf balancing by VT swaps: a trial (make clock-trial)
+# Routed clock leaf balancing by VT swaps (stage-balance, top-balance)
 
-# Not part of the flow. It reads a routed level (TRIAL_ODB, the partition, or
-# the top with TRIAL_LEVEL = top) with its extracted parasitics at each
-# corner (TRIAL_SPEF_SLOW, TRIAL_SPEF_FAST) and reports its clock sinks' late
+# Reads a routed level (BALANCE_ODB, the partition, or the top with
+# BALANCE_LEVEL = top) with sign-off's extraction at each corner
+# (BALANCE_SPEF_SLOW, BALANCE_SPEF_FAST) and reports its clock sinks' late
 # arrivals at SS, the spread of its lane registers (at the top, the registers
 # of the desc_ and exp_ ports) and the worst setup and hold slack. It then
-# moves each clock leaf toward TRIAL_TARGET by swapping clock cells above it
-# between their SLVT, LVT and (with TRIAL_RVT) RVT twins, which keep the
+# moves each clock leaf toward BALANCE_TARGET by swapping clock cells above
+# it between their SLVT, LVT and (with BALANCE_RVT) RVT twins, which keep the
 # footprint and the pins, so no cell moves and no wire changes, takes back
 # the slowing steps that cost setup, and reports the same figures again.
-# With TRIAL_OUT set it writes the swapped database there. The extraction is
-# not redone: no wire changes, only the twins' pin capacitances differ.
+# With BALANCE_OUT set it writes the swapped database there. The extraction
+# is not redone here: no wire changes, only the twins' pin capacitances
+# differ; the flow's final report extracts again after the step.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
-read_db $::env(TRIAL_ODB)
-if {[info exists ::env(TRIAL_RVT_LEF)] && $::env(TRIAL_RVT_LEF) ne ""} {
-  read_lef -library $::env(TRIAL_RVT_LEF)
+read_db $::env(BALANCE_ODB)
+if {[info exists ::env(BALANCE_RVT_LEF)] && $::env(BALANCE_RVT_LEF) ne ""} {
+  read_lef -library $::env(BALANCE_RVT_LEF)
 }
 # The parasitics come before the constraints, whose port budgets count from
 # the registers' mean clock arrival; the constraints are read again after
 # the swaps.
-read_spef -corner slow $::env(TRIAL_SPEF_SLOW)
-read_spef -corner fast $::env(TRIAL_SPEF_FAST)
+read_spef -corner slow $::env(BALANCE_SPEF_SLOW)
+read_spef -corner fast $::env(BALANCE_SPEF_FAST)
 set ::clock_tree_built 1
 proc constraints {} {
   read_sdc $::env(HHT_SDC)
@@ -31,10 +32,10 @@ proc constraints {} {
 }
 # In a partition, count from the latest arrival at the cells that the clk
 # net drives first, where the flat clock check reads the partition's clock
-# port. At the top (TRIAL_LEVEL = top), count from the clk port as the
+# port. At the top (BALANCE_LEVEL = top), count from the clk port as the
 # constraints time it, and leave alone every cell above a partition's clock
 # pin, so that only the top's own registers move.
-set top_level [expr {[info exists ::env(TRIAL_LEVEL)] && $::env(TRIAL_LEVEL) eq "top"}]
+set top_level [expr {[info exists ::env(BALANCE_LEVEL)] && $::env(BALANCE_LEVEL) eq "top"}]
 constraints
 proc reference {} {
   expr {$::top_level ? 0.0 : [hht_clock::port_arrival clk]}
@@ -53,9 +54,9 @@ if {$top_level} {
   utl::info FLW 805 "[dict size $locked] clock cells above the partitions' clock pins left alone"
 }
 
-set target [expr {[info exists ::env(TRIAL_TARGET)] ? $::env(TRIAL_TARGET) : 275.0}]
-set tolerance [expr {[info exists ::env(TRIAL_TOLERANCE)] ? $::env(TRIAL_TOLERANCE) : 5.0}]
-set rounds [expr {[info exists ::env(TRIAL_ROUNDS)] ? $::env(TRIAL_ROUNDS) : 12}]
+set target [expr {[info exists ::env(BALANCE_TARGET)] ? $::env(BALANCE_TARGET) : 275.0}]
+set tolerance [expr {[info exists ::env(BALANCE_TOLERANCE)] ? $::env(BALANCE_TOLERANCE) : 5.0}]
+set rounds [expr {[info exists ::env(BALANCE_ROUNDS)] ? $::env(BALANCE_ROUNDS) : 12}]
 set window [expr {$top_level ? {470.0 560.0} : {250.0 300.0}}]
 set lane_limit 10.0
 
@@ -110,10 +111,10 @@ proc report {label} {
 }
 
 # The next VT twin of a clock cell, slower (SLVT, LVT, RVT) or faster, or
-# "" where it has none. RVT is on the ladder only with TRIAL_RVT set, since
+# "" where it has none. RVT is on the ladder only with BALANCE_RVT set, since
 # the flow loads no RVT library.
 set ladder {SL L}
-if {[info exists ::env(TRIAL_RVT)] && $::env(TRIAL_RVT)} { lappend ladder R }
+if {[info exists ::env(BALANCE_RVT)] && $::env(BALANCE_RVT)} { lappend ladder R }
 proc twin {inst faster} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> stem vt]} { return "" }
@@ -127,10 +128,10 @@ proc twin {inst faster} {
 }
 
 report before
-# each cell's VT steps so far, at most TRIAL_MOVES (default 1)
+# each cell's VT steps so far, at most BALANCE_MOVES (default 1)
 set swapped {}
 set slowed {}
-set move_limit [expr {[info exists ::env(TRIAL_MOVES)] ? $::env(TRIAL_MOVES) : 1}]
+set move_limit [expr {[info exists ::env(BALANCE_MOVES)] ? $::env(BALANCE_MOVES) : 1}]
 proc moves {inst} {
   expr {[dict exists $::swapped $inst] ? [dict get $::swapped $inst] : 0}
 }
@@ -234,6 +235,6 @@ foreach leaf [concat [lrange $leaves 0 2] [lrange $leaves end-4 end]] {
   }
   utl::info FLW 804 [format "leaf %s, %d sinks at %.1f ps: %s" [$net getName] $count $mean [join [lreverse $chain] " > "]]
 }
-if {[info exists ::env(TRIAL_OUT)] && $::env(TRIAL_OUT) ne ""} {
-  write_db $::env(TRIAL_OUT)
+if {[info exists ::env(BALANCE_OUT)] && $::env(BALANCE_OUT) ne ""} {
+  write_db $::env(BALANCE_OUT)
 }

@@ -1,0 +1,75 @@
+# Clock balancing on the routed levels: stage-balance (in make stage) and
+# top-balance (in make top)
+#
+# Both trees are balanced at the tree step on placement estimates, and
+# routing moves the leaves (runs/stage_clock_2.rst, runs/release_1.rst).
+# After the ECO step of each level, flow/common/leaf_balance.tcl brings each
+# clock leaf toward a target by swapping clock cells between their SLVT, LVT
+# and RVT twins, which keep the footprint and the pins, so no cell moves and
+# no wire changes. It reads the level with sign-off's extraction at SS and
+# FF, from a signoff run of the parasitics check alone. The ECO step
+# (flow/common/vt_eco.tcl) then mends setup and hold with 2 ps margins,
+# trying a clock gate's own swap last (ECO_GATE_LAST), and the final report,
+# extraction and GDS are written again. The step was first run as a trial on
+# a finished build (runs/clock_trial_1.rst).
+#
+# The routed level's database before the step stays as 6_eco.odb. Every
+# session from this step on loads the RVT libraries too (FINAL_VT); the
+# flow before it builds with LVT and SLVT only.
+FINAL_VT = ASAP7_USE_VT="LVT SLVT RVT"
+BALANCE_SETTINGS = $(FINAL_VT) BALANCE_RVT=1 BALANCE_MOVES=3 \
+  BALANCE_RVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+BALANCE_ECO = ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 ECO_GATE_LAST=1
+# The partition's leaves are brought to 278 ps after its first clock cells,
+# 3 ps after the middle of its 250 to 300 ps window: the flat design read
+# the aging partition's earliest sinks 3.7 ps before the partition alone
+# did, and missed the window by 1 ps with 275 (runs/clock_trial_1.rst).
+STAGE_BALANCE_TARGET ?= 278
+# The top's own leaves are brought to the mean of the balanced partitions'
+# lane registers in the flat design, which the flat clock check reads on the
+# balanced partition with the top before its step; TOP_BALANCE_TARGET
+# overrides it.
+TOP_BALANCE_TARGET ?=
+BALANCE_SIGNOFF = $(CURDIR)/build/signoff/$(REVISION)/balance
+.PHONY: stage-balance top-balance lane-mean-case
+
+# $(1) flow, $(2) results, $(3) level, $(4) settings of the level
+define level_balance
+	cp $(2)/6_final.odb $(2)/6_eco.odb
+	signoff run signoff/$(3)$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) --only parasitics -j $(NUM_CORES) \
+	  --out $(BALANCE_SIGNOFF)/$(3) >$(2)/balance_parasitics.log 2>&1 || { cat $(2)/balance_parasitics.log; exit 1; }
+	test -s $(BALANCE_SIGNOFF)/$(3)/parasitics/SS.spef -a -s $(BALANCE_SIGNOFF)/$(3)/parasitics/FF.spef \
+	  || { echo "balance: FAIL: no SS or FF extraction in $(BALANCE_SIGNOFF)/$(3)/parasitics"; exit 1; }
+	$(1) DONT_USE_CELLS="$(DONT_USE)" $(BALANCE_SETTINGS) BALANCE_ODB=$(2)/6_eco.odb \
+	  BALANCE_SPEF_SLOW=$(BALANCE_SIGNOFF)/$(3)/parasitics/SS.spef BALANCE_SPEF_FAST=$(BALANCE_SIGNOFF)/$(3)/parasitics/FF.spef \
+	  $(4) BALANCE_OUT=$(2)/6_balanced.odb RUN_SCRIPT=$(CURDIR)/flow/common/leaf_balance.tcl RUN_LOG_NAME_STEM=6_3_balance run
+	$(1) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) ECO_ODB=$(2)/6_balanced.odb ECO_SPEF=$(2)/6_final.spef \
+	  ECO_OUT=$(2)/6_1_fill.odb $(BALANCE_ECO) RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_4_balance_eco run
+	$(1) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds
+endef
+
+stage-balance:
+	$(call level_balance,$(STAGE_FLOW),$(STAGE_RESULTS),hht_stage,BALANCE_TARGET=$(STAGE_BALANCE_TARGET) BALANCE_TOLERANCE=3)
+
+# The top's target comes from the flat clock check on the balanced
+# partition and the top before its step. That check misses other limits
+# here, so its verdict is not read; lane_mean.py fails unless the report
+# gives all six partitions' lane registers.
+top-balance:
+	@rm -rf build/checks/$(REVISION)/balance && mkdir -p build/checks/$(REVISION)/balance
+	-@$(MAKE) --no-print-directory clock-tree CHECKS_DIR=$(CURDIR)/build/checks/$(REVISION)/balance \
+	  FLAT_STAGE_NETLIST=$(STAGE_RESULTS)/6_final.v FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v >/dev/null
+	python3 scripts/lane_mean.py build/checks/$(REVISION)/balance/clock/clock_tree.rpt $(TOP_BALANCE_TARGET) \
+	  >$(TOP_RESULTS)/balance_target.txt
+	@echo "top-balance: target $$(cat $(TOP_RESULTS)/balance_target.txt) ps"
+	$(call level_balance,$(TOP_FLOW),$(TOP_RESULTS),hht,BALANCE_LEVEL=top BALANCE_TARGET=$$(cat $(TOP_RESULTS)/balance_target.txt) BALANCE_TOLERANCE=4)
+
+# The top target's reader on a report of six lane groups, and failing on one
+# that lacks stage 3's
+lane-mean-case:
+	@mkdir -p build/checks/cases
+	@test "$$(python3 scripts/lane_mean.py tests/cases/clock_tree_lanes.rpt)" = 521.1 \
+	  || { echo "FAIL: lane_mean on six lane groups did not read 521.1"; exit 1; }
+	@python3 scripts/expect_failure.py --name lane_mean_missing --expect 'not of u_stage1 to u_stage6' \
+	  --log build/checks/cases/lane_mean_missing.log -- python3 scripts/lane_mean.py tests/cases/clock_tree_lanes_missing.rpt
+	@echo "PASS: lane_mean read six groups and failed on five as expected"
