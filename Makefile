@@ -143,17 +143,19 @@ flow-check:
 flow-cases:
 	scripts/flow_cases.sh
 
+# Reports on any database of a level, with the RVT libraries that the clock
+# balancing step may use
 REPORT_ODB ?= $(STAGE_RESULTS)/3_place.odb
 stage-timing:
-	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(REPORT_ODB) \
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) REPORT_ODB=$(REPORT_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(basename $(REPORT_ODB))) run
 
 stage-congestion:
-	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(REPORT_ODB) \
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) REPORT_ODB=$(REPORT_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(notdir $(basename $(REPORT_ODB))) run
 
 stage-power:
-	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" CORNERS=typical REPORT_ODB=$(REPORT_ODB) \
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) CORNERS=typical REPORT_ODB=$(REPORT_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/power_report.tcl RUN_LOG_NAME_STEM=power_$(notdir $(basename $(REPORT_ODB))) run
 
 # Draw a database to a PNG through a DEF, since the OpenROAD picture needs a display.
@@ -186,19 +188,19 @@ check-floorplan:
 TOP_FLOORPLAN_ODB ?= $(TOP_RESULTS)/3_place.odb
 TOP_REPORT_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-timing:
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_REPORT_ODB) \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) REPORT_ODB=$(TOP_REPORT_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(basename $(TOP_REPORT_ODB))) run
 
 top-congestion:
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_REPORT_ODB) \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) REPORT_ODB=$(TOP_REPORT_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(notdir $(basename $(TOP_REPORT_ODB))) run
 
 # the top's clock leaves on placement estimates (4_cts) and on the routed
 # parasitics (6_final), side by side
 top-clock-leaves:
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_RESULTS)/4_cts.odb LEAF_SPEF= \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) REPORT_ODB=$(TOP_RESULTS)/4_cts.odb LEAF_SPEF= \
 	  LEAF_OUT=$(TOP_RESULTS)/clock_leaves_estimate.txt RUN_SCRIPT=$(CURDIR)/scripts/clock_leaves.tcl RUN_LOG_NAME_STEM=clock_leaves_estimate run
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" REPORT_ODB=$(TOP_RESULTS)/6_final.odb LEAF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) REPORT_ODB=$(TOP_RESULTS)/6_final.odb LEAF_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  LEAF_OUT=$(TOP_RESULTS)/clock_leaves_routed.txt RUN_SCRIPT=$(CURDIR)/scripts/clock_leaves.tcl RUN_LOG_NAME_STEM=clock_leaves_routed run
 	python3 scripts/clock_leaves.py $(TOP_RESULTS)/clock_leaves_estimate.txt $(TOP_RESULTS)/clock_leaves_routed.txt
 
