@@ -274,6 +274,13 @@ open unless a fix is named.
        trunk's window, not to the partition's. Found by reasoning while
        tracing the partition's early sinks (runs/clock_trial_1.rst).
      - Open; the check is unchanged
+   * - The clock balancing step spends the base bank loop's margin.
+     - The routed balancing brings the SRAMs' clock pins to the same target
+       as every other sink, which launches the SRAM read later against the
+       write-back registers: the base partition's loop slack from the SRAM
+       fell from 107.5 to 96.0 ps, under the specification's 100 ps
+       (runs/release_3.rst). Found by the run.
+     - Open, in ``signoff/pending``
    * - Seven mutants survive.
      - Each changes nothing at the ports, by the reasoning in the run record
        of the bench and mutants.

@@ -68,9 +68,9 @@ die's south-west corner, and the LEF view gives every rectangle.
      - ``clk``
      - 425 ps
      - 490 ps
-     - met: the top's setup (+4.4 ps worst, base; +1.7 ps, aging) and hold
-       (+13.2 ps worst in both) cover every port (the release builds' whole
-       ``signoff run`` of ``hht``, runs/release_1.rst, runs/release_2.rst)
+     - met: the top's setup (+5.7 ps worst, base; +4.4 ps, aging) and hold
+       (+11.4 and +11.2 ps worst) cover every port (release build 3's whole
+       ``signoff run`` of ``hht``, runs/release_3.rst)
    * - ``exp_ready``
      - ``clk``
      - 470 ps
@@ -277,9 +277,10 @@ estimates:
 Clocks as measured
 ------------------
 
-Release build 2 at commit 50dc34f (runs/release_2.rst; the same figures as
-release build 1, runs/release_1.rst), ``make clock-tree`` over the flattened
-design at SS with the constraints' 5% derate, from the ``clk`` pin:
+Release build 3 at commit ab577d2 (runs/release_3.rst), ``make
+clock-tree`` over the flattened design at SS with the constraints' 5%
+derate, from the ``clk`` pin. Each level's clock leaves are balanced on the
+routed database by the flow's balancing step:
 
 .. list-table::
    :header-rows: 1
@@ -288,40 +289,47 @@ design at SS with the constraints' 5% derate, from the ``clk`` pin:
      - Base
      - Aging
    * - insertion, latest register
-     - 533.3 ps
-     - 543.2 ps
+     - 554.2 ps
+     - 551.1 ps
    * - skew over every register of ``clk``
-     - 88.0 ps
-     - 71.6 ps
+     - 31.4 ps
+     - 34.7 ps
    * - partition clock pins
-     - 239.9 to 251.3 ps
-     - 242.3 to 253.9 ps
+     - 253.6 to 265.6 ps (window 220 to 260 ps: missed)
+     - 252.6 to 263.6 ps (missed)
+   * - each partition's sinks after its pin
+     - 269.0 to 288.7 ps
+     - 263.8 to 287.5 ps
    * - the top's own registers
-     - 445.3 to 505.4 ps
-     - 471.6 to 526.0 ps
+     - 532.9 to 544.3 ps
+     - 531.1 to 547.1 ps
+   * - lane registers of a partition, ingress with stage 1
+     - within 8.4 ps, 9.2 ps
+     - within 8.3 ps, 8.0 ps
+   * - stage 6 with export (at most 10 ps)
+     - 10.3 ps (missed)
+     - 13.2 ps (missed)
    * - ``reg_clk`` insertion, skew
-     - 130.6 ps, 41.8 ps
-     - 128.7 ps, 41.5 ps
+     - 121.7 ps, 45.9 ps
+     - 128.5 ps, 43.3 ps
 
 The sign-off runs of ``hht`` read the clock latency at the ports' reference
-register as 450.2 ps (base) and 470.7 ps (aging), the port skew as 30.8 and
-30.4 ps and the clock slew at TT as 23.4 and 30.2 ps. Budget your clock
+register as 504.0 ps (base) and 502.8 ps (aging), the port skew as 33.8 and
+29.9 ps and the clock slew at TT as 24.5 and 26.0 ps. Budget your clock
 source to the ``clk`` pin with the insertion above: the block's port budgets
 count from its registers' mean arrival.
 
 Status
 ------
 
-Release 1.0 is commit 50dc34f. Every level of both revisions ends SIGNOFF
-PASS under the release bars (``signoff run --release``) on release build 2,
-one ``make signoff`` at that commit (runs/release_2.rst). Over the flattened design the insertion, the skew and the
-partition-pin window are met (and the aging top's register window), and the specification's other clock windows,
-its 10 ps groups and flat timing in ``func`` at SS are not. Every miss is
+Release build 3 is commit ab577d2, one ``make signoff`` from an empty
+``build/`` (runs/release_3.rst). Every level of both revisions ends SIGNOFF
+PASS. Over the flattened design the insertion, the skew, the partitions'
+sink window, the top's register window, flat timing in both modes at SS
+and FF and every 10 ps group but one are met; the partition-pin window and
+the group of stage 6 with the export registers are not. Each miss is
 listed in ``signoff/pending`` with its figure and cause, and the README
 gives the figures with the runs that made them. The partition outline, the
 die and the pins are frozen (the specification, RTL freeze). Views are
 written with ``make views REVISION=base`` and ``make views REVISION=aging``
-(24 files each in release build 2). A clock trial on the routed databases
-(``make clock-trial``, runs/clock_trial_1.rst) meets the partitions' and
-the tops' register windows by VT swaps, but it is not part of the release:
-the released databases and views are those of ``make signoff``.
+(24 files each in release build 3).

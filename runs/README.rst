@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is a run that decided something. The README quotes the clean
-rebuild's rows (``hht_stage`` and ``hht`` clean rebuild) and the aging rows.
+Each row is a run that decided something. The README quotes the row of
+release build 3.
 Figures are at placement, with
 ideal clocks and estimated parasitics, read at SS for setup and FF for hold,
 so they are estimates. The SRAM has a typical-only view, derated by 10%.
@@ -367,6 +367,47 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - both windows met in both revisions; flat ``func`` at SS met (base),
        −0.7 ps (aging); groups: aging all but two met, base none
      - ``clock_trial_1.rst``
+   * - Clock balancing step, base rehearsal
+     - ab577d2 on release build 2's base databases (scratch clone, 2
+       threads)
+     - ``make stage-balance``, ``make top-balance``, flat checks, whole
+       ``signoff run`` of each level (not recorded)
+     - ``hht_stage`` +1.9 ps, ``hht`` +5.1 ps
+     - ``hht_stage`` +1.2 ps, ``hht`` +5.8 ps
+     - ``hht_stage`` SIGNOFF PASS; ``hht`` failed ``macros`` only (its
+       database holds the partition's LEF from before the step); flat
+       ``func`` met at SS and FF; groups all met but stage 6 with export
+       (12.6 ps) and the port registers (19.4 to 21.1 ps off)
+     - ``clock_trial_1.rst``
+   * - Release build 3, both levels of both revisions
+     - ab577d2, one ``make signoff`` from an empty ``build/``
+     - GDS, whole ``signoff run`` with ``--record`` and with ``--release``
+       on each level: SIGNOFF PASS in all eight
+     - ``hht_stage`` +1.9 ps, ``hht`` +5.7 ps (aging +2.0, +4.4 ps)
+     - ``hht_stage`` +1.2 ps, ``hht`` +11.4 ps (aging +7.4, +11.2 ps)
+     - flat timing met in both modes; partition sinks, top's registers,
+       lane, ingress and port groups met; partition pins 253.6 to 265.6 ps
+       and stage 6 with export 10.3 ps missed (aging 252.6 to 263.6 ps,
+       13.2 ps); base bank loop 96.0 ps
+     - ``release_3.rst``
+   * - Trunk target trial, base top
+     - ab577d2 with ``HHT_TRUNK_TARGET=228``, on release build 3's base
+       partition
+     - top to GDS with its balancing step, flat checks
+     - flat ``func`` at SS +1.2 ps
+     - flat at FF +1.2 ps
+     - partition pins 233.7 to 245.6 ps (met); port registers 23.0 to
+       26.4 ps off their means, ingress 10.6 ps
+     - ``release_3.rst``
+   * - Balancing trials on release build 3's base copies
+     - 676fb2c with the balancing script changed in the copy only
+     - SRAM leaves 10 ps early (partition); export leaves to stage 6's
+       lane mean within 2 ps (top)
+     - flat ``func`` at SS +5.1 ps (top trial)
+     - 
+     - bank loop 95.8 ps, lane registers 16.0 ps; stage 6 with export
+       13.4 ps; neither taken
+     - ``release_3.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

@@ -203,3 +203,40 @@ Not done
 - The trial is not in ``make signoff``; bringing it in needs a whole
   rebuild of both revisions at one commit and their sign-off, which was
   not run.
+
+Taken into the flow
+-------------------
+
+At commit ab577d2 the trial became a step of ``make stage`` and ``make
+top`` (``stage-balance`` and ``top-balance`` in ``mk/balance.mk``, the
+script now ``flow/common/leaf_balance.tcl``), so ``make signoff`` builds,
+signs off and writes views of the balanced databases, with a new GDS. The
+step reads sign-off's extraction from a ``signoff run --only parasitics``
+of the level before it, and the ECO step after it tries a clock gate's own
+swap last (``ECO_GATE_LAST``), so that a short enable is mended by its data
+cells first.
+
+Rehearsal on release build 2's base databases (a scratch clone at ab577d2,
+2 threads a session, results copied from release build 2):
+
+- Partition: the same balancing as the trial (5,139 sinks to 270.8 to
+  290.2 ps alone, lane registers within 8.8 ps). The ECO step now mends
+  ``g_lane_in[1].u_input_gate.u_icg/ENA`` by its input buffer ``input821``
+  (setup −9.8 to +2.0 ps) and leaves lane 1's gate alone; it swapped 22
+  cells to SLVT and left the same scan input at −0.4 ps of hold on the
+  flow's reading.
+- Top: target 522.6 ps; 12 rounds, the guard took back 4 slowing steps;
+  the ECO step swapped ``detour_64`` for ``scan_out[25]`` (setup −0.9 to
+  +6.8 ps).
+- Flat checks on the flow's extraction: partition sinks 269.0 to 288.6 ps,
+  top's registers 499.1 to 530.1 ps, insertion 539.3 ps, skew 40.2 ps;
+  lane registers within 8.2 to 8.4 ps in each partition and ingress with
+  stage 1 within 8.5 ps (met); stage 6 with export 12.6 ps, and the
+  ``desc_``, ``exp_`` and ``scan_`` port registers 19.4, 21.1 and 21.1 ps
+  off their means (missed). Flat timing in ``func`` passes at SS (setup
+  +2.1 ps, hold +7.3 ps) and at FF.
+- A second top run with 30 rounds in place of 12 (``BALANCE_ROUNDS``)
+  brought the ``desc_`` and ``exp_`` port registers to 15.2 and 16.9 ps
+  off their means, ``scan_`` unchanged at 21.1 ps: the guard still takes
+  back the slowing steps above the registers that launch the tightest
+  port paths, so more rounds were not taken into the flow.

@@ -1,58 +1,44 @@
 Worst paths
 ===========
 
-Excerpts of the setup reports of the whole ``signoff run`` of each level
-(``timing/func/SS/setup.rpt``), at SS with the derates, times in ns: the
-partition of the clean rebuild, which the release build repeated exactly
-(runs/stage_route_4.rst, runs/release_1.rst), and both tops of the release
-build.
+Excerpts of the setup reports of the whole ``signoff run`` of each level of
+release build 3 (``timing/func/SS/setup.rpt``, runs/release_3.rst), base
+revision, at SS with the derates, times in ns.
 
-``hht_stage``, slack +0.0101 ns, a lane input through its hold padding::
+``hht_stage``, slack +0.0019 ns: lane 1's valid input into the enable of
+its input clock gate, which the clock balancing step made RVT (78.5 ps of
+setup); the ECO step after it swapped the input buffer to SLVT::
 
-  Startpoint: lane_in_digest[16] (input port clocked by clk)
-  Endpoint: g_lane_in[0].input_digest[16]$_DFF_P_
-                                0.6500    0.9428 v input external delay
-       1    1.0678    0.0108    0.0235    0.9678 v hold9742/Y (BUFx2_ASAP7_75t_L)
-       1    0.8804    0.0299    0.0792    1.0469 v hold6128/Y (HB4xp67_ASAP7_75t_L)
-       1    0.9588    0.0111    0.0284    1.0753 v input727/Y (BUFx2_ASAP7_75t_L)
-       1    0.6750    0.0273    0.0770    1.1523 v hold6129/Y (HB4xp67_ASAP7_75t_L)
-                                          1.1524   data arrival time
-                      0.0163    0.0008    1.2110 ^ g_lane_in[0].input_digest[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                          1.1624   data required time
-                                          0.0101   slack (MET)
+  Startpoint: lane_in_valid[1] (input port clocked by clk)
+  Endpoint: g_lane_in[1].u_input_gate.u_icg
+            (rising clock gating-check end-point clocked by clk)
+                                0.6500    0.9567 ^ input external delay
+       1    0.7122    0.0115    0.0013    0.9580 ^ lane_in_valid[1] (in)
+       2   15.9033    0.0893    0.0486    1.0066 ^ input821/Y (BUFx2_ASAP7_75t_SL)
+                      0.0896    0.0037    1.0103 ^ g_lane_in[1].u_input_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
+                      0.0264    0.0028    1.1186 ^ g_lane_in[1].u_input_gate.u_icg/CLK (ICGx2_ASAP7_75t_R)
+                               -0.0280    1.0906   clock uncertainty
+                               -0.0785    1.0121   library setup time
+                                          0.0019   slack (MET)
 
-The lane inputs carry the lane-hop hold margin in their budget, and the two
-hold buffers that it costs are most of this path.
+The port budget gives the lane inputs 293 ps after a launch 650 ps into
+the cycle, and the gate's clock arrives a subtree before its registers.
 
-``hht`` of the release build (runs/release_1.rst), base, slack +0.0044
-ns: a scan output in functional mode, 11 detour repeaters round the
-partition row from the north strip to the south edge, eight of them swapped
-to SLVT by the ECO step; the port's budget counts from the west strip's
+``hht``, slack +0.0057 ns: a scan output in functional mode, from a
+configuration register in the north strip through 11 detour repeaters round
+the partition row, all SLVT; the port's budget counts from the west strip's
 reference register::
 
+  Startpoint: u_reg_core.cfg_wdata[15]$_DFF_P_
   Endpoint: scan_out[25] (output port clocked by clk)
-                      0.0197    0.0012    0.4508 ^ u_reg_core.cfg_wdata[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-       1    9.0253    0.0202    0.0374    0.8937 v detour_62/Y (BUFx8_ASAP7_75t_SL)
-       1   12.7232    0.0245    0.0467    0.9403 v detour_63/Y (BUFx8_ASAP7_75t_SL)
-       1   10.1841    0.0243    0.0576    0.9980 v detour_64/Y (BUFx8_ASAP7_75t_L)
-       1   10.8683    0.0242    0.0537    1.0517 v detour_65/Y (BUFx8_ASAP7_75t_L)
-       1    6.9032    0.0209    0.0538    1.1054 v detour_66/Y (BUFx8_ASAP7_75t_L)
-                      0.0126    0.0007    1.1350 v scan_out[25] (out)
-                      0.0236    0.0056    1.4174 ^ u_ingress.lane_digest[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                               -0.2500    1.1394   output external delay
+                      0.0203    0.0010    0.5361 ^ u_reg_core.cfg_wdata[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       2    2.2184    0.0391    0.0711    0.6071 v u_reg_core.cfg_wdata[15]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       1   10.7273    0.0223    0.0493    0.7022 v detour_80/Y (BUFx8_ASAP7_75t_SL)
+       1    7.3578    0.0203    0.0479    1.1691 v detour_90/Y (BUFx8_ASAP7_75t_SL)
+       1    4.3360    0.0125    0.0272    1.1963 v scan_out_buffer_25/Y (BUFx6f_ASAP7_75t_SL)
+                      0.0126    0.0008    1.1971 v scan_out[25] (out)
+                                          0.0057   slack (MET)
 
-``hht``, aging, slack +0.0038 ns, the export hop into an entry's clock gate
-(the aging compare logic is longer than the base's); the ECO step swapped
-the gates of two entries to SLVT and moved the entry gates' clock later
-by two LVT swaps above them::
-
-  Endpoint: u_export.g_entry[1].u_entry_gate.u_icg
-                      0.0213    0.0019    0.2404 ^ u_stage6/clk (hht_stage)
-       3   14.4471    0.0759    0.4631    0.7035 v u_stage6/lane_out_count[50] (hht_stage)
-                      0.0281    0.0064    1.2307 v u_export.g_entry[1].u_entry_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
-                      0.0154    0.0006    1.3027 ^ u_export.g_entry[1].u_entry_gate.u_icg/CLK (ICGx2_ASAP7_75t_L)
-                               -0.0401    1.2345   library setup time
-                                          0.0038   slack (MET)
-
-The aging top's worst setup is +0.0017 ns on ``scan_out[25]``, a path of
-the same kind as the base's.
+The north strip's registers are clocked through 12 clock pads in series,
+which the tree step added to bring that strip's subtree to the partitions'
+insertion.

@@ -15,25 +15,17 @@ built from the same sources with the patches in `eco/`, in the same outline.
 
 ## Status
 
-**Release 1.0 is commit 50dc34f, built from an empty `build/` with that
-commit's files alone** (release build 2, runs/release_2.rst; base on 8
-flow threads, aging on 6, sign-off on 8), and then judged by `signoff run
---release` on each configuration. One `make signoff` ran every build and
-sign-off step of both revisions, and
-stopped at the base revision's own checks, whose known misses failed it,
-before the base views and the aging revision's own checks and views; those
-three steps then ran by hand with the same make targets at 50dc34f (`make
-signoff` now goes on past an own-check miss and fails at its end). Every
-level of both revisions ends **SIGNOFF PASS** under the release bars. The
-commits after 50dc34f add a clock trial that is not part of
-`make signoff` (`make clock-trial`, below) and change records, the
-pending list and documents; the figures below are release build 2's.
-
-The release is not complete against the specification: the project's own
-flat checks over both levels miss the clock windows of the partitions'
-sinks and (base) of the top's registers, the 10 ps groups, and flat timing
-in `func` at SS. They stay open in `signoff/pending` with their causes and
-attempts.
+**Release build 3 is commit ab577d2, built from an empty `build/` with that
+commit's files alone by one `make signoff`** (runs/release_3.rst; base on 8
+flow threads, aging on 6, sign-off on 8), which ran every step of both
+revisions, the clock balancing steps, the views and the own checks
+included, and ended with an error naming both revisions for the own
+checks' clock misses below. Every level of both revisions ends **SIGNOFF
+PASS**. Release 1.0 (commit 50dc34f, runs/release_2.rst) is the build
+before the clock balancing step. The commits after ab577d2 change records,
+documents, the pending list and the report targets (`make stage-timing`
+and the other reports now load the RVT libraries too), and no step that
+`make signoff` runs.
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
@@ -42,72 +34,69 @@ attempts.
 | `hht_stage`, aging | SIGNOFF PASS, 28 checks (`frozen` among them) | SIGNOFF PASS, 29 checks |
 | `hht`, aging | SIGNOFF PASS, 29 checks (`frozen` among them) | SIGNOFF PASS, 30 checks (`frozen` and `record` among them) |
 
-- **Both levels rebuild unchanged.** Release build 2 has the same
-  synthesized and final netlists, layout and sign-off figures (110 for the
-  partition, 119 for the top) as release build 1 (runs/release_1.rst),
-  whose steps had run partly at three commits with the same flow files, at
-  both levels of the base revision. The aging revision's final netlists, layouts and sign-off figures equal release build 1's too, except the aging top's verdict (release build 1's `--record` run of it failed on two stale pending rows) and the source paths in the synthesized netlists, which name the scratch folder that `build/` links to. The base partition has now
-  been built three times to the same results, the first before the aging
-  work landed.
-- **Own checks** (the same reports as release build 1): scan shift on both
-  routed netlists, the four-state run and both layout checks pass in both
-  revisions; flat timing passes in `func` at FF and in `shift` at SS and
-  FF, and misses `func` at SS (base −27.7 ps on 1 endpoint, aging −9.6 ps on
-  2: port paths timed against the flattened design's reference register).
-  The flat clock check meets insertion, skew and the partition-pin window
-  in both revisions and the aging top's register window, and misses the
-  partitions' sink window, the base top's register window and the 10 ps
-  groups.
+- **Clock balancing on the routed levels** (`make stage-balance`, `make
+  top-balance`, part of `make stage` and `make top`): the partition's clock
+  leaves and the top's own registers are brought toward their windows by
+  SLVT, LVT and RVT swaps of clock cells on sign-off's extraction, which
+  move no cell and no wire, and the ECO step and the GDS follow. Over the
+  flattened design this meets the partitions' sink window (release 1.0:
+  236.4 to 282.0 ps), the top's register window (445.3 to 505.4 ps, base),
+  flat timing in `func` at SS (−27.7 ps base, −9.6 ps aging), and every 10
+  ps group but stage 6 with the export registers (10.3 ps base, 13.2 ps
+  aging).
+- **Still open** (`signoff/pending`): the partition clock pins read 253.6
+  to 265.6 ps (base) and 252.6 to 263.6 ps (aging) against 220 to 260 ps,
+  met in release 1.0 and missed since the tops were built on the balanced
+  partitions' views; the export group above; and the base partition's
+  bank loop, 96.0 ps of slack from the SRAM against the specification's
+  100 ps (107.5 ps before the balancing step, which clocks the SRAMs later
+  against the write-back registers).
+- **Own checks:** scan shift on both routed netlists, the four-state run,
+  both layout checks and flat timing (`func` and `shift`, SS and FF) pass
+  in both revisions; the flat clock check misses the two rows above.
 - **Views:** `make views` wrote 24 files with a manifest for each revision.
-- **Clock trial** (runs/clock_trial_1.rst): `make clock-trial` balances the
-  routed levels' clock leaves by VT swaps (no cell moves, no wire changes)
-  and mends timing with the ECO step. On release build 2's databases it
-  meets the partitions' sink window and the top's register window in both
-  revisions, and flat timing in `func` at SS in the base revision (the aging one misses by 0.7 ps); of the 10 ps groups the aging revision meets all but two, the base none. Signoff's slack, clocks and electrical groups
-  pass on the trial's databases at both levels. It is not yet a step of
-  `make signoff`: taking it in needs a whole build of both revisions and
-  their sign-off, which was not run, so the released databases keep the
-  misses above.
+- **Rebuild:** `make rebuild-compare` against release build 2 gives the
+  same synthesized netlists at both levels (aging: but for the source
+  paths that name the scratch folder). Each partition keeps every net
+  and pin, and differs only in the 195 (base) and 269 (aging) cells
+  that the balancing and ECO steps swapped; the tops, built on the
+  balanced partitions' views, are placed and routed anew.
 
 ## Targets and results
 
-Release build 2 at commit 50dc34f (runs/release_2.rst); every figure
-equals release build 1's (runs/release_1.rst), and the partitions' equal
-the clean build's before it (runs/stage_route_4.rst,
-runs/aging_stage_1.rst). "Whole `signoff run`" is each level's `--record`
-run in `build/signoff/REVISION/LEVEL`. The clock trial's figures are in
-runs/clock_trial_1.rst, not in this table.
+Release build 3 at commit ab577d2 (runs/release_3.rst). "Whole `signoff
+run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | `hht_stage` PASS (28 checks, release); `hht` PASS (29, release) | `hht_stage` PASS (29, release); `hht` PASS (30, release) | whole `signoff run --release` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +10.1 ps; `hht` +4.4 ps (`scan_out[25]`) | `hht_stage` +0.3 ps; `hht` +1.7 ps (`scan_out[25]`), +3.8 ps on the export hop | whole `signoff run` |
-| Hold at FF | no violation | `hht_stage` +4.3 ps; `hht` +13.2 ps | `hht_stage` +6.5 ps; `hht` +13.2 ps | whole `signoff run` |
-| Bank loop slack at SS | base at least 100 ps, aging closes | 107.5 ps (SRAM read), 143.7 ps (forwarding) | 1.9 ps, 11.5 ps | `make stage-timing` on the routed partition |
-| Flat timing, lane hops included | no violation | `func` at SS setup −27.7 ps on 1 endpoint (`scan_in[26]` to a scan input); met at FF and in `shift`; lane hops setup at least +473.3 ps | `func` at SS setup −9.6 ps on 2 endpoints; met at FF and in `shift` | `make flat-timing` |
-| Clock insertion, flat, SS with derate | at most 595 ps | 533.3 ps | 543.2 ps | `make clock-tree` |
-| Clock skew, flat | at most 100 ps | 88.0 ps | 71.6 ps | `make clock-tree` |
-| Partition clock pins | 220 to 260 ps, within 20 ps | 239.9 to 251.3 ps, within 11.4 ps | 242.3 to 253.9 ps, within 11.6 ps | `make clock-tree` |
-| Partition sinks after the pin | 250 to 300 ps | 236.4 to 282.0 ps | 238.5 to 289.3 ps | `make clock-tree` |
-| Top's own registers | 470 to 560 ps | 445.3 to 505.4 ps | 471.6 to 526.0 ps | `make clock-tree` |
-| Lane and port register groups | within 10 ps | lane registers 42.8 ps in each partition, ingress with stage 1 61.0 ps, export with stage 6 34.5 ps, port registers up to 55.8 ps off their mean | lane registers 33.1 ps, ingress with stage 1 62.0 ps, export with stage 6 40.0 ps, `exp_` ports 7.5 ps (met), `desc_` and `scan_` 14.0 and 40.8 ps off | `make clock-tree` |
-| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 22.8 ps, `hht` 30.8 ps | `hht_stage` 27.3 ps, `hht` 30.4 ps | whole `signoff run` |
-| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 23.4 ps | `hht_stage` 30.2 ps, `hht` 30.2 ps | whole `signoff run` |
+| Sign-off | SIGNOFF PASS | `hht_stage` PASS (27 checks); `hht` PASS (28) | `hht_stage` PASS (28); `hht` PASS (29) | whole `signoff run` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +1.9 ps; `hht` +5.7 ps | `hht_stage` +2.0 ps; `hht` +4.4 ps | whole `signoff run` |
+| Hold at FF | no violation | `hht_stage` +1.2 ps; `hht` +11.4 ps | `hht_stage` +7.4 ps; `hht` +11.2 ps | whole `signoff run` |
+| Bank loop slack at SS | base at least 100 ps, aging closes | 96.0 ps (SRAM read, missed; 107.5 ps before the balancing step), 132.7 ps (forwarding) | 2.6 ps, 17.9 ps | `make stage-timing` on the routed partition |
+| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF; `func` at SS setup +4.8 ps, hold at FF +1.2 ps | met; `func` at SS setup +4.5 ps | `make flat-timing` |
+| Clock insertion, flat, SS with derate | at most 595 ps | 554.2 ps | 551.1 ps | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | 31.4 ps | 34.7 ps | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | 253.6 to 265.6 ps (missed), within 12.0 ps | 252.6 to 263.6 ps (missed), within 11.0 ps | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | 269.0 to 288.7 ps | 263.8 to 287.5 ps | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | 532.9 to 544.3 ps | 531.1 to 547.1 ps | `make clock-tree` |
+| Lane and port register groups | within 10 ps | lane registers within 8.1 to 8.4 ps in each partition, ingress with stage 1 9.2 ps, port registers 3.6 to 9.1 ps off their means; stage 6 with export 10.3 ps (missed) | lane registers 8.3 ps, ingress with stage 1 8.0 ps, ports 3.7 to 8.4 ps off; stage 6 with export 13.2 ps (missed) | `make clock-tree` |
+| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 11.6 ps, `hht` 33.8 ps | `hht_stage` 12.1 ps, `hht` 29.9 ps | whole `signoff run` |
+| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 24.5 ps | `hht_stage` 31.5 ps, `hht` 26.0 ps | whole `signoff run` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | met at both levels | whole `signoff run` |
-| Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` 0.57% at 415.4 mW | `hht_stage` 1.11% at 68.9 mW; `hht` 0.57% at 416.8 mW | whole `signoff run` |
+| Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` 0.56% at 415.0 mW | `hht_stage` 1.11% at 68.8 mW; `hht` 0.57% at 416.4 mW | whole `signoff run` |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean at both levels | whole `signoff run` |
 | Equivalence, RTL match, gate simulation | pass | pass at each level | pass at each level | whole `signoff run` |
 | Scan chains | every flop on a chain of one clock | 28 chains, 33,009 flops, all flushed on the routed netlists | 28 chains, 33,350 flops, all flushed | `make scan-sim-stage`, `make scan-sim-top` |
 | Control outputs after reset | never unknown | known for 2,000 cycles | known for 2,000 cycles | `make xprop-sim` |
 | Throughput, latency | 4 updates a cycle, at most 42 cycles | 4.0, 40 | 4.0, 40 | bench in each `signoff run` |
-| Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` |
+| Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` (not rerun for this build: RTL and bench unchanged) |
 | Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | `hht_stage` 27 and 18, `hht` 28 and 15 | whole `signoff run` |
 | Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), lines 100%, branches 99.4% (`hht`) | lines 100%, branches 98.4% (`hht_stage`), 99.4% (`hht`) | whole `signoff run` |
-| Utilization | about 44% sized, aging near 47% placed | 50.5% of the partition's core routed | 48% placed, 53.3% routed | whole `signoff run`, `make check-layout-stage` |
+| Utilization | about 44% sized, aging near 47% placed | 50.5% of the partition's core routed | 53.3% routed | whole `signoff run` |
 | Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes at both levels | whole `signoff run` |
-| SLVT share | at most 28% | `hht_stage` 4.0%, `hht` 5.2% | `hht_stage` 8.3%, `hht` 5.9% | `make check-layout-stage`, `make check-layout-top` |
-| Cells | about 170,000 planned | 6 × 34,828 + 13,786 = 222,754 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,334 = 249,126 | whole `signoff run` |
-| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 617, 2,124, 1,627 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 625, 2,156, 1,760 | `scripts/cell_classes.py` on the routed netlists |
+| SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 5.2% | `hht_stage` 8.4%, `hht` 5.6% | `make check-layout-stage`, `make check-layout-top` |
+| Cells | about 170,000 planned | 6 × 34,828 + 13,793 = 222,761 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
+| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 601, 2,155, 1,619 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
@@ -123,14 +112,14 @@ PASS is signed off. No kit file is kept here.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, the clock trial's lane-mean reader and its failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
-| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
+| `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, the top balancing target's lane-mean reader and its failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
+| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step and its clock balancing step), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
 | `make release` | `signoff run --release` on the four configurations, after `make signoff` |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
 | `make stage-eco`, `make top-vt-eco` | each level's ECO step on its routed database, part of `make stage` and `make top`: drivers of pins near the slew limit, cells of paths short of setup and the clock gate of a short enable (top), and clock pads above registers short of hold (top) swapped to their SLVT twins, and clock cells above a still-short endpoint swapped back to LVT (top), which moves no cell and no wire |
 | `make top-eco` | an earlier ECO on the routed top (clock leaves padded on the extracted parasitics, touched nets rerouted), not part of `make top`: its detailed routing did not converge |
-| `make clock-trial` | after `make signoff`: the clock leaves of the routed partition and of the top's own registers balanced by VT swaps toward their windows (`TRIAL_STAGE_TARGET`, `TRIAL_TOP_TARGET`), the ECO step after each, the partition's views again, then the flat clock check, flat timing in `func` and `signoff run --only slack,clocks,electrical` at both levels, into the revision `REVISION_trial`; not part of `make signoff` |
+| `make stage-balance`, `make top-balance` | each level's clock balancing step, part of `make stage` and `make top` after the ECO step: sign-off's extraction of the routed level (`signoff run --only parasitics`), its clock leaves (the partition's, and the top's own registers) brought toward their windows by SLVT, LVT and RVT swaps of clock cells (the partition to `STAGE_BALANCE_TARGET`, 278 ps; the top to the mean of the partitions' lane registers that the flat clock check reads), the ECO step again, and the final report and GDS written again |
 | `make top-clock-leaves` | the top's clock leaves and partition clock pins on the tree step's wire estimate and routed, side by side by strip |
 | `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
