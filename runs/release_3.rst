@@ -113,11 +113,43 @@ other group is met (lane registers within 8.1 to 8.4 ps, ingress with stage
 The partition pins were met in release build 2 (239.9 to 251.3 ps base).
 The tops are now built on the balanced partitions' views, and the routed
 tops read the pins about 12 ps later for the same trunk estimate (aging:
-240.5 ps on the tree step's estimate in both builds). The cause of that
-shift is not traced. The pins read the same before the top's balancing
-step, which leaves the trunk alone, and on release build 2's top with the
-balanced partition (239.4 to 250.8 ps in the rehearsal of
-runs/clock_trial_1.rst).
+240.5 ps on the tree step's estimate in both builds). The pins read the same before the top's
+balancing step, which leaves the trunk alone, and on release build 2's top
+with the balanced partition (239.4 to 250.8 ps in the rehearsal of
+runs/clock_trial_1.rst). The aging top alone (``make top-clock-leaves``,
+routed parasitics) reads its partition pins at 239.7 to 250.7 ps, against
+229.4 to 241.0 ps in release build 2. Both tops have the same trunk: the
+same 21 ``stage_clock_*`` cells and masters, the same two pads from the
+``clk`` port to the trunk's root, and routed trunk nets of nearly the same
+length. The arrivals along the trunk (an OpenSTA session on each aging top
+with its routed parasitics, the ``u_stage1`` branch shown) differ from the
+first pad on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release build 2
+     - Release build 3
+   * - ``clkpad_8/A``, the first pad on the ``clk`` port's net
+     - 27.5 ps
+     - 34.1 ps
+   * - ``stage_clock_root/A``
+     - 86.0 ps
+     - 95.6 ps
+   * - ``u_stage1/clk``
+     - 236.0 ps
+     - 246.0 ps
+
+The ``clk`` port's net drives four cells in each top. In release build 3
+one of them is the west strip's first feed (``strip_clock_feed_west_1``,
+BUFx16f); in release build 2 that feed hangs behind a pad (``clkpad_47``,
+BUFx2) of the tree step's strip padding. The heavier port net is the
+likely cause of the later arrival at the first pad, and so of the whole
+shift. The tree step pads the trunk on its own estimate before it pads the
+strips' subtrees; how the port net's load at that moment compared with the
+final one was not checked. The flat check reads each pin about 13 ps after
+the top alone, the partition's own ``clk`` wire among it.
 
 Bank loop
 ---------
@@ -218,4 +250,5 @@ Not done
 
 - ``make bench-preload`` was not run again: the RTL and the bench are
   unchanged since release build 2.
-- The cause of the 12 ps shift of the routed partition pins is not traced.
+- A buffer that keeps the strips' feeds off the ``clk`` port's net, or
+  padding the trunk after the strips, was not tried.

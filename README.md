@@ -46,8 +46,9 @@ and the other reports now load the RVT libraries too), and no step that
   aging).
 - **Still open** (`signoff/pending`): the partition clock pins read 253.6
   to 265.6 ps (base) and 252.6 to 263.6 ps (aging) against 220 to 260 ps,
-  met in release 1.0 and missed since the tops were built on the balanced
-  partitions' views; the export group above; and the base partition's
+  met in release 1.0: the same trunk now arrives about 10 ps later from
+  its first pad on, most likely because the west strip's first feed loads
+  the `clk` port's net directly; the export group above; and the base partition's
   bank loop, 96.0 ps of slack from the SRAM against the specification's
   100 ps (107.5 ps before the balancing step, which clocks the SRAMs later
   against the write-back registers).
