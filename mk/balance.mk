@@ -30,6 +30,17 @@ STAGE_BALANCE_TARGET ?= 278
 # balanced partition with the top before its step; TOP_BALANCE_TARGET
 # overrides it.
 TOP_BALANCE_TARGET ?=
+# Trial settings, off unless given (runs/release_3.rst, third attempts):
+# TOP_TRUNK_FLAT_TARGET (ps) moves the partitions' clock pins by VT swaps of
+# the trunk's cells until the flat check's pin mean would reach it (the
+# window is 220 to 260 ps), and the top's leaf target with them;
+# STAGE_BALANCE_LOOP = 1 keeps the base partition's bank loop margin in the
+# balancing step's setup guard (the floorplan step's 128 ps on the
+# write-back registers, flow/hht_stage/floorplan.tcl), taking back speeding
+# steps on the capturing side too.
+TOP_TRUNK_FLAT_TARGET ?=
+STAGE_BALANCE_LOOP ?=
+STAGE_LOOP_SETTINGS = $(if $(STAGE_BALANCE_LOOP),BALANCE_CAPTURE_GUARD=1 $(if $(filter base,$(REVISION)),BALANCE_LOOP_UNCERTAINTY=128))
 BALANCE_SIGNOFF = $(CURDIR)/build/signoff/$(REVISION)/balance
 .PHONY: stage-balance top-balance lane-mean-case
 
@@ -49,7 +60,7 @@ define level_balance
 endef
 
 stage-balance:
-	$(call level_balance,$(STAGE_FLOW),$(STAGE_RESULTS),hht_stage,BALANCE_TARGET=$(STAGE_BALANCE_TARGET) BALANCE_TOLERANCE=3)
+	$(call level_balance,$(STAGE_FLOW),$(STAGE_RESULTS),hht_stage,BALANCE_TARGET=$(STAGE_BALANCE_TARGET) BALANCE_TOLERANCE=3 $(STAGE_LOOP_SETTINGS))
 
 # The top's target comes from the flat clock check on the balanced
 # partition and the top before its step. That check misses other limits
@@ -62,7 +73,11 @@ top-balance:
 	python3 scripts/lane_mean.py build/checks/$(REVISION)/balance/clock/clock_tree.rpt $(TOP_BALANCE_TARGET) \
 	  >$(TOP_RESULTS)/balance_target.txt
 	@echo "top-balance: target $$(cat $(TOP_RESULTS)/balance_target.txt) ps"
-	$(call level_balance,$(TOP_FLOW),$(TOP_RESULTS),hht,BALANCE_LEVEL=top BALANCE_TARGET=$$(cat $(TOP_RESULTS)/balance_target.txt) BALANCE_TOLERANCE=4)
+	$(if $(TOP_TRUNK_FLAT_TARGET),python3 scripts/lane_mean.py --pins build/checks/$(REVISION)/balance/clock/clock_tree.rpt \
+	  | awk '{ printf "%.1f\n", $(TOP_TRUNK_FLAT_TARGET) - $$1 }' >$(TOP_RESULTS)/balance_trunk_shift.txt \
+	  && echo "top-balance: trunk shift $$(cat $(TOP_RESULTS)/balance_trunk_shift.txt) ps")
+	$(call level_balance,$(TOP_FLOW),$(TOP_RESULTS),hht,BALANCE_LEVEL=top BALANCE_TARGET=$$(cat $(TOP_RESULTS)/balance_target.txt) BALANCE_TOLERANCE=4 \
+	  $(if $(TOP_TRUNK_FLAT_TARGET),BALANCE_TRUNK_SHIFT=$$(cat $(TOP_RESULTS)/balance_trunk_shift.txt)))
 
 # The top target's reader on a report of six lane groups, and failing on one
 # that lacks stage 3's
@@ -72,4 +87,8 @@ lane-mean-case:
 	  || { echo "FAIL: lane_mean on six lane groups did not read 521.1"; exit 1; }
 	@python3 scripts/expect_failure.py --name lane_mean_missing --expect 'not of u_stage1 to u_stage6' \
 	  --log build/checks/cases/lane_mean_missing.log -- python3 scripts/lane_mean.py tests/cases/clock_tree_lanes_missing.rpt
-	@echo "PASS: lane_mean read six groups and failed on five as expected"
+	@test "$$(python3 scripts/lane_mean.py --pins tests/cases/clock_tree_pins.rpt)" = 260.4 \
+	  || { echo "FAIL: lane_mean --pins on six clock ports did not read 260.4"; exit 1; }
+	@python3 scripts/expect_failure.py --name lane_mean_pins_missing --expect 'not of u_stage1 to u_stage6' \
+	  --log build/checks/cases/lane_mean_pins_missing.log -- python3 scripts/lane_mean.py --pins tests/cases/clock_tree_pins_missing.rpt
+	@echo "PASS: lane_mean read six groups and six clock ports, and failed on five of each as expected"

@@ -5,12 +5,41 @@ Reads the report of scripts/clock_tree.tcl and prints the mean of the six
 A second argument, when given and not empty, is printed instead. Exits 1
 when the report is missing or does not hold exactly one lane group for each
 of the six partitions.
+
+With --pins first, prints instead the mean of the six partitions' clock
+port arrivals ("clk u_stageN clock port at X ps"), for the trunk's shift in
+make top-balance (TOP_TRUNK_FLAT_TARGET), and exits 1 unless the report
+gives each of the six once.
 """
 import re
 import sys
 
 
+def pins(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        print(f"lane_mean: no report: {error}", file=sys.stderr)
+        return 1
+    times = {}
+    for stage, time in re.findall(r"^clk (u_stage\d) clock port at ([0-9.]+) ps,", text, re.M):
+        if stage in times:
+            print(f"lane_mean: {stage} clock port listed twice", file=sys.stderr)
+            return 1
+        times[stage] = float(time)
+    if sorted(times) != [f"u_stage{n}" for n in range(1, 7)]:
+        print(f"lane_mean: clock ports of {sorted(times)} found, not of u_stage1 to u_stage6", file=sys.stderr)
+        return 1
+    print(f"{sum(times.values()) / len(times):.1f}")
+    return 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--pins":
+        if len(sys.argv) != 3:
+            print("lane_mean: --pins takes one report", file=sys.stderr)
+            return 1
+        return pins(sys.argv[2])
     if len(sys.argv) > 2 and sys.argv[2].strip():
         print(float(sys.argv[2]))
         return 0

@@ -29,6 +29,18 @@ proc constraints {} {
   read_sdc $::env(HHT_SDC)
   set_propagated_clock [all_clocks]
   if {!$::top_level} { set_clock_latency -source 0 [all_clocks] }
+  # With BALANCE_LOOP_UNCERTAINTY (ps), the bank loop's write-back registers
+  # get that setup uncertainty, as the partition's floorplan step gives them
+  # in the base revision, so that the setup guard below keeps the loop's
+  # margin as well.
+  if {[info exists ::env(BALANCE_LOOP_UNCERTAINTY)] && $::env(BALANCE_LOOP_UNCERTAINTY) ne ""} {
+    set loop_registers [get_cells -quiet {g_bank*u_bank.write_digest* g_bank*u_bank.write_count*}]
+    if {![llength $loop_registers]} {
+      utl::error FLW 807 "BALANCE_LOOP_UNCERTAINTY is set and no write-back registers were found"
+    }
+    set_clock_uncertainty -setup $::env(BALANCE_LOOP_UNCERTAINTY) \
+      [get_pins -of_objects $loop_registers -filter "direction == input && is_clock"]
+  }
 }
 # In a partition, count from the latest arrival at the cells that the clk
 # net drives first, where the flat clock check reads the partition's clock
@@ -128,6 +140,74 @@ proc twin {inst faster} {
 }
 
 report before
+
+# With BALANCE_TRUNK_SHIFT (ps) at the top, first move the partitions' clock
+# pins by that much with the trunk's own cells: the cells from the clk port
+# to the trunk's root, which feed all six pins alike, then the spine and the
+# branches, keeping a swap only where it brings the pins' mean nearer its
+# target and leaves their spread within BALANCE_TRUNK_SPREAD (default 14 ps).
+# The trunk stays locked for the leaf rounds, whose target moves with the
+# pins' mean.
+proc pin_times {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "hht_stage"} continue
+    lappend times [hht_clock::arrival [$inst findITerm clk]]
+  }
+  if {[llength $times] != 6} { utl::error FLW 808 "[llength $times] partition clock pins found, not 6" }
+  return $times
+}
+proc pin_mean {} {
+  set times [pin_times]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc pin_spread {} {
+  set times [pin_times]
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+if {$top_level && [info exists ::env(BALANCE_TRUNK_SHIFT)] && $::env(BALANCE_TRUNK_SHIFT) ne ""} {
+  set block [ord::get_db_block]
+  set shift $::env(BALANCE_TRUNK_SHIFT)
+  set spread_limit [expr {[info exists ::env(BALANCE_TRUNK_SPREAD)] ? $::env(BALANCE_TRUNK_SPREAD) : 14.0}]
+  set pins_before [pin_mean]
+  set pins_target [expr {$pins_before + $shift}]
+  set spread_limit [expr {max($spread_limit, [pin_spread])}]
+  set trunk {}
+  for {set inst [$block findInst stage_clock_root]} {$inst ne "" && $inst ne "NULL"} {set inst [hht_clock::parent $inst]} {
+    set trunk [linsert $trunk 0 $inst]
+  }
+  if {![llength $trunk]} { utl::error FLW 810 "No trunk root stage_clock_root found" }
+  foreach index {2 3 1 4 0 5} {
+    set inst [$block findInst stage_clock_spine_$index]
+    if {$inst ne "NULL"} { lappend trunk $inst }
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp {^stage_clock_(branch|pad)_} [$inst getName]]} { lappend trunk $inst }
+  }
+  set faster [expr {$shift < 0}]
+  set trunk_swaps 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $trunk {
+      set error [expr {abs([pin_mean] - $pins_target)}]
+      if {$error <= 1.5} break
+      set next [twin $inst $faster]
+      if {$next eq ""} continue
+      set old [$inst getMaster]
+      $inst swapMaster $next
+      if {abs([pin_mean] - $pins_target) < $error - 0.3 && [pin_spread] <= $spread_limit} {
+        incr trunk_swaps
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  foreach inst $trunk { dict set locked $inst 1 }
+  set moved [expr {[pin_mean] - $pins_before}]
+  utl::info FLW 809 [format "Trunk: partition pins' mean %.1f to %.1f ps (asked %.1f), spread %.1f ps, %d swaps; leaf target %.1f to %.1f ps" \
+    $pins_before [pin_mean] $pins_target [pin_spread] $trunk_swaps $target [expr {$target + $moved}]]
+  set target [expr {$target + $moved}]
+}
+
 # each cell's VT steps so far, at most BALANCE_MOVES (default 1)
 set swapped {}
 set slowed {}
@@ -192,6 +272,15 @@ constraints
 # Setup guard: while a path misses setup and its launching register's clock
 # was slowed, take back the slowing step nearest that register, and keep
 # that cell from moving again.
+# the cell that drives a register's or an SRAM's clock pin, or ""
+proc guard_clock_driver {cell} {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "CLOCK" || ![hht_clock::is_sink $iterm]} continue
+    return [hht_clock::driver [$iterm getNet]]
+  }
+  return ""
+}
 set guard 0
 for {set step 0} {$step < 40} {incr step} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} break
@@ -201,11 +290,10 @@ for {set step 0} {$step < 40} {incr step} {
   }
   set start [get_property $path startpoint]
   if {[get_property $start is_port]} break
-  set cell [sta::sta_to_db_inst [get_cells -of_objects $start]]
-  set clock_pin [$cell findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} break
   set taken 0
-  set driver [hht_clock::driver [$clock_pin getNet]]
+  # the launching register's (or SRAM's) clock, whose slowing steps are
+  # taken back first
+  set driver [guard_clock_driver [sta::sta_to_db_inst [get_cells -of_objects $start]]]
   for {set inst [expr {$driver eq "" ? "" : [$driver getInst]}]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
     if {![dict exists $slowed $inst] || [dict get $slowed $inst] <= 0} continue
     $inst swapMaster [twin $inst 1]
@@ -214,6 +302,21 @@ for {set step 0} {$step < 40} {incr step} {
     set taken 1
     incr guard
     break
+  }
+  # With BALANCE_CAPTURE_GUARD, then the capturing register's clock, whose
+  # speeding steps are taken back.
+  set end [get_property $path endpoint]
+  if {!$taken && [info exists ::env(BALANCE_CAPTURE_GUARD)] && $::env(BALANCE_CAPTURE_GUARD) && ![get_property $end is_port]} {
+    set driver [guard_clock_driver [sta::sta_to_db_inst [get_cells -of_objects $end]]]
+    for {set inst [expr {$driver eq "" ? "" : [$driver getInst]}]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+      if {![dict exists $slowed $inst] || [dict get $slowed $inst] >= 0} continue
+      $inst swapMaster [twin $inst 0]
+      dict incr slowed $inst 1
+      dict set locked $inst 1
+      set taken 1
+      incr guard
+      break
+    }
   }
   if {!$taken} break
 }
