@@ -74,7 +74,7 @@ top-balance:
 	  >$(TOP_RESULTS)/balance_target.txt
 	@echo "top-balance: target $$(cat $(TOP_RESULTS)/balance_target.txt) ps"
 	$(if $(TOP_TRUNK_FLAT_TARGET),python3 scripts/lane_mean.py --pins build/checks/$(REVISION)/balance/clock/clock_tree.rpt \
-	  | awk '{ printf "%.1f\n", $(TOP_TRUNK_FLAT_TARGET) - $$1 }' >$(TOP_RESULTS)/balance_trunk_shift.txt \
+	  | awk -v target=$(TOP_TRUNK_FLAT_TARGET) '{ print target - $$1 }' >$(TOP_RESULTS)/balance_trunk_shift.txt \
 	  && echo "top-balance: trunk shift $$(cat $(TOP_RESULTS)/balance_trunk_shift.txt) ps")
 	$(call level_balance,$(TOP_FLOW),$(TOP_RESULTS),hht,BALANCE_LEVEL=top BALANCE_TARGET=$$(cat $(TOP_RESULTS)/balance_target.txt) BALANCE_TOLERANCE=4 \
 	  $(if $(TOP_TRUNK_FLAT_TARGET),BALANCE_TRUNK_SHIFT=$$(cat $(TOP_RESULTS)/balance_trunk_shift.txt)))
