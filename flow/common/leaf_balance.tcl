@@ -271,7 +271,10 @@ for {set round 0} {$round < $rounds} {incr round} {
 constraints
 # Setup guard: while a path misses setup and its launching register's clock
 # was slowed, take back the slowing step nearest that register, and keep
-# that cell from moving again.
+# that cell from moving again. Each round takes one step back, on the worst
+# missing path that has one (a path from a port has none), and the rounds
+# end when no missing path has.
+set capture_guard [expr {[info exists ::env(BALANCE_CAPTURE_GUARD)] && $::env(BALANCE_CAPTURE_GUARD)}]
 # the cell that drives a register's or an SRAM's clock pin, or ""
 proc guard_clock_driver {cell} {
   foreach iterm [$cell getITerms] {
@@ -281,44 +284,57 @@ proc guard_clock_driver {cell} {
   }
   return ""
 }
-set guard 0
-for {set step 0} {$step < 40} {incr step} {
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} break
-  set path ""
-  foreach candidate [find_timing_paths -path_delay max -group_path_count 1] {
-    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+# take back one step of the given direction (1 slowed, -1 sped up) above a
+# register's or SRAM's clock pin; 1 when one was taken
+proc take_back {cell direction} {
+  if {$::capture_guard} {
+    set driver [guard_clock_driver $cell]
+  } else {
+    # as release build 3 ran it: a register's CLK pin only
+    set clock_pin [$cell findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { return 0 }
+    set driver [hht_clock::driver [$clock_pin getNet]]
   }
-  set start [get_property $path startpoint]
-  if {[get_property $start is_port]} break
-  set taken 0
-  # the launching register's (or SRAM's) clock, whose slowing steps are
-  # taken back first
-  set driver [guard_clock_driver [sta::sta_to_db_inst [get_cells -of_objects $start]]]
   for {set inst [expr {$driver eq "" ? "" : [$driver getInst]}]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
-    if {![dict exists $slowed $inst] || [dict get $slowed $inst] <= 0} continue
-    $inst swapMaster [twin $inst 1]
-    dict incr slowed $inst -1
-    dict set locked $inst 1
-    set taken 1
-    incr guard
-    break
+    if {![dict exists $::slowed $inst] || [dict get $::slowed $inst] * $direction <= 0} continue
+    $inst swapMaster [twin $inst [expr {$direction > 0}]]
+    dict incr ::slowed $inst [expr {-$direction}]
+    dict set ::locked $inst 1
+    return 1
   }
-  # With BALANCE_CAPTURE_GUARD, then the capturing register's clock, whose
-  # speeding steps are taken back.
-  set end [get_property $path endpoint]
-  if {!$taken && [info exists ::env(BALANCE_CAPTURE_GUARD)] && $::env(BALANCE_CAPTURE_GUARD) && ![get_property $end is_port]} {
-    set driver [guard_clock_driver [sta::sta_to_db_inst [get_cells -of_objects $end]]]
-    for {set inst [expr {$driver eq "" ? "" : [$driver getInst]}]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
-      if {![dict exists $slowed $inst] || [dict get $slowed $inst] >= 0} continue
-      $inst swapMaster [twin $inst 0]
-      dict incr slowed $inst 1
-      dict set locked $inst 1
+  return 0
+}
+set guard 0
+for {set step 0} {$step < ($capture_guard ? 60 : 40)} {incr step} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} break
+  set taken 0
+  # Without BALANCE_CAPTURE_GUARD, only the worst path, as release build 3
+  # ran it.
+  if {$capture_guard} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  } else {
+    set paths {}
+    foreach candidate [find_timing_paths -path_delay max -group_path_count 1] {
+      if {$paths eq "" || [get_property $candidate slack] < [get_property $paths slack]} { set paths $candidate }
+    }
+  }
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {!$capture_guard && [get_property $start is_port]} break
+    if {![get_property $start is_port] && [take_back [sta::sta_to_db_inst [get_cells -of_objects $start]] 1]} {
       set taken 1
-      incr guard
+      break
+    }
+    # With BALANCE_CAPTURE_GUARD, the capturing register's clock, whose
+    # speeding steps are taken back.
+    if {$capture_guard && ![get_property $end is_port] && [take_back [sta::sta_to_db_inst [get_cells -of_objects $end]] -1]} {
+      set taken 1
       break
     }
   }
   if {!$taken} break
+  incr guard
 }
 utl::info FLW 806 "Setup guard: $guard slowing steps taken back"
 
