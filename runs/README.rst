@@ -408,6 +408,16 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - bank loop 95.8 ps, lane registers 16.0 ps; stage 6 with export
        13.4 ps; neither taken
      - ``release_3.rst``
+   * - Trial settings on release build 3's base copies (third attempts)
+     - 796e192 with ``TOP_TRUNK_FLAT_TARGET=245`` (top); 09428a5 with
+       ``STAGE_BALANCE_LOOP=1`` (partition)
+     - the top's or the partition's balancing step, flat checks (top),
+       ``make stage-timing`` and ``signoff run`` (partition)
+     - flat ``func`` at SS +1.6 ps; partition sign-off +2.7 ps
+     - flat at FF +1.2 ps; partition sign-off +1.2 ps
+     - partition pins 237.1 to 249.1 ps (met), stage 6 with export 10.7
+       ps; bank loop 100.9 ps (met); not yet in ``make signoff``
+     - ``release_3.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

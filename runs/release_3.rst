@@ -144,9 +144,10 @@ first pad on:
 The ``clk`` port's net drives four cells in each top. In release build 3
 one of them is the west strip's first feed (``strip_clock_feed_west_1``,
 BUFx16f); in release build 2 that feed hangs behind a pad (``clkpad_47``,
-BUFx2) of the tree step's strip padding. The heavier port net is the
-likely cause of the later arrival at the first pad, and so of the whole
-shift. The tree step pads the trunk on its own estimate before it pads the
+BUFx2) of the tree step's strip padding. The heavier port net was taken
+as the likely cause of the later arrival at the first pad, and so of the
+whole shift; the measurement in "The port net, measured" below puts 2.6
+ps of the base top's shift there. The tree step pads the trunk on its own estimate before it pads the
 strips' subtrees; how the port net's load at that moment compared with the
 final one was not checked. The flat check reads each pin about 13 ps after
 the top alone, the partition's own ``clk`` wire among it.
@@ -245,10 +246,138 @@ script changed in the copy only (not committed):
 
 Neither was taken into the flow.
 
+The port net, measured
+----------------------
+
+An OpenSTA session on each base top (``6_final.odb`` with its routed
+``6_final.spef``, SS) reads the ``clk`` port's net and the trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build 2
+     - Release build 3
+   * - Port net's loads
+     - ``clkpad_28`` (BUFx2 SL), ``clkpad_8`` (BUFx2), ``wire4129``
+       (BUFx12f SL), ``strip_clock_feed_west_1`` (BUFx16f)
+     - ``clkpad_8`` (BUFx4), ``wire4150`` (BUFx16f R),
+       ``strip_clock_feed_west_1`` (BUFx16f R)
+   * - Port net's wire capacitance
+     - 12.65 fF
+     - 15.49 fF
+   * - ``clkpad_8/A``
+     - 28.8 ps
+     - 31.4 ps
+   * - ``stage_clock_root/A``
+     - 87.9 ps
+     - 102.4 ps
+   * - Partition pins (the top alone)
+     - 230.1 to 241.5 ps
+     - 243.8 to 255.8 ps
+
+The port net accounts for 2.6 ps of the shift. The rest lies in the pads
+that the tree step put between the port and the trunk's root (a BUFx4 at
+``clkpad_8`` where release build 2 had a BUFx2). The step pads toward 240
+ps on its wire estimate. Its estimate read the pins' mean at 245.3 ps in
+release build 3 and 238.8 ps in release build 2. Routed, the same means
+read 250.1 and 236.4 ps. The estimate's error thus changes sign between
+builds, by about 7 ps, and the flat check reads the pins about 9.5 ps
+after the top alone does. Keeping the strips' feeds off the port's net
+would recover at most the 2.6 ps, so it was not tried. The third attempt
+below corrects the trunk on the routed parasitics instead.
+
+Third attempts: trial settings
+------------------------------
+
+Two settings of the balancing step, committed but off unless given on
+make's command line (``mk/balance.mk``), were run on copies of release build
+3's base databases. For each copy, the level's ``6_final.odb`` was first
+restored from ``6_eco.odb``, its database before the step. Each ran at 4
+flow threads.
+
+- **Trunk shift** (``make top-balance TOP_TRUNK_FLAT_TARGET=245``, commit
+  796e192, on release build 3's base partition):
+  - The step's flat clock check read the pins' mean at 260.4 ps, so the
+    step asked the trunk for −14.9 ps (``scripts/lane_mean.py --pins``).
+  - Three trunk cells were swapped to SLVT, and the top alone then read
+    the pins' mean at 233.7 ps (250.6 before). The pins' spread held at
+    12.0 ps, and the top's leaf target moved from 536.3 to 519.4 ps.
+  - The target of 245 ps lies 5 ps after the window's middle. A pin
+    spread of 12 ps fits means from 226 to 254 ps, and this target asks
+    the top's registers to move 15 ps rather than 20.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure (base, ``make clock-tree`` and ``make flat-timing``)
+       - Release build 3
+       - Trunk shift
+     * - Partition clock pins (220 to 260 ps)
+       - 253.6 to 265.6 ps
+       - 237.1 to 249.1 ps (met)
+     * - Partition sinks after their pins (250 to 300 ps)
+       - 269.0 to 288.7 ps
+       - 269.0 to 288.7 ps
+     * - Top's own registers (470 to 560 ps)
+       - 532.9 to 544.3 ps
+       - 514.5 to 525.3 ps
+     * - Insertion, skew
+       - 554.2, 31.4 ps
+       - 537.6, 31.4 ps
+     * - Ingress with stage 1, stage 6 with export (10 ps)
+       - 9.2, 10.3 ps
+       - 9.8, 10.7 ps
+     * - ``desc_``, ``exp_``, ``scan_`` port registers off their means
+       - 5.4, 3.6, 9.1 ps
+       - 3.2, 2.4, 8.9 ps
+     * - Flat ``func`` SS setup, FF hold
+       - +4.8, +1.2 ps
+       - +1.6, +1.2 ps
+     * - Flat ``shift`` SS setup, FF hold
+       - +362.3, +11.8 ps
+       - +377.3, +11.8 ps
+
+  The flat clock check misses only stage 6 with export (10.7 ps).
+  A ``signoff run`` of the top (without ``--record``, 6 cores) passed 25 checks, slack (setup +1.7 ps, hold +12.3 ps), clocks, electrical, drc and lvs among them; power, ir and levels could not run, because the copy held no sign-off report of the partition (``build/signoff/base/hht_stage/report.json`` was not copied), and record failed on the power figure that was therefore not measured; the run ended SIGNOFF FAIL for these reasons of the copy, and no run with the partition's report followed.
+
+- **Bank loop guard** (``make stage-balance STAGE_BALANCE_LOOP=1``,
+  commit 09428a5, on release build 3's base partition). In the base
+  revision, the balancing step's setup guard reads the write-back
+  registers with the floorplan step's 128 ps setup uncertainty. It walks
+  the missing paths past those from ports, and finds an SRAM's clock pin.
+  The guard took back two slowing steps.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure (base partition)
+       - Release build 3
+       - Bank loop guard
+     * - Bank loop from the SRAM read, forwarding (``make stage-timing``)
+       - 96.0, 132.7 ps
+       - 100.9, 132.5 ps (met)
+     * - Sinks after the first clock cells (balancing log)
+       - 270.8 to 290.2 ps
+       - 268.7 to 290.2 ps
+     * - Lane registers' spread (balancing log)
+       - 8.8 ps
+       - 8.9 ps
+     * - ``signoff run`` (without ``--record``)
+       - SIGNOFF PASS, setup +1.9 ps, hold +1.2 ps
+       - SIGNOFF PASS, 28 checks, setup +2.7 ps, hold +1.2 ps
+
+  The top was not rebuilt on this partition, so the flat checks were not
+  run with it.
+
+Both settings meet their rows on the copies. Neither is yet part of
+``make signoff``: that takes one more whole build with both turned on.
+
 Not done
 --------
 
 - ``make bench-preload`` was not run again: the RTL and the bench are
   unchanged since release build 2.
-- A buffer that keeps the strips' feeds off the ``clk`` port's net, or
-  padding the trunk after the strips, was not tried.
+- A buffer that keeps the strips' feeds off the ``clk`` port's net was
+  not tried (see the measurement above).
+- Neither trial setting has run in a whole ``make signoff``.

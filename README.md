@@ -24,8 +24,9 @@ checks' clock misses below. Every level of both revisions ends **SIGNOFF
 PASS**. Release 1.0 (commit 50dc34f, runs/release_2.rst) is the build
 before the clock balancing step. The commits after ab577d2 change records,
 documents, the pending list and the report targets (`make stage-timing`
-and the other reports now load the RVT libraries too), and no step that
-`make signoff` runs.
+and the other reports now load the RVT libraries too). They also add two
+trial settings of the balancing step, which are off unless given on make's
+command line, so the steps that `make signoff` runs are unchanged.
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
@@ -44,14 +45,23 @@ and the other reports now load the RVT libraries too), and no step that
   flat timing in `func` at SS (−27.7 ps base, −9.6 ps aging), and every 10
   ps group but stage 6 with the export registers (10.3 ps base, 13.2 ps
   aging).
-- **Still open** (`signoff/pending`): the partition clock pins read 253.6
-  to 265.6 ps (base) and 252.6 to 263.6 ps (aging) against 220 to 260 ps,
-  met in release 1.0: the same trunk now arrives about 10 ps later from
-  its first pad on, most likely because the west strip's first feed loads
-  the `clk` port's net directly; the export group above; and the base partition's
-  bank loop, 96.0 ps of slack from the SRAM against the specification's
-  100 ps (107.5 ps before the balancing step, which clocks the SRAMs later
-  against the write-back registers).
+- **Still open** (`signoff/pending`):
+  - **Partition clock pins:** 253.6 to 265.6 ps (base) and 252.6 to
+    263.6 ps (aging), against 220 to 260 ps. They were met in release
+    1.0. The tree step pads the trunk on a wire estimate whose error
+    against the routed trunk changed sign between builds, by about 7 ps.
+  - **Stage 6 with the export registers:** the 10 ps group above.
+  - **Base partition's bank loop:** 96.0 ps of slack from the SRAM,
+    against the specification's 100 ps. It was 107.5 ps before the
+    balancing step, which clocks the SRAMs later against the write-back
+    registers.
+  - **Trial settings, off unless given** (runs/release_3.rst, on copies
+    of release build 3's base databases):
+    - `TOP_TRUNK_FLAT_TARGET=245` moves the routed trunk by VT swaps, and
+      brought the pins to 237.1 to 249.1 ps.
+    - `STAGE_BALANCE_LOOP=1` keeps the loop's margin in the balancing
+      step's setup guard: loop 100.9 ps, partition SIGNOFF PASS.
+    - Neither has run in a whole `make signoff`.
 - **Own checks:** scan shift on both routed netlists, the four-state run,
   both layout checks and flat timing (`func` and `shift`, SS and FF) pass
   in both revisions; the flat clock check misses the two rows above.
