@@ -30,7 +30,9 @@ STAGE_BALANCE_TARGET ?= 278
 # balanced partition with the top before its step; TOP_BALANCE_TARGET
 # overrides it.
 TOP_BALANCE_TARGET ?=
-# Trial settings, off unless given (runs/release_3.rst, third attempts):
+# Third attempts on two limits (runs/release_3.rst, first run as trials on
+# copies of release build 3's databases), on by default; give an empty value
+# on make's command line to build as release build 3 did:
 # TOP_TRUNK_FLAT_TARGET (ps) moves the partitions' clock pins by VT swaps of
 # the trunk's cells until the flat check's pin mean would reach it (the
 # window is 220 to 260 ps), and the top's leaf target with them;
@@ -38,8 +40,8 @@ TOP_BALANCE_TARGET ?=
 # balancing step's setup guard (the floorplan step's 128 ps on the
 # write-back registers, flow/hht_stage/floorplan.tcl), taking back speeding
 # steps on the capturing side too.
-TOP_TRUNK_FLAT_TARGET ?=
-STAGE_BALANCE_LOOP ?=
+TOP_TRUNK_FLAT_TARGET ?= 245
+STAGE_BALANCE_LOOP ?= 1
 STAGE_LOOP_SETTINGS = $(if $(STAGE_BALANCE_LOOP),BALANCE_CAPTURE_GUARD=1 $(if $(filter base,$(REVISION)),BALANCE_LOOP_UNCERTAINTY=128))
 BALANCE_SIGNOFF = $(CURDIR)/build/signoff/$(REVISION)/balance
 .PHONY: stage-balance top-balance lane-mean-case
