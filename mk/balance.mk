@@ -42,7 +42,11 @@ TOP_BALANCE_TARGET ?=
 # steps on the capturing side too.
 TOP_TRUNK_FLAT_TARGET ?= 245
 STAGE_BALANCE_LOOP ?= 1
-STAGE_LOOP_SETTINGS = $(if $(STAGE_BALANCE_LOOP),BALANCE_CAPTURE_GUARD=1 $(if $(filter base,$(REVISION)),BALANCE_LOOP_UNCERTAINTY=128))
+# The guard's settings apply to the base revision alone, whose loop has the
+# margin; the aging partition's loop closes without them, and with the
+# capture guard there the step took back 7 slowing steps and left its lane
+# registers 17.9 ps apart, against 8.4 ps without (runs/release_4.rst).
+STAGE_LOOP_SETTINGS = $(if $(and $(STAGE_BALANCE_LOOP),$(filter base,$(REVISION))),BALANCE_CAPTURE_GUARD=1 BALANCE_LOOP_UNCERTAINTY=128)
 BALANCE_SIGNOFF = $(CURDIR)/build/signoff/$(REVISION)/balance
 .PHONY: stage-balance top-balance lane-mean-case
 
