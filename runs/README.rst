@@ -418,6 +418,26 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - partition pins 237.1 to 249.1 ps (met), stage 6 with export 10.7
        ps; bank loop 100.9 ps (met); not yet in ``make signoff``
      - ``release_3.rst``
+   * - Release build 4, both levels of both revisions
+     - 969bca9, one ``make signoff`` from an empty ``build/``
+     - GDS, whole ``signoff run`` with ``--record`` on each level, with
+       ``--release`` on three (the base top's was cut off)
+     - ``hht_stage`` +2.7 ps, ``hht`` +3.5 ps (aging +2.3, -7.1 ps)
+     - ``hht_stage`` +1.2 ps, ``hht`` +4.6 ps (aging +7.4, +10.4 ps)
+     - base: SIGNOFF PASS at both levels, flat timing met, partition pins
+       235.7 to 247.3 ps and bank loop 100.9 ps met; ingress with stage 1
+       12.7 ps, stage 6 with export 13.5 ps, port registers 21.7 to 24.0
+       ps off their means missed. Aging top SIGNOFF FAIL (slack,
+       electrical); aging lane registers 19.2 ps
+     - ``release_4.rst``
+   * - Aging partition at e8876d0, on release build 4's copy
+     - e8876d0, ``make stage-balance stage-abstract``
+     - the partition's balancing step, ``signoff run`` (not recorded)
+     - partition sign-off +2.0 ps
+     - partition sign-off +7.4 ps
+     - lane registers within 8.4 ps, sinks 266.2 to 288.6 ps; the top
+       built on it was lost with the machine
+     - ``release_4.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

@@ -15,99 +15,92 @@ built from the same sources with the patches in `eco/`, in the same outline.
 
 ## Status
 
-**Release build 3 is commit ab577d2, built from an empty `build/` with that
-commit's files alone by one `make signoff`** (runs/release_3.rst; base on 8
-flow threads, aging on 6, sign-off on 8), which ran every step of both
-revisions, the clock balancing steps, the views and the own checks
-included, and ended with an error naming both revisions for the own
-checks' clock misses below. Every level of both revisions ends **SIGNOFF
-PASS**. Release 1.0 (commit 50dc34f, runs/release_2.rst) is the build
-before the clock balancing step. The commits after ab577d2 change records,
-documents, the pending list and the report targets (`make stage-timing`
-and the other reports now load the RVT libraries too). They also add two
-trial settings of the balancing step, which are off unless given on make's
-command line, so the steps that `make signoff` runs are unchanged.
+**Release build 4 is commit 969bca9, built from an empty `build/` with that
+commit's files alone by one `make signoff`** (runs/release_4.rst; base on 8
+flow threads, aging on 6, sign-off on 8). It is release build 3 (commit
+ab577d2, runs/release_3.rst) with two settings of the balancing step turned
+on: the trunk shift (`TOP_TRUNK_FLAT_TARGET = 245`) and the loop guard
+(`STAGE_BALANCE_LOOP = 1`). The base revision ran every step, the own
+checks and the views; `make signoff` then stopped with an error at the
+aging top's sign-off, and the aging revision's own checks were run by hand
+after it (`make -k own-checks REVISION=aging`).
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
 | `hht_stage`, base | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `hht`, base | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
+| `hht`, base | SIGNOFF PASS, 28 checks | not finished: the machine was replaced while it ran |
 | `hht_stage`, aging | SIGNOFF PASS, 28 checks (`frozen` among them) | SIGNOFF PASS, 29 checks |
-| `hht`, aging | SIGNOFF PASS, 29 checks (`frozen` among them) | SIGNOFF PASS, 30 checks (`frozen` and `record` among them) |
+| `hht`, aging | **SIGNOFF FAIL**: slack (output setup −7.1 ps at `scan_out[25]`) and electrical (1 pin at 330.6 ps of slew against 320) | not run: the record run failed |
 
-- **Clock balancing on the routed levels** (`make stage-balance`, `make
-  top-balance`, part of `make stage` and `make top`): the partition's clock
-  leaves and the top's own registers are brought toward their windows by
-  SLVT, LVT and RVT swaps of clock cells on sign-off's extraction, which
-  move no cell and no wire, and the ECO step and the GDS follow. Over the
-  flattened design this meets the partitions' sink window (release 1.0:
-  236.4 to 282.0 ps), the top's register window (445.3 to 505.4 ps, base),
-  flat timing in `func` at SS (−27.7 ps base, −9.6 ps aging), and every 10
-  ps group but stage 6 with the export registers (10.3 ps base, 13.2 ps
-  aging).
-- **Still open** (`signoff/pending`):
-  - **Partition clock pins:** 253.6 to 265.6 ps (base) and 252.6 to
-    263.6 ps (aging), against 220 to 260 ps. They were met in release
-    1.0. The tree step pads the trunk on a wire estimate whose error
-    against the routed trunk changed sign between builds, by about 7 ps.
-  - **Stage 6 with the export registers:** the 10 ps group above.
-  - **Base partition's bank loop:** 96.0 ps of slack from the SRAM,
-    against the specification's 100 ps. It was 107.5 ps before the
-    balancing step, which clocks the SRAMs later against the write-back
-    registers.
-  - **Trial settings, off unless given** (runs/release_3.rst, on copies
-    of release build 3's base databases):
-    - `TOP_TRUNK_FLAT_TARGET=245` moves the routed trunk by VT swaps, and
-      brought the pins to 237.1 to 249.1 ps.
-    - `STAGE_BALANCE_LOOP=1` keeps the loop's margin in the balancing
-      step's setup guard: loop 100.9 ps, partition SIGNOFF PASS.
-    - Neither has run in a whole `make signoff`.
-- **Own checks:** scan shift on both routed netlists, the four-state run,
-  both layout checks and flat timing (`func` and `shift`, SS and FF) pass
-  in both revisions; the flat clock check misses the two rows above.
-- **Views:** `make views` wrote 24 files with a manifest for each revision.
-- **Rebuild:** `make rebuild-compare` against release build 2 gives the
-  same synthesized netlists at both levels (aging: but for the source
-  paths that name the scratch folder). Each partition keeps every net
-  and pin, and differs only in the 195 (base) and 269 (aging) cells
-  that the balancing and ECO steps swapped; the tops, built on the
-  balanced partitions' views, are placed and routed anew.
+- **Closed by release build 4, base revision:** the partition clock pins
+  (235.7 to 247.3 ps, within 11.7 ps, against 220 to 260 ps; aging 239.0
+  to 250.7 ps) and the base partition's bank loop (100.9 ps from the SRAM
+  read, against the specification's 100 ps), both open after release
+  build 3. Flat timing passes in `func` and `shift` at SS and FF (base),
+  and scan shift, the four-state run and both layout checks pass in both
+  revisions.
+- **Open** (`signoff/pending`):
+  - **Clock groups of 10 ps at the top:** base ingress with stage 1 12.7
+    ps, stage 6 with export 13.5 ps, and the port registers 21.7 to 24.0
+    ps off their means. The top came out of its tree step with its port
+    registers over 53.9 ps (16.2 ps in release build 3), and the balancing
+    step left 28.1 ps. The tops are placed and routed anew on each build's
+    partition views; why this one's tree came out wider was not traced.
+  - **The aging top's sign-off** (release build 4): output setup −7.1 ps
+    and one pin's slew at 330.6 ps, which the VT-swap ECO step cannot mend.
+    Release build 3's aging top passed.
+  - **The aging partition in release build 4:** the loop guard's capture
+    guard also ran there, took back 7 slowing steps and left the lane
+    registers 17.9 ps apart (19.2 ps flat, sinks from 248.2 ps). **Commit
+    e8876d0**, on main after release build 4, confines the guard to the
+    base; on a copy of this build's aging partition the step then repeats
+    release build 3's (lane registers within 8.4 ps, sinks 266.2 to 288.6
+    ps, signoff run setup +2.0 ps, hold +7.4 ps). No whole `make signoff`
+    has run at e8876d0, and its aging top has not been signed off.
+- **Views:** `make views` wrote the base revision's files with a manifest;
+  the aging revision's were not written, since `make signoff` stopped
+  before them.
+- **Rebuild:** `make rebuild-compare` did not run: no earlier build folder
+  was on this machine. The partitions of release build 4 start their
+  balancing steps from the same figures as release build 3's.
 
 ## Targets and results
 
-Release build 3 at commit ab577d2 (runs/release_3.rst). "Whole `signoff
-run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
+Release build 4 at commit 969bca9 (runs/release_4.rst). "Whole `signoff
+run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`. The
+aging column is release build 4's aging revision, whose partition commit
+e8876d0 changes (see above).
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | `hht_stage` PASS (27 checks); `hht` PASS (28) | `hht_stage` PASS (28); `hht` PASS (29) | whole `signoff run` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +1.9 ps; `hht` +5.7 ps | `hht_stage` +2.0 ps; `hht` +4.4 ps | whole `signoff run` |
-| Hold at FF | no violation | `hht_stage` +1.2 ps; `hht` +11.4 ps | `hht_stage` +7.4 ps; `hht` +11.2 ps | whole `signoff run` |
-| Bank loop slack at SS | base at least 100 ps, aging closes | 96.0 ps (SRAM read, missed; 107.5 ps before the balancing step), 132.7 ps (forwarding) | 2.6 ps, 17.9 ps | `make stage-timing` on the routed partition |
-| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF; `func` at SS setup +4.8 ps, hold at FF +1.2 ps | met; `func` at SS setup +4.5 ps | `make flat-timing` |
-| Clock insertion, flat, SS with derate | at most 595 ps | 554.2 ps | 551.1 ps | `make clock-tree` |
-| Clock skew, flat | at most 100 ps | 31.4 ps | 34.7 ps | `make clock-tree` |
-| Partition clock pins | 220 to 260 ps, within 20 ps | 253.6 to 265.6 ps (missed), within 12.0 ps | 252.6 to 263.6 ps (missed), within 11.0 ps | `make clock-tree` |
-| Partition sinks after the pin | 250 to 300 ps | 269.0 to 288.7 ps | 263.8 to 287.5 ps | `make clock-tree` |
-| Top's own registers | 470 to 560 ps | 532.9 to 544.3 ps | 531.1 to 547.1 ps | `make clock-tree` |
-| Lane and port register groups | within 10 ps | lane registers within 8.1 to 8.4 ps in each partition, ingress with stage 1 9.2 ps, port registers 3.6 to 9.1 ps off their means; stage 6 with export 10.3 ps (missed) | lane registers 8.3 ps, ingress with stage 1 8.0 ps, ports 3.7 to 8.4 ps off; stage 6 with export 13.2 ps (missed) | `make clock-tree` |
-| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 11.6 ps, `hht` 33.8 ps | `hht_stage` 12.1 ps, `hht` 29.9 ps | whole `signoff run` |
-| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 24.5 ps | `hht_stage` 31.5 ps, `hht` 26.0 ps | whole `signoff run` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | met at both levels | whole `signoff run` |
+| Sign-off | SIGNOFF PASS | `hht_stage` PASS (27 checks); `hht` PASS (28) | `hht_stage` PASS (28); `hht` FAIL (slack, electrical) | whole `signoff run` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +2.7 ps; `hht` +3.5 ps | `hht_stage` +2.3 ps; `hht` −7.1 ps (missed, 1 output) | whole `signoff run` |
+| Hold at FF | no violation | `hht_stage` +1.2 ps; `hht` +4.6 ps | `hht_stage` +7.4 ps; `hht` +10.4 ps | whole `signoff run` |
+| Bank loop slack at SS | base at least 100 ps, aging closes | 100.9 ps (SRAM read), 132.5 ps (forwarding) | 5.0 ps, 32.0 ps | `make stage-timing` on the routed partition |
+| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF; `func` at SS setup +0.8 ps, hold at FF +1.2 ps | `func` at SS setup −10.0 ps on 1 endpoint (missed) | `make flat-timing` |
+| Clock insertion, flat, SS with derate | at most 595 ps | 535.9 ps | 537.0 ps | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | 42.0 ps | 49.9 ps | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | 235.7 to 247.3 ps, within 11.7 ps | 239.0 to 250.7 ps | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | 263.2 to 288.6 ps | 248.2 to 286.3 ps (missed) | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | 493.9 to 527.2 ps | 510.1 to 527.8 ps | `make clock-tree` |
+| Lane and port register groups | within 10 ps | lane registers within 8.2 to 8.4 ps in each partition; ingress with stage 1 12.7 ps, stage 6 with export 13.5 ps, port registers 21.7 to 24.0 ps off their means (missed) | lane registers 19.2 ps, every group missed | `make clock-tree` |
+| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 11.5 ps, `hht` 34.1 ps | `hht_stage` 14.8 ps, `hht` 29.8 ps | whole `signoff run` |
+| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 23.2 ps | `hht_stage` 31.5 ps, `hht` 26.0 ps | whole `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | `hht` 1 pin at 330.6 ps against 320 (missed) | whole `signoff run` |
 | Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` 0.56% at 415.0 mW | `hht_stage` 1.11% at 68.8 mW; `hht` 0.57% at 416.4 mW | whole `signoff run` |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean at both levels | whole `signoff run` |
 | Equivalence, RTL match, gate simulation | pass | pass at each level | pass at each level | whole `signoff run` |
-| Scan chains | every flop on a chain of one clock | 28 chains, 33,009 flops, all flushed on the routed netlists | 28 chains, 33,350 flops, all flushed | `make scan-sim-stage`, `make scan-sim-top` |
+| Scan chains | every flop on a chain of one clock | all flushed on both routed netlists (`SCAN PASS`) | all flushed (`SCAN PASS`) | `make scan-sim-stage`, `make scan-sim-top` |
 | Control outputs after reset | never unknown | known for 2,000 cycles | known for 2,000 cycles | `make xprop-sim` |
 | Throughput, latency | 4 updates a cycle, at most 42 cycles | 4.0, 40 | 4.0, 40 | bench in each `signoff run` |
-| Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` (not rerun for this build: RTL and bench unchanged) |
+| Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` at commit 969bca9, on this machine |
 | Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | `hht_stage` 27 and 18, `hht` 28 and 15 | whole `signoff run` |
 | Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), lines 100%, branches 99.4% (`hht`) | lines 100%, branches 98.4% (`hht_stage`), 99.4% (`hht`) | whole `signoff run` |
 | Utilization | about 44% sized, aging near 47% placed | 50.5% of the partition's core routed | 53.3% routed | whole `signoff run` |
 | Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes at both levels | whole `signoff run` |
-| SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 5.2% | `hht_stage` 8.4%, `hht` 5.6% | `make check-layout-stage`, `make check-layout-top` |
-| Cells | about 170,000 planned | 6 × 34,828 + 13,793 = 222,761 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
-| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 601, 2,155, 1,619 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
+| SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.3%, `hht` 5.5% | `make check-layout-stage`, `make check-layout-top` |
+| Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,294 = 249,086 | whole `signoff run` |
+| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 627, 2,149, 1,725 | `scripts/cell_classes.py` on the routed netlists |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
