@@ -48,15 +48,21 @@ STAGE_BALANCE_LOOP ?= 1
 # registers 17.9 ps apart, against 8.4 ps without (runs/release_4.rst).
 STAGE_LOOP_SETTINGS = $(if $(and $(STAGE_BALANCE_LOOP),$(filter base,$(REVISION))),BALANCE_CAPTURE_GUARD=1 BALANCE_LOOP_UNCERTAINTY=128)
 BALANCE_SIGNOFF = $(CURDIR)/build/signoff/$(REVISION)/balance
-.PHONY: stage-balance top-balance lane-mean-case
+.PHONY: stage-balance top-balance top-balance-target top-leaf-pad top-balance-vt lane-mean-case
 
 # $(1) flow, $(2) results, $(3) level, $(4) settings of the level
-define level_balance
-	cp $(2)/6_final.odb $(2)/6_eco.odb
-	signoff run signoff/$(3)$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) --only parasitics -j $(NUM_CORES) \
-	  --out $(BALANCE_SIGNOFF)/$(3) >$(2)/balance_parasitics.log 2>&1 || { cat $(2)/balance_parasitics.log; exit 1; }
+# sign-off's extraction of a level's final database: $(1) results, $(2)
+# level, $(3) the run's folder under BALANCE_SIGNOFF
+define balance_extract
+	signoff run signoff/$(2)$(SIGNOFF_SUFFIX).toml -D revision=$(REVISION) --only parasitics -j $(NUM_CORES) \
+	  --out $(BALANCE_SIGNOFF)/$(3) >$(1)/$(3)_parasitics.log 2>&1 || { cat $(1)/$(3)_parasitics.log; exit 1; }
 	test -s $(BALANCE_SIGNOFF)/$(3)/parasitics/SS.spef -a -s $(BALANCE_SIGNOFF)/$(3)/parasitics/FF.spef \
 	  || { echo "balance: FAIL: no SS or FF extraction in $(BALANCE_SIGNOFF)/$(3)/parasitics"; exit 1; }
+endef
+
+define level_balance
+	cp $(2)/6_final.odb $(2)/6_eco.odb
+	$(call balance_extract,$(2),$(3),$(3))
 	$(1) DONT_USE_CELLS="$(DONT_USE)" $(BALANCE_SETTINGS) BALANCE_ODB=$(2)/6_eco.odb \
 	  BALANCE_SPEF_SLOW=$(BALANCE_SIGNOFF)/$(3)/parasitics/SS.spef BALANCE_SPEF_FAST=$(BALANCE_SIGNOFF)/$(3)/parasitics/FF.spef \
 	  $(4) BALANCE_OUT=$(2)/6_balanced.odb RUN_SCRIPT=$(CURDIR)/flow/common/leaf_balance.tcl RUN_LOG_NAME_STEM=6_3_balance run
@@ -72,18 +78,49 @@ stage-balance:
 # partition and the top before its step. That check misses other limits
 # here, so its verdict is not read; lane_mean.py fails unless the report
 # gives all six partitions' lane registers.
-top-balance:
+top-balance: top-balance-target
+	$(if $(TOP_LEAF_PAD),$(top_leaf_pad))
+	$(top_balance_vt)
+
+top-balance-target:
 	@rm -rf build/checks/$(REVISION)/balance && mkdir -p build/checks/$(REVISION)/balance
 	-@$(MAKE) --no-print-directory clock-tree CHECKS_DIR=$(CURDIR)/build/checks/$(REVISION)/balance \
 	  FLAT_STAGE_NETLIST=$(STAGE_RESULTS)/6_final.v FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v >/dev/null
 	python3 scripts/lane_mean.py build/checks/$(REVISION)/balance/clock/clock_tree.rpt $(TOP_BALANCE_TARGET) \
 	  >$(TOP_RESULTS)/balance_target.txt
 	@echo "top-balance: target $$(cat $(TOP_RESULTS)/balance_target.txt) ps"
+	rm -f $(TOP_RESULTS)/balance_trunk_shift.txt
 	$(if $(TOP_TRUNK_FLAT_TARGET),python3 scripts/lane_mean.py --pins build/checks/$(REVISION)/balance/clock/clock_tree.rpt \
 	  | awk -v target=$(TOP_TRUNK_FLAT_TARGET) '{ print target - $$1 }' >$(TOP_RESULTS)/balance_trunk_shift.txt \
 	  && echo "top-balance: trunk shift $$(cat $(TOP_RESULTS)/balance_trunk_shift.txt) ps")
+
+# With TOP_LEAF_PAD = 1, the top's clock leaves that routing left more than
+# PAD_THRESHOLD (8) ps before the target, less the trunk shift asked for,
+# are padded on the routed database and their nets rerouted
+# (flow/hht/leaf_pad.tcl), ahead of the VT swaps. The database before it
+# stays as 6_vt.odb. A fourth attempt on the top's port groups, first run as
+# a trial on a copy (runs/release_5.rst).
+TOP_LEAF_PAD ?=
+define top_leaf_pad
+	test -s $(TOP_RESULTS)/balance_target.txt $(if $(TOP_TRUNK_FLAT_TARGET),-a -s $(TOP_RESULTS)/balance_trunk_shift.txt) \
+	  || { echo "top-leaf-pad: FAIL: no target in $(TOP_RESULTS)"; exit 1; }
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_vt.odb
+	$(call balance_extract,$(TOP_RESULTS),hht,hht_pad)
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(BALANCE_SETTINGS) PAD_ODB=$(TOP_RESULTS)/6_vt.odb \
+	  PAD_SPEF_SLOW=$(BALANCE_SIGNOFF)/hht_pad/parasitics/SS.spef PAD_SPEF_FAST=$(BALANCE_SIGNOFF)/hht_pad/parasitics/FF.spef \
+	  PAD_TARGET=$$(awk '{ sum += $$1 } END { print sum }' $(TOP_RESULTS)/balance_target.txt $(if $(TOP_TRUNK_FLAT_TARGET),$(TOP_RESULTS)/balance_trunk_shift.txt)) \
+	  PAD_OUT=$(TOP_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/hht/leaf_pad.tcl RUN_LOG_NAME_STEM=6_2_leaf_pad run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds
+endef
+define top_balance_vt
 	$(call level_balance,$(TOP_FLOW),$(TOP_RESULTS),hht,BALANCE_LEVEL=top BALANCE_TARGET=$$(cat $(TOP_RESULTS)/balance_target.txt) BALANCE_TOLERANCE=4 \
 	  $(if $(TOP_TRUNK_FLAT_TARGET),BALANCE_TRUNK_SHIFT=$$(cat $(TOP_RESULTS)/balance_trunk_shift.txt)))
+endef
+# the steps of top-balance alone, for a copy whose target files exist
+top-leaf-pad:
+	$(top_leaf_pad)
+top-balance-vt:
+	$(top_balance_vt)
 
 # The top target's reader on a report of six lane groups, and failing on one
 # that lacks stage 3's

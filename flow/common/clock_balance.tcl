@@ -127,6 +127,73 @@ proc hht_clock::port_arrival {port} {
   return $latest
 }
 
+# Each leaf's chain of clock cells from its head up (at most 41), keyed by
+# its net, and each cell's earliest and latest leaf mean: {chains lowest
+# highest}
+proc hht_clock::leaf_chains {leaves} {
+  set chains {}
+  set lowest {}
+  set highest {}
+  foreach leaf $leaves {
+    lassign $leaf net mean count head
+    set chain {}
+    for {set inst $head} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+      lappend chain $inst
+      if {![dict exists $lowest $inst] || $mean < [dict get $lowest $inst]} { dict set lowest $inst $mean }
+      if {![dict exists $highest $inst] || $mean > [dict get $highest $inst]} { dict set highest $inst $mean }
+      if {[llength $chain] > 40} break
+    }
+    dict set chains $net $chain
+  }
+  return [list $chains $lowest $highest]
+}
+
+# Take out the pad that drives a clock cell's input, and reconnect the cell
+# to the pad's own feed.
+proc hht_clock::unpad {head} {
+  set input [$head findITerm A]
+  if {$input eq "NULL"} { set input [$head findITerm CLK] }
+  set net [$input getNet]
+  set pad [[hht_clock::driver $net] getInst]
+  set feed [[$pad findITerm A] getNet]
+  $input disconnect
+  [$pad findITerm A] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $feed
+}
+
+# Every clock cell above the hardened partitions' clock pins (SRAMs aside),
+# as a dict of cells
+proc hht_clock::above_partitions {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [string match fakeregfile* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [hht_clock::driver [$iterm getNet]]
+    for {set cell [expr {$driver eq "" ? "" : [$driver getInst]}]} {$cell ne ""} {set cell [hht_clock::parent $cell]} {
+      dict set cells $cell 1
+    }
+  }
+  return $cells
+}
+
+# Mark (1) or release (0) the buffers and inverters that drive clock nets,
+# clock gates aside, against the flow's repairs. Returns how many changed.
+proc hht_clock::keep_tree {keep} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch] == $keep} continue
+    $inst setDoNotTouch $keep
+    incr count
+  }
+  return $count
+}
+
 # Give a clock cell the next stronger or faster master.
 proc hht_clock::swap_up {inst} {
   set name [[$inst getMaster] getName]
@@ -165,21 +232,7 @@ proc hht_clock::balance {port target tolerance master step {rounds 6} {large_pad
     set leaves [hht_clock::leaves $port]
     set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
 
-    # each clock cell's earliest and latest leaf
-    set chains {}
-    set lowest {}
-    set highest {}
-    foreach leaf $leaves {
-      lassign $leaf net mean count head
-      set chain {}
-      for {set inst $head} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
-        lappend chain $inst
-        if {![dict exists $lowest $inst] || $mean < [dict get $lowest $inst]} { dict set lowest $inst $mean }
-        if {![dict exists $highest $inst] || $mean > [dict get $highest $inst]} { dict set highest $inst $mean }
-        if {[llength $chain] > 40} break
-      }
-      dict set chains $net $chain
-    }
+    lassign [hht_clock::leaf_chains $leaves] chains lowest highest
 
     # pick the cells to pad and to speed up
     set pads {}

@@ -54,15 +54,7 @@ proc reference {} {
 }
 set locked {}
 if {$top_level} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK" || [string match fakeregfile* [[$inst getMaster] getName]]} continue
-    set iterm [$inst findITerm clk]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [hht_clock::driver [$iterm getNet]]
-    for {set cell [expr {$driver eq "" ? "" : [$driver getInst]}]} {$cell ne ""} {set cell [hht_clock::parent $cell]} {
-      dict set locked $cell 1
-    }
-  }
+  set locked [hht_clock::above_partitions]
   utl::info FLW 805 "[dict size $locked] clock cells above the partitions' clock pins left alone"
 }
 
@@ -218,21 +210,10 @@ proc moves {inst} {
 for {set round 0} {$round < $rounds} {incr round} {
   set port [reference]
   set leaves [lmap leaf [hht_clock::leaves clk] { lreplace $leaf 1 1 [expr {[lindex $leaf 1] - $port}] }]
-  # each clock cell's earliest and latest leaf, and each leaf's chain
-  set lowest {}
-  set highest {}
-  set chains {}
-  foreach leaf $leaves {
-    lassign $leaf net mean count head
-    set chain {}
-    for {set inst $head} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
-      lappend chain $inst
-      if {![dict exists $lowest $inst] || $mean < [dict get $lowest $inst]} { dict set lowest $inst $mean }
-      if {![dict exists $highest $inst] || $mean > [dict get $highest $inst]} { dict set highest $inst $mean }
-      if {[llength $chain] > 40} break
-    }
-    dict set chains $net [lreverse $chain]
-  }
+  # each clock cell's earliest and latest leaf, and each leaf's chain from
+  # the top down
+  lassign [hht_clock::leaf_chains $leaves] chains lowest highest
+  set chains [dict map {net chain} $chains { lreverse $chain }]
   # an early leaf slows the highest cell above it whose latest leaf stays
   # under the target's top, a late one speeds up the highest cell whose
   # earliest leaf is late; a cell moves a step a round

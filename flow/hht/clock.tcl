@@ -78,21 +78,6 @@ foreach side {west east} order {{2 1 0} {3 4 5}} {
 # branch rounds no longer met their spread with it, since each pad overshot.
 set ::hht_trunk_pads {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
-# Take out the pad that drives a clock cell's input, and reconnect the cell
-# to the pad's own feed.
-proc hht_trunk::unpad {head} {
-  set input [$head findITerm A]
-  if {$input eq "NULL"} { set input [$head findITerm CLK] }
-  set net [$input getNet]
-  set pad [[hht_clock::driver $net] getInst]
-  set feed [[$pad findITerm A] getNet]
-  $input disconnect
-  [$pad findITerm A] disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $net
-  $input connect $feed
-}
-
 # the partition pins' arrivals, earliest first, as index and time
 proc hht_trunk::pin_times {branches} {
   estimate_parasitics -placement
@@ -146,7 +131,7 @@ for {set round 0} {$round < 24} {incr round} {
   foreach master $::hht_trunk_pads {
     set head [hht_trunk::pad_branch $early $depth $master]
     set tried [hht_trunk::cost [hht_trunk::pin_times $branches]]
-    hht_trunk::unpad $head
+    hht_clock::unpad $head
     if {$tried < $best - 1} {
       set best $tried
       set best_master $master
@@ -272,7 +257,7 @@ proc hht_trunk::attach {} {
     foreach master $::hht_trunk_pads {
       hht_clock::pad $root $master
       set tried [expr {abs([hht_trunk::pin_mean] - $target)}]
-      hht_trunk::unpad $root
+      hht_clock::unpad $root
       if {$tried < $best - 0.5} {
         set best $tried
         set best_master $master

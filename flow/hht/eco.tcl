@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(HHT_ROOT)/flow/common/clock_balance.tcl
+source $::env(HHT_ROOT)/flow/common/eco_route.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(HHT_SDC)
@@ -16,10 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # note every cell's master and place
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [hht_eco::snapshot]
 
 # the partition pins' mean arrival and the top registers' target
 set times {}
@@ -56,53 +54,10 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 5
 detailed_placement
 
-# drop the wires of every net on a cell that is new, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set touched [dict merge $touched $trunk_nets]
-
-# Also drop the wires of every net on a cell within 2 um of a new, resized
-# or moved one. Detailed routing stops with DRT-1231 (a pin without access
-# point) on such neighbours' pins otherwise, though their nets are untouched.
-set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  set box [$inst getBBox]
-  set margin [ord::microns_to_dbu 2.0]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-    break
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# drop the wires of every net on a cell that is new, resized or moved, and
+# on its neighbours within 2 um
+set touched [dict merge [hht_eco::touched_nets $before 2.0] $trunk_nets]
+hht_eco::drop_wires $touched
 utl::info FLW 592 "Rerouting [dict size $touched] nets"
 
 # reroute, fill and connect
