@@ -21,6 +21,12 @@ if {[info commands hht_trunk::attach] ne ""} {
   hht_trunk::attach
   hht_trunk::attach_strips
   hht_detour::run
+  # The tree stays as balanced until global routing's repair is done
+  # (released in flow/hht/post_grt.tcl): in release build 5 that repair
+  # swapped the north strip's twelve delay pads to SLVT, which put the
+  # strip's registers about 45 ps before the others once routed
+  # (runs/release_5.rst).
+  utl::info FLW 835 "[hht_clock::keep_tree 1] clock buffers kept from the repairs"
 }
 
 # Read the constraints again now that the tree is built, so the port budgets
