@@ -280,7 +280,21 @@ open unless a fix is named.
        write-back registers: the base partition's loop slack from the SRAM
        fell from 107.5 to 96.0 ps, under the specification's 100 ps
        (runs/release_3.rst). Found by the run.
-     - Open, in ``signoff/pending``
+     - Fixed by the balancing step's loop guard in the base revision
+       (``STAGE_BALANCE_LOOP``): 100.9 ps in release builds 4 and 5
+       (runs/release_5.rst)
+   * - The flow's repairs after the tree step change the top's clock cells.
+     - Global routing's timing repair swapped the twelve LVT delay pads
+       above the top's north strip to SLVT, and no other clock cell; the
+       strip's registers were clocked about 45 ps earlier than the tree
+       step built them, past what the balancing step's VT swaps take back,
+       and the top's port register groups missed by up to 14 ps
+       (runs/release_5.rst). Found by comparing the tree step's and the
+       global route step's databases. The partition's tree is not held;
+       its balancing step meets its windows.
+     - Fixed at the top in commit 72efb20: the tree's buffers
+       are kept from the repairs until global routing is done (t12 on a
+       copy: port groups met); no whole ``make signoff`` has run with it
    * - Seven mutants survive.
      - Each changes nothing at the ports, by the reasoning in the run record
        of the bench and mutants.

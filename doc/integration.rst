@@ -68,9 +68,9 @@ die's south-west corner, and the LEF view gives every rectangle.
      - ``clk``
      - 425 ps
      - 490 ps
-     - met: the top's setup (+5.7 ps worst, base; +4.4 ps, aging) and hold
-       (+11.4 and +11.2 ps worst) cover every port (release build 3's whole
-       ``signoff run`` of ``hht``, runs/release_3.rst)
+     - met: the top's setup (+3.5 ps worst, base; +3.2 ps, aging) and hold
+       (+4.6 and +12.4 ps worst) cover every port (release build 5's whole
+       ``signoff run`` of ``hht``, runs/release_5.rst)
    * - ``exp_ready``
      - ``clk``
      - 470 ps
@@ -277,7 +277,7 @@ estimates:
 Clocks as measured
 ------------------
 
-Release build 3 at commit ab577d2 (runs/release_3.rst), ``make
+Release build 5 at commit e8876d0 (runs/release_5.rst), ``make
 clock-tree`` over the flattened design at SS with the constraints' 5%
 derate, from the ``clk`` pin. Each level's clock leaves are balanced on the
 routed database by the flow's balancing step:
@@ -289,47 +289,49 @@ routed database by the flow's balancing step:
      - Base
      - Aging
    * - insertion, latest register
-     - 554.2 ps
-     - 551.1 ps
+     - 535.9 ps
+     - 539.2 ps
    * - skew over every register of ``clk``
-     - 31.4 ps
-     - 34.7 ps
+     - 42.0 ps
+     - 36.5 ps
    * - partition clock pins
-     - 253.6 to 265.6 ps (window 220 to 260 ps: missed)
-     - 252.6 to 263.6 ps (missed)
+     - 235.7 to 247.3 ps
+     - 238.9 to 251.7 ps
    * - each partition's sinks after its pin
-     - 269.0 to 288.7 ps
+     - 263.2 to 288.6 ps
      - 263.8 to 287.5 ps
    * - the top's own registers
-     - 532.9 to 544.3 ps
-     - 531.1 to 547.1 ps
-   * - lane registers of a partition, ingress with stage 1
-     - within 8.4 ps, 9.2 ps
-     - within 8.3 ps, 8.0 ps
+     - 493.9 to 527.2 ps
+     - 517.3 to 535.1 ps
+   * - lane registers of a partition, ingress with stage 1 (at most 10 ps)
+     - within 8.4 ps, 12.7 ps (missed)
+     - within 8.3 ps, 10.0 ps
    * - stage 6 with export (at most 10 ps)
-     - 10.3 ps (missed)
-     - 13.2 ps (missed)
+     - 13.5 ps (missed)
+     - 17.4 ps (missed)
+   * - port registers of ``desc_``, ``exp_``, ``scan_`` off their mean
+       (at most 10 ps)
+     - 21.7, 24.0, 23.0 ps (missed)
+     - 5.9, 5.1, 9.5 ps
    * - ``reg_clk`` insertion, skew
-     - 121.7 ps, 45.9 ps
+     - 122.8 ps, 46.4 ps
      - 128.5 ps, 43.3 ps
 
-The sign-off runs of ``hht`` read the clock latency at the ports' reference
-register as 504.0 ps (base) and 502.8 ps (aging), the port skew as 33.8 and
-29.9 ps and the clock slew at TT as 24.5 and 26.0 ps. Budget your clock
-source to the ``clk`` pin with the insertion above: the block's port budgets
-count from its registers' mean arrival.
+The sign-off runs of ``hht`` read the port skew as 34.1 ps (base) and
+29.9 ps (aging) and the clock slew at TT as 23.2 and 26.0 ps. Budget your
+clock source to the ``clk`` pin with the insertion above: the block's port
+budgets count from its registers' mean arrival.
 
 Status
 ------
 
-Release build 3 is commit ab577d2, one ``make signoff`` from an empty
-``build/`` (runs/release_3.rst). Every level of both revisions ends SIGNOFF
-PASS. Over the flattened design the insertion, the skew, the partitions'
-sink window, the top's register window, flat timing in both modes at SS
-and FF and every 10 ps group but one are met; the partition-pin window and
-the group of stage 6 with the export registers are not. Each miss is
-listed in ``signoff/pending`` with its figure and cause, and the README
-gives the figures with the runs that made them. The partition outline, the
-die and the pins are frozen (the specification, RTL freeze). Views are
-written with ``make views REVISION=base`` and ``make views REVISION=aging``
-(24 files each in release build 3).
+Release build 5 is commit e8876d0, one ``make signoff`` from an empty
+``build/`` (runs/release_5.rst). Every level of both revisions ends SIGNOFF
+PASS. Over the flattened design the insertion, the skew, the partition-pin
+and sink windows, the top's register window and flat timing in both modes
+at SS and FF are met; the 10 ps groups above marked missed are not. Each
+miss is listed in ``signoff/pending`` with its figure and cause, and the
+README gives the figures with the runs that made them. The partition
+outline, the die and the pins are frozen (the specification, RTL freeze).
+Views are written with ``make views REVISION=base`` and ``make views
+REVISION=aging`` (24 files each in release build 5).

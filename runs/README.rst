@@ -438,6 +438,37 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
      - lane registers within 8.4 ps, sinks 266.2 to 288.6 ps; the top
        built on it was lost with the machine
      - ``release_4.rst``
+   * - Release build 5, both levels of both revisions
+     - e8876d0, one ``make signoff`` from an empty ``build/``
+     - GDS, whole ``signoff run`` with ``--record`` on each level, then
+       ``make release``
+     - ``hht_stage`` +2.7 ps, ``hht`` +3.5 ps (aging +2.0, +3.2 ps)
+     - ``hht_stage`` +1.2 ps, ``hht`` +4.6 ps (aging +7.4, +12.4 ps)
+     - SIGNOFF PASS in all four ``--record`` runs; flat timing met in
+       both revisions; base groups as in release build 4 (ingress 12.7,
+       export 13.5, ports 21.7 to 24.0 ps off); aging only stage 6 with
+       export missed (17.4 ps)
+     - ``release_5.rst``
+   * - Routed leaf pads on release build 5's base top (t10, t10c)
+     - e8876d0 with ``flow/hht/leaf_pad.tcl`` in the copy
+     - the pad step, the balancing step, flat checks
+     - flat ``func`` at SS met
+     - flat at FF met
+     - port registers 16.9 ps after the step (t10c); groups still missed
+       (ingress 14.4, export 10.6, ports 12.1 to 15.7 ps off)
+     - ``release_5.rst``
+   * - Base top with its tree kept from the repairs (t12), and with leaf
+       pads on it (t13)
+     - 72efb20, top rebuilt from its tree step on release
+       build 5's placed top and base partition (8 threads)
+     - top to GDS with its balancing step, flat checks, whole ``signoff
+       run`` (t12, not recorded)
+     - flat ``func`` at SS met
+     - flat at FF met
+     - t12: port groups 6.2, 2.8, 9.8 ps off (met), ingress 12.7 and
+       export 13.5 ps; t13: ports 3.8, 4.4 (met), 10.5 ps, ingress 16.6,
+       export 12.4 ps
+     - ``release_5.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

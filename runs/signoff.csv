@@ -33,20 +33,20 @@ hht.aging,bench_stage5_contention,0.0493
 hht.aging,bench_stage6_contention,0.0449
 hht.aging,bench_stages,6
 hht.aging,bench_updates_per_cycle,4
-hht.aging,cell_area_um2,2180.18
+hht.aging,cell_area_um2,2190.67
 hht.aging,core_area_um2,128715
 hht.aging,die_area_um2,130380
 hht.aging,excepted_endpoints,1204
 hht.aging,exceptions,16
-hht.aging,hold_slack_ns,0.01035
+hht.aging,hold_slack_ns,0.012413
 hht.aging,latency_slack_cycles,2
 hht.aging,max_delays_ns,4.943
 hht.aging,period_ns,0.943
-hht.aging,power_mw,416.372
-hht.aging,setup_slack_ns,-0.007085
+hht.aging,power_mw,416.412
+hht.aging,setup_slack_ns,0.003228
 hht.aging,synth_cells,10332
 hht.aging,timed_endpoints,13214
-hht.aging,wire_length_um,197611
+hht.aging,wire_length_um,198240
 hht_stage,bench_latency_cycles,40
 hht_stage,bench_stage1_contention,0.1577
 hht_stage,bench_stage1_grant_rate,3.199
@@ -86,8 +86,8 @@ hht_stage.aging,excepted_endpoints,0
 hht_stage.aging,exceptions,2
 hht_stage.aging,hold_slack_ns,0.007433
 hht_stage.aging,period_ns,0.943
-hht_stage.aging,power_mw,68.7911
-hht_stage.aging,setup_slack_ns,0.002285
+hht_stage.aging,power_mw,68.7864
+hht_stage.aging,setup_slack_ns,0.002024
 hht_stage.aging,synth_cells,31061
 hht_stage.aging,timed_endpoints,22744
 hht_stage.aging,wire_length_um,318835

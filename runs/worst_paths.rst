@@ -2,43 +2,90 @@ Worst paths
 ===========
 
 Excerpts of the setup reports of the whole ``signoff run`` of each level of
-release build 3 (``timing/func/SS/setup.rpt``, runs/release_3.rst), base
-revision, at SS with the derates, times in ns.
+release build 5 (``timing/func/SS/setup.rpt``, runs/release_5.rst), at SS
+with the derates, times in ns: the path of least slack, with its data
+path's cells (the clock tree's cells left out), as
+``scripts/worst_path.py`` prints them. The base revision's are those of
+release build 4 too.
 
-``hht_stage``, slack +0.0019 ns: lane 1's valid input into the enable of
-its input clock gate, which the clock balancing step made RVT (78.5 ps of
-setup); the ECO step after it swapped the input buffer to SLVT::
+``hht_stage``, base::
 
   Startpoint: lane_in_valid[1] (input port clocked by clk)
   Endpoint: g_lane_in[1].u_input_gate.u_icg
             (rising clock gating-check end-point clocked by clk)
-                                0.6500    0.9567 ^ input external delay
-       1    0.7122    0.0115    0.0013    0.9580 ^ lane_in_valid[1] (in)
-       2   15.9033    0.0893    0.0486    1.0066 ^ input821/Y (BUFx2_ASAP7_75t_SL)
-                      0.0896    0.0037    1.0103 ^ g_lane_in[1].u_input_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
-                      0.0264    0.0028    1.1186 ^ g_lane_in[1].u_input_gate.u_icg/CLK (ICGx2_ASAP7_75t_R)
-                               -0.0280    1.0906   clock uncertainty
-                               -0.0785    1.0121   library setup time
-                                          0.0019   slack (MET)
+                                0.6500    0.9558 ^ input external delay
+       1    0.7122    0.0115    0.0013    0.9571 ^ lane_in_valid[1] (in)
+       2   15.9033    0.0893    0.0486    1.0057 ^ input821/Y (BUFx2_ASAP7_75t_SL)
+                      0.0896    0.0037    1.0094 ^ g_lane_in[1].u_input_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
+                                          0.0027   slack (MET)
 
-The port budget gives the lane inputs 293 ps after a launch 650 ps into
-the cycle, and the gate's clock arrives a subtree before its registers.
+``hht``, base::
 
-``hht``, slack +0.0057 ns: a scan output in functional mode, from a
-configuration register in the north strip through 11 detour repeaters round
-the partition row, all SLVT; the port's budget counts from the west strip's
-reference register::
-
-  Startpoint: u_reg_core.cfg_wdata[15]$_DFF_P_
+  Startpoint: u_reg_core.cfg_wdata[9]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
   Endpoint: scan_out[25] (output port clocked by clk)
-                      0.0203    0.0010    0.5361 ^ u_reg_core.cfg_wdata[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-       2    2.2184    0.0391    0.0711    0.6071 v u_reg_core.cfg_wdata[15]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-       1   10.7273    0.0223    0.0493    0.7022 v detour_80/Y (BUFx8_ASAP7_75t_SL)
-       1    7.3578    0.0203    0.0479    1.1691 v detour_90/Y (BUFx8_ASAP7_75t_SL)
-       1    4.3360    0.0125    0.0272    1.1963 v scan_out_buffer_25/Y (BUFx6f_ASAP7_75t_SL)
-                      0.0126    0.0008    1.1971 v scan_out[25] (out)
-                                          0.0057   slack (MET)
+       2    2.4653    0.0413    0.0729    0.5695 v u_reg_core.cfg_wdata[9]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       1   13.1809    0.0154    0.0196    0.6158 v wire4090/Y (BUFx12f_ASAP7_75t_SL)
+       1   11.6835    0.0203    0.0433    0.6592 v detour_72/Y (BUFx8_ASAP7_75t_SL)
+       1   12.0999    0.0256    0.0550    0.7141 v detour_73/Y (BUFx8_ASAP7_75t_SL)
+       1    9.5454    0.0231    0.0504    0.7646 v detour_74/Y (BUFx8_ASAP7_75t_SL)
+       1    9.1557    0.0199    0.0435    0.8080 v detour_75/Y (BUFx8_ASAP7_75t_SL)
+       1    7.0707    0.0191    0.0469    0.8550 v detour_76/Y (BUFx8_ASAP7_75t_SL)
+       1    6.1778    0.0167    0.0349    0.8899 v detour_77/Y (BUFx8_ASAP7_75t_SL)
+       1    6.8701    0.0194    0.0428    0.9327 v detour_78/Y (BUFx8_ASAP7_75t_L)
+       1   10.2980    0.0260    0.0464    0.9791 v detour_79/Y (BUFx8_ASAP7_75t_L)
+       1   10.7446    0.0253    0.0521    1.0312 v detour_80/Y (BUFx8_ASAP7_75t_L)
+       1   12.2717    0.0272    0.0593    1.0905 v detour_81/Y (BUFx8_ASAP7_75t_L)
+       1    6.9509    0.0214    0.0578    1.1483 v detour_82/Y (BUFx8_ASAP7_75t_L)
+       1    4.1138    0.0122    0.0287    1.1770 v scan_out_buffer_25/Y (BUFx6f_ASAP7_75t_SL)
+                      0.0122    0.0004    1.1774 v scan_out[25] (out)
+                                          0.0035   slack (MET)
 
-The north strip's registers are clocked through 12 clock pads in series,
-which the tree step added to bring that strip's subtree to the partitions'
-insertion.
+``hht_stage``, aging::
+
+  Startpoint: g_bank[4].u_bank.u_ram.u_macro
+              (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: g_bank[4].u_bank.carry_count[13]$_DFF_P_
+            (rising edge-triggered flip-flop clocked by clk)
+       2   50.2054    0.0633    0.0706    0.3067 ^ sram_clock_buffer_3/Y (BUFx12f_ASAP7_75t_L)
+                      0.0486    0.0057    0.3123 ^ g_bank[4].u_bank.u_ram.u_macro/rclk (fakeregfile_128x64)
+       2    3.8924    0.0085    0.2398    0.5521 v g_bank[4].u_bank.u_ram.u_macro/rdata_out[23] (fakeregfile_128x64)
+       3    3.5082    0.0250    0.0389    0.5910 ^ _32223_/Y (XOR2x2_ASAP7_75t_SL)
+       6    5.2589    0.0286    0.0446    0.6356 v _32225_/Y (XNOR2x2_ASAP7_75t_SL)
+      10    8.4234    0.0175    0.0256    0.6612 v place6958/Y (BUFx6f_ASAP7_75t_SL)
+       2    1.3924    0.0260    0.0196    0.6808 ^ _32347_/Y (AOI21x1_ASAP7_75t_L)
+       2    1.9289    0.0195    0.0295    0.7103 ^ _32356_/Y (AND2x2_ASAP7_75t_L)
+       2    3.3033    0.0439    0.0174    0.7277 v _32360_/Y (AOI21x1_ASAP7_75t_SL)
+       1    0.9624    0.0184    0.0364    0.7641 v _32790_/Y (MAJx2_ASAP7_75t_SL)
+       1    1.0868    0.0181    0.0342    0.7983 v _32791_/Y (MAJx2_ASAP7_75t_L)
+       1    1.0774    0.0183    0.0341    0.8325 v _32792_/Y (MAJx2_ASAP7_75t_L)
+       1    1.0234    0.0156    0.0340    0.8665 v _32793_/Y (MAJx2_ASAP7_75t_L)
+       1    1.7625    0.0253    0.0413    0.9077 v _32795_/Y (OA211x2_ASAP7_75t_L)
+       1    0.8042    0.0161    0.0361    0.9438 v _32825_/Y (OR3x1_ASAP7_75t_L)
+       1    1.2317    0.0203    0.0398    0.9836 v _32826_/Y (AO221x1_ASAP7_75t_L)
+       4    5.0158    0.0582    0.0315    1.0152 ^ _32827_/Y (OAI21x1_ASAP7_75t_SL)
+       2    3.3485    0.0692    0.0293    1.0445 v _32828_/Y (NOR2x1_ASAP7_75t_SL)
+      22   18.9860    0.0392    0.0443    1.0888 v place5918/Y (BUFx6f_ASAP7_75t_L)
+       1   11.7378    0.0578    0.0500    1.1388 v _32878_/Y (OA21x2_ASAP7_75t_SL)
+                      0.0772    0.0187    1.1575 v g_bank[4].u_bank.carry_count[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                          0.0020   slack (MET)
+
+``hht``, aging::
+
+  Startpoint: desc_valid[3] (input port clocked by clk)
+  Endpoint: u_ingress.desc_refused[1]$_SDFF_PN0_
+            (rising edge-triggered flip-flop clocked by clk)
+                                0.4250    0.9496 v input external delay
+       1    0.8874    0.0133    0.0015    0.9511 v desc_valid[3] (in)
+       2    5.4942    0.0263    0.0282    0.9793 v input519/Y (BUFx2_ASAP7_75t_SL)
+       1   10.9042    0.0210    0.0241    1.0034 v place4073/Y (BUFx6f_ASAP7_75t_SL)
+       4   16.8474    0.0135    0.0355    1.0390 v place4072/Y (BUFx12f_ASAP7_75t_SL)
+       2    1.9835    0.0230    0.0596    1.0985 v _16378_/Y (AND4x1_ASAP7_75t_SL)
+       1    0.6020    0.0140    0.0104    1.1089 ^ _16379_/Y (INVx1_ASAP7_75t_SL)
+       1    0.7356    0.0204    0.0278    1.1367 ^ _16380_/Y (AND4x1_ASAP7_75t_SL)
+       1    1.9492    0.0197    0.0240    1.1607 ^ _16381_/Y (OA21x2_ASAP7_75t_SL)
+       1   28.4508    0.0254    0.0186    1.1793 ^ place3438/Y (BUFx6f_ASAP7_75t_SL)
+       1   24.1522    0.0271    0.1133    1.2926 ^ place3437/Y (BUFx12f_ASAP7_75t_SL)
+                      0.1264    0.0406    1.3332 ^ u_ingress.desc_refused[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+                                          0.0032   slack (MET)
+

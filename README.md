@@ -15,92 +15,88 @@ built from the same sources with the patches in `eco/`, in the same outline.
 
 ## Status
 
-**Release build 4 is commit 969bca9, built from an empty `build/` with that
-commit's files alone by one `make signoff`** (runs/release_4.rst; base on 8
-flow threads, aging on 6, sign-off on 8). It is release build 3 (commit
-ab577d2, runs/release_3.rst) with two settings of the balancing step turned
-on: the trunk shift (`TOP_TRUNK_FLAT_TARGET = 245`) and the loop guard
-(`STAGE_BALANCE_LOOP = 1`). The base revision ran every step, the own
-checks and the views; `make signoff` then stopped with an error at the
-aging top's sign-off, and the aging revision's own checks were run by hand
-after it (`make -k own-checks REVISION=aging`).
+**Release build 5 is commit e8876d0, built from an empty `build/` with that
+commit's files alone by one `make signoff`** (runs/release_5.rst; base on 8
+flow threads, aging on 6, sign-off on 8). Every level of both revisions
+ends SIGNOFF PASS, and every own check passes but the flat clock check's
+tight groups.
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
-| `hht_stage`, base | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `hht`, base | SIGNOFF PASS, 28 checks | not finished: the machine was replaced while it ran |
-| `hht_stage`, aging | SIGNOFF PASS, 28 checks (`frozen` among them) | SIGNOFF PASS, 29 checks |
-| `hht`, aging | **SIGNOFF FAIL**: slack (output setup −7.1 ps at `scan_out[25]`) and electrical (1 pin at 330.6 ps of slew against 320) | not run: the record run failed |
+| `hht_stage`, base | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (`record` among them) |
+| `hht`, base | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
+| `hht_stage`, aging | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
+| `hht`, aging | SIGNOFF PASS, 29 checks (`frozen` among them) | running when this record was written |
 
-- **Closed by release build 4, base revision:** the partition clock pins
-  (235.7 to 247.3 ps, within 11.7 ps, against 220 to 260 ps; aging 239.0
-  to 250.7 ps) and the base partition's bank loop (100.9 ps from the SRAM
-  read, against the specification's 100 ps), both open after release
-  build 3. Flat timing passes in `func` and `shift` at SS and FF (base),
-  and scan shift, the four-state run and both layout checks pass in both
-  revisions.
-- **Open** (`signoff/pending`):
-  - **Clock groups of 10 ps at the top:** base ingress with stage 1 12.7
-    ps, stage 6 with export 13.5 ps, and the port registers 21.7 to 24.0
-    ps off their means. The top came out of its tree step with its port
-    registers over 53.9 ps (16.2 ps in release build 3), and the balancing
-    step left 28.1 ps. The tops are placed and routed anew on each build's
-    partition views; why this one's tree came out wider was not traced.
-  - **The aging top's sign-off** (release build 4): output setup −7.1 ps
-    and one pin's slew at 330.6 ps, which the VT-swap ECO step cannot mend.
-    Release build 3's aging top passed.
-  - **The aging partition in release build 4:** the loop guard's capture
-    guard also ran there, took back 7 slowing steps and left the lane
-    registers 17.9 ps apart (19.2 ps flat, sinks from 248.2 ps). **Commit
-    e8876d0**, on main after release build 4, confines the guard to the
-    base; on a copy of this build's aging partition the step then repeats
-    release build 3's (lane registers within 8.4 ps, sinks 266.2 to 288.6
-    ps, signoff run setup +2.0 ps, hold +7.4 ps). No whole `make signoff`
-    has run at e8876d0, and its aging top has not been signed off.
-- **Views:** `make views` wrote the base revision's files with a manifest;
-  the aging revision's were not written, since `make signoff` stopped
-  before them.
+- **Met in release build 5:** sign-off at both levels of both revisions;
+  flat timing in `func` and `shift` at SS and FF in both revisions; scan
+  shift on both routed netlists, the four-state run and both layout
+  checks; the partition clock pins (base 235.7 to 247.3 ps, within 11.7
+  ps), the partition sinks, the top's registers, flat insertion and skew,
+  and each partition's lane registers (within 8.2 to 8.4 ps); the base
+  bank loop (100.9 ps from the SRAM read, against the specification's 100
+  ps). The base revision repeats release build 4's figures exactly, and
+  the aging top, which missed in release build 4, passes.
+- **Open** (`signoff/pending`): **the flat clock check's groups of 10 ps.**
+  Base: ingress with stage 1 12.7 ps, stage 6 with export 13.5 ps, and the
+  `desc_`, `exp_` and `scan_` port registers 21.7, 24.0 and 23.0 ps off
+  their means; aging: stage 6 with export 17.4 ps.
+  - The port groups' cause was traced in this build: global routing's
+    repair swapped the twelve LVT delay pads above the top's north strip
+    to SLVT, clocking that strip's registers about 45 ps early.
+  - **Commit 72efb20**, on main after release build 5, keeps the top's
+    clock buffers from the repairs until global routing is done. The base top rebuilt
+    so on a copy of this build's databases met the three port groups (6.2,
+    2.8 and 9.8 ps off their means), passed flat timing, and ended its whole `signoff run` SIGNOFF PASS (29
+    checks; setup +4.4 ps, hold +9.2 ps; not recorded);
+    the hop groups stayed at 12.7 and 13.5 ps. No whole `make signoff` has
+    run at that commit, so the tables below are release build 5's.
+  - The hop groups follow from the partition pins' spread (11.7 ps, within
+    the specification's 20): each partition's lanes have their own mean,
+    and the top's registers aim at the mean of all six. A routed leaf pad
+    step (`TOP_LEAF_PAD = 1`, off) was tried on the same copies and did
+    not close them.
+- **Views:** `make views` wrote both revisions' files with their
+  manifests (24 files each).
 - **Rebuild:** `make rebuild-compare` did not run: no earlier build folder
-  was on this machine. The partitions of release build 4 start their
-  balancing steps from the same figures as release build 3's.
+  was on this machine. The base revision's figures equal release build
+  4's, built on another machine.
 
 ## Targets and results
 
-Release build 4 at commit 969bca9 (runs/release_4.rst). "Whole `signoff
-run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`. The
-aging column is release build 4's aging revision, whose partition commit
-e8876d0 changes (see above).
+Release build 5 at commit e8876d0 (runs/release_5.rst). "Whole `signoff
+run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | `hht_stage` PASS (27 checks); `hht` PASS (28) | `hht_stage` PASS (28); `hht` FAIL (slack, electrical) | whole `signoff run` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +2.7 ps; `hht` +3.5 ps | `hht_stage` +2.3 ps; `hht` −7.1 ps (missed, 1 output) | whole `signoff run` |
-| Hold at FF | no violation | `hht_stage` +1.2 ps; `hht` +4.6 ps | `hht_stage` +7.4 ps; `hht` +10.4 ps | whole `signoff run` |
-| Bank loop slack at SS | base at least 100 ps, aging closes | 100.9 ps (SRAM read), 132.5 ps (forwarding) | 5.0 ps, 32.0 ps | `make stage-timing` on the routed partition |
-| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF; `func` at SS setup +0.8 ps, hold at FF +1.2 ps | `func` at SS setup −10.0 ps on 1 endpoint (missed) | `make flat-timing` |
-| Clock insertion, flat, SS with derate | at most 595 ps | 535.9 ps | 537.0 ps | `make clock-tree` |
-| Clock skew, flat | at most 100 ps | 42.0 ps | 49.9 ps | `make clock-tree` |
-| Partition clock pins | 220 to 260 ps, within 20 ps | 235.7 to 247.3 ps, within 11.7 ps | 239.0 to 250.7 ps | `make clock-tree` |
-| Partition sinks after the pin | 250 to 300 ps | 263.2 to 288.6 ps | 248.2 to 286.3 ps (missed) | `make clock-tree` |
-| Top's own registers | 470 to 560 ps | 493.9 to 527.2 ps | 510.1 to 527.8 ps | `make clock-tree` |
-| Lane and port register groups | within 10 ps | lane registers within 8.2 to 8.4 ps in each partition; ingress with stage 1 12.7 ps, stage 6 with export 13.5 ps, port registers 21.7 to 24.0 ps off their means (missed) | lane registers 19.2 ps, every group missed | `make clock-tree` |
-| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 11.5 ps, `hht` 34.1 ps | `hht_stage` 14.8 ps, `hht` 29.8 ps | whole `signoff run` |
+| Sign-off | SIGNOFF PASS | `hht_stage` PASS (27 checks); `hht` PASS (28) | `hht_stage` PASS (28); `hht` PASS (29) | whole `signoff run` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +2.7 ps; `hht` +3.5 ps | `hht_stage` +2.0 ps; `hht` +3.2 ps | whole `signoff run` |
+| Hold at FF | no violation | `hht_stage` +1.2 ps; `hht` +4.6 ps | `hht_stage` +7.4 ps; `hht` +12.4 ps | whole `signoff run` |
+| Bank loop slack at SS | base at least 100 ps, aging closes | 100.9 ps (SRAM read), 132.5 ps (forwarding) | 2.6 ps, 17.9 ps | `make stage-timing` on the routed partition |
+| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF; `func` at SS setup +0.8 ps, hold at FF +1.2 ps | met in `func` and `shift` at SS and FF; `func` at SS setup +4.5 ps, hold at FF +7.4 ps | `make flat-timing` |
+| Clock insertion, flat, SS with derate | at most 595 ps | 535.9 ps | 539.2 ps | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | 42.0 ps | 36.5 ps | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | 235.7 to 247.3 ps, within 11.7 ps | 238.9 to 251.7 ps, within 12.7 ps | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | 263.2 to 288.6 ps | 263.8 to 287.5 ps | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | 493.9 to 527.2 ps | 517.3 to 535.1 ps | `make clock-tree` |
+| Lane and port register groups | within 10 ps | lane registers within 8.2 to 8.4 ps in each partition; ingress with stage 1 12.7 ps, stage 6 with export 13.5 ps, port registers 21.7 to 24.0 ps off their means (missed) | lane registers within 8.3 ps; ingress with stage 1 10.0 ps; port registers 5.9, 5.1 and 9.5 ps off their means; stage 6 with export 17.4 ps (missed) | `make clock-tree` |
+| Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 11.5 ps, `hht` 34.1 ps | `hht_stage` 12.1 ps, `hht` 29.9 ps | whole `signoff run` |
 | Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 23.2 ps | `hht_stage` 31.5 ps, `hht` 26.0 ps | whole `signoff run` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | `hht` 1 pin at 330.6 ps against 320 (missed) | whole `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | met at both levels | whole `signoff run` |
 | Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` 0.56% at 415.0 mW | `hht_stage` 1.11% at 68.8 mW; `hht` 0.57% at 416.4 mW | whole `signoff run` |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean at both levels | whole `signoff run` |
 | Equivalence, RTL match, gate simulation | pass | pass at each level | pass at each level | whole `signoff run` |
 | Scan chains | every flop on a chain of one clock | all flushed on both routed netlists (`SCAN PASS`) | all flushed (`SCAN PASS`) | `make scan-sim-stage`, `make scan-sim-top` |
 | Control outputs after reset | never unknown | known for 2,000 cycles | known for 2,000 cycles | `make xprop-sim` |
 | Throughput, latency | 4 updates a cycle, at most 42 cycles | 4.0, 40 | 4.0, 40 | bench in each `signoff run` |
-| Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` at commit 969bca9, on this machine |
+| Count saturation | 2^24 − 1 base, 2^22 − 1 aging | reached and held | reached and held | `make bench-preload`, `make bench-preload REVISION=aging` at commit 969bca9, on an earlier machine |
 | Mutants caught | 26 of 30, 14 of 20 in control | `hht_stage` 29 and 18, `hht` 29 and 17 | `hht_stage` 27 and 18, `hht` 28 and 15 | whole `signoff run` |
 | Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), lines 100%, branches 99.4% (`hht`) | lines 100%, branches 98.4% (`hht_stage`), 99.4% (`hht`) | whole `signoff run` |
 | Utilization | about 44% sized, aging near 47% placed | 50.5% of the partition's core routed | 53.3% routed | whole `signoff run` |
 | Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes at both levels | whole `signoff run` |
-| SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.3%, `hht` 5.5% | `make check-layout-stage`, `make check-layout-top` |
-| Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,294 = 249,086 | whole `signoff run` |
-| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 627, 2,149, 1,725 | `scripts/cell_classes.py` on the routed netlists |
+| SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.4%, `hht` 5.8% | `make check-layout-stage`, `make check-layout-top` |
+| Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
+| Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
@@ -124,6 +120,7 @@ PASS is signed off. No kit file is kept here.
 | `make stage-eco`, `make top-vt-eco` | each level's ECO step on its routed database, part of `make stage` and `make top`: drivers of pins near the slew limit, cells of paths short of setup and the clock gate of a short enable (top), and clock pads above registers short of hold (top) swapped to their SLVT twins, and clock cells above a still-short endpoint swapped back to LVT (top), which moves no cell and no wire |
 | `make top-eco` | an earlier ECO on the routed top (clock leaves padded on the extracted parasitics, touched nets rerouted), not part of `make top`: its detailed routing did not converge |
 | `make stage-balance`, `make top-balance` | each level's clock balancing step, part of `make stage` and `make top` after the ECO step: sign-off's extraction of the routed level (`signoff run --only parasitics`), its clock leaves (the partition's, and the top's own registers) brought toward their windows by SLVT, LVT and RVT swaps of clock cells (the partition to `STAGE_BALANCE_TARGET`, 278 ps; the top to the mean of the partitions' lane registers that the flat clock check reads), the ECO step again, and the final report and GDS written again |
+| `make top-balance-target`, `make top-leaf-pad`, `make top-balance-vt` | the parts of `make top-balance`: the flat clock check's target for the top's leaves (and the trunk shift), the routed leaf pad step (`flow/hht/leaf_pad.tcl`: early leaves padded on the routed top and their nets rerouted; part of `make top-balance` only with `TOP_LEAF_PAD=1`, which is off), and the VT swaps with the ECO step again |
 | `make top-clock-leaves` | the top's clock leaves and partition clock pins on the tree step's wire estimate and routed, side by side by strip |
 | `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
