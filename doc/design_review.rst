@@ -284,7 +284,7 @@ open unless a fix is named.
        (``STAGE_BALANCE_LOOP``): 100.9 ps in release builds 4 and 5
        (runs/release_5.rst)
    * - The flow's repairs after the tree step change the top's clock cells.
-     - Global routing's timing repair swapped the twelve LVT delay pads
+     - Global routing's repairs swapped the twelve LVT delay pads
        above the top's north strip to SLVT, and no other clock cell; the
        strip's registers were clocked about 45 ps earlier than the tree
        step built them, past what the balancing step's VT swaps take back,

@@ -133,19 +133,20 @@ to 521.8 ps, the earliest 48 ps before their estimate. The earliest leaves
 are the north strip's, whose root is delayed by a chain of twelve BUFx4
 pads (``clkpad_37`` to ``clkpad_48``). Those pads are LVT in the tree
 step's database (``4_cts.odb``) and SLVT from the global route step's
-database on (``5_1_grt.odb``): the repair at global routing (``repair_timing``,
-whose move sequence starts with ``VTSwapSpeed``; 134 VT swaps in its log)
-swapped them, and no other clock cell changed between the two databases
-(12 of 455 cells driving clock nets, compared by an OpenROAD script on both
-databases). The north strip's registers were thus clocked about 45 ps
+database on (``5_1_grt.odb``): the global route step's repairs swapped
+them (its log shows ``repair_design`` resizing 35 cells and ``repair_timing``,
+whose move sequence includes ``VTSwapSpeed``, with 134 VT swaps; which of the
+two swapped the pads was not traced), and no other clock cell changed
+between the two databases (12 of 455 cells driving clock nets, compared by
+a throwaway OpenROAD session on both databases). The north strip's registers were thus clocked about 45 ps
 earlier than the tree step built them, and the balancing step's VT swaps
 could not bring them back: its earliest leaves after the step are still
-the north strip's, under those pads.
+the north strip's, 494.1 ps and later, under those pads (``FLW-0804``).
 
 Fourth attempts on the port groups, on copies of this build's base top
 ----------------------------------------------------------------------
 
-All four ran on the same machine while the build went on, each in its own
+All ran on the same machine, during and after the build, each in its own
 clone and build folder, on copies of this build's base partition and top.
 
 **Routed leaf pads (t10, t10c).** A new step (``flow/hht/leaf_pad.tcl``,
@@ -157,8 +158,9 @@ whose delay, read across the pad in place, comes nearest that distance. It
 legalizes the pads with every other cell locked and reroutes the nets on
 them and on their neighbours within 2 um (``flow/common/eco_route.tcl``).
 The first version (t10) timed the pads from the leaves' arrivals again
-after each pad; a net whose pins change loses its extracted parasitics in
-the timer, so those readings came out early, and its later rounds chose
+after each pad; those readings came out early (leaves read earlier after
+pads that can only delay them, apparently because a net whose pins change
+loses its extracted parasitics in the timer), and its later rounds chose
 wrongly. The second (t10c) reads each pad's delay across the pad and
 carries each leaf's mean forward, and offers strong SLVT buffers as pads.
 Both rerouted clean (0 violations, no pin access stop).

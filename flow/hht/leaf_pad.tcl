@@ -71,9 +71,9 @@ report before
 remove_fillers
 global_route -start_incremental
 
-# The leaves are timed once, on the extraction. A net whose pins change
-# loses its extracted parasitics in the timer, so that every sink on it reads
-# early afterwards: each pad's delay is read across the pad itself (its
+# The leaves are timed once, on the extraction. After a pad, sinks on the
+# nets whose pins changed read early (they appear to lose their extracted
+# parasitics in the timer): each pad's delay is read across the pad itself (its
 # output pin against its input pin), and each leaf's mean is kept as its
 # extracted mean plus the pads added above it.
 set leaves [hht_clock::leaves clk]
