@@ -46,7 +46,7 @@ Sign-off
    * - ``hht``, aging
      - SIGNOFF PASS, 29 checks (``frozen`` among them); setup +3.2 ps,
        hold +12.4 ps
-     - running when this record was written
+     - SIGNOFF PASS, 30 checks (``frozen`` and ``record`` among them)
 
 The ``--record`` runs wrote their figures to ``runs/signoff.csv``. The base
 revision repeats release build 4's figures exactly (the same commit for

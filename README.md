@@ -26,7 +26,7 @@ tight groups.
 | `hht_stage`, base | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (`record` among them) |
 | `hht`, base | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
 | `hht_stage`, aging | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
-| `hht`, aging | SIGNOFF PASS, 29 checks (`frozen` among them) | running when this record was written |
+| `hht`, aging | SIGNOFF PASS, 29 checks (`frozen` among them) | SIGNOFF PASS, 30 checks (`frozen` and `record` among them) |
 
 - **Met in release build 5:** sign-off at both levels of both revisions;
   flat timing in `func` and `shift` at SS and FF in both revisions; scan
