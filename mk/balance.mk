@@ -67,7 +67,7 @@ define level_balance
 	  BALANCE_SPEF_SLOW=$(BALANCE_SIGNOFF)/$(3)/parasitics/SS.spef BALANCE_SPEF_FAST=$(BALANCE_SIGNOFF)/$(3)/parasitics/FF.spef \
 	  $(4) BALANCE_OUT=$(2)/6_balanced.odb RUN_SCRIPT=$(CURDIR)/flow/common/leaf_balance.tcl RUN_LOG_NAME_STEM=6_3_balance run
 	$(1) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) ECO_ODB=$(2)/6_balanced.odb ECO_SPEF=$(2)/6_final.spef \
-	  ECO_OUT=$(2)/6_1_fill.odb $(BALANCE_ECO) RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_4_balance_eco run
+	  ECO_OUT=$(2)/6_1_fill.odb $(BALANCE_ECO) $(5) RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_4_balance_eco run
 	$(1) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds
 endef
 
@@ -90,6 +90,9 @@ top-balance-target:
 	  >$(TOP_RESULTS)/balance_target.txt
 	@echo "top-balance: target $$(cat $(TOP_RESULTS)/balance_target.txt) ps"
 	rm -f $(TOP_RESULTS)/balance_trunk_shift.txt
+	rm -f $(TOP_RESULTS)/balance_hops.txt
+	$(if $(TOP_BALANCE_HOPS),python3 scripts/lane_mean.py --hops build/checks/$(REVISION)/balance/clock/clock_tree.rpt \
+	  >$(TOP_RESULTS)/balance_hops.txt && echo "top-balance: hop lanes $$(cat $(TOP_RESULTS)/balance_hops.txt) ps")
 	$(if $(TOP_TRUNK_FLAT_TARGET),python3 scripts/lane_mean.py --pins build/checks/$(REVISION)/balance/clock/clock_tree.rpt \
 	  | awk -v target=$(TOP_TRUNK_FLAT_TARGET) '{ print target - $$1 }' >$(TOP_RESULTS)/balance_trunk_shift.txt \
 	  && echo "top-balance: trunk shift $$(cat $(TOP_RESULTS)/balance_trunk_shift.txt) ps")
@@ -101,6 +104,22 @@ top-balance-target:
 # stays as 6_vt.odb. A fourth attempt on the top's port groups, first run as
 # a trial on a copy (runs/release_5.rst).
 TOP_LEAF_PAD ?=
+# With TOP_BALANCE_HOPS = 1, the VT swaps balance the leaves of the top's
+# ingress registers on the stage 1 hop and of its export registers on the
+# stage 6 hop into windows taken from those partitions' own lane registers
+# in the flat check before the step (scripts/lane_mean.py --hops), instead
+# of to the mean of all six partitions (flow/common/leaf_balance.tcl).
+TOP_BALANCE_HOPS ?= 1
+# With TOP_TRUNK_TIGHT (ps) and the trunk shift, the same step then brings
+# the partitions' clock pins within that spread by VT steps on each
+# partition's own branch and pad cells, so that the partitions' lane
+# registers, and the scan port registers in them, come nearer one mean.
+TOP_TRUNK_TIGHT ?= 4
+# The top's ECO after the step keeps 5 ps of setup, not 2: the flat check
+# times the ports' budgets from the mean clock arrival of the whole design,
+# partitions included, and read a scan_in path 3.4 ps worse than the top's
+# own session did once the trunk step had moved the pins (t16).
+TOP_BALANCE_SETUP_MARGIN ?= 5
 define top_leaf_pad
 	test -s $(TOP_RESULTS)/balance_target.txt $(if $(TOP_TRUNK_FLAT_TARGET),-a -s $(TOP_RESULTS)/balance_trunk_shift.txt) \
 	  || { echo "top-leaf-pad: FAIL: no target in $(TOP_RESULTS)"; exit 1; }
@@ -114,7 +133,9 @@ define top_leaf_pad
 endef
 define top_balance_vt
 	$(call level_balance,$(TOP_FLOW),$(TOP_RESULTS),hht,BALANCE_LEVEL=top BALANCE_TARGET=$$(cat $(TOP_RESULTS)/balance_target.txt) BALANCE_TOLERANCE=4 \
-	  $(if $(TOP_TRUNK_FLAT_TARGET),BALANCE_TRUNK_SHIFT=$$(cat $(TOP_RESULTS)/balance_trunk_shift.txt)))
+	  $(if $(TOP_TRUNK_FLAT_TARGET),BALANCE_TRUNK_SHIFT=$$(cat $(TOP_RESULTS)/balance_trunk_shift.txt)) \
+	  $(if $(TOP_BALANCE_HOPS),BALANCE_HOPS="$$(cat $(TOP_RESULTS)/balance_hops.txt)") \
+	  $(if $(TOP_TRUNK_TIGHT),BALANCE_TRUNK_TIGHT=$(TOP_TRUNK_TIGHT)),ECO_SETUP_MARGIN=$(TOP_BALANCE_SETUP_MARGIN))
 endef
 # the steps of top-balance alone, for a copy whose target files exist
 top-leaf-pad:
@@ -123,7 +144,7 @@ top-balance-vt:
 	$(top_balance_vt)
 
 # The top target's reader on a report of six lane groups, and failing on one
-# that lacks stage 3's
+# that lacks stage 3's (stage 6's for the hop lanes)
 lane-mean-case:
 	@mkdir -p build/checks/cases
 	@test "$$(python3 scripts/lane_mean.py tests/cases/clock_tree_lanes.rpt)" = 521.1 \
@@ -134,4 +155,8 @@ lane-mean-case:
 	  || { echo "FAIL: lane_mean --pins on six clock ports did not read 260.4"; exit 1; }
 	@python3 scripts/expect_failure.py --name lane_mean_pins_missing --expect 'not of u_stage1 to u_stage6' \
 	  --log build/checks/cases/lane_mean_pins_missing.log -- python3 scripts/lane_mean.py --pins tests/cases/clock_tree_pins_missing.rpt
-	@echo "PASS: lane_mean read six groups and six clock ports, and failed on five of each as expected"
+	@test "$$(python3 scripts/lane_mean.py --hops tests/cases/clock_tree_lanes.rpt)" = "507.8 525.5 510.9 528.7" \
+	  || { echo "FAIL: lane_mean --hops did not read stage 1's and stage 6's lanes as 507.8 525.5 510.9 528.7"; exit 1; }
+	@python3 scripts/expect_failure.py --name lane_mean_hops_missing --expect 'not of u_stage1 and u_stage6' \
+	  --log build/checks/cases/lane_mean_hops_missing.log -- python3 scripts/lane_mean.py --hops tests/cases/clock_tree_lanes_no_stage6.rpt
+	@echo "PASS: lane_mean read six groups, six clock ports and the two hop partitions' lanes, and failed on each with one missing as expected"

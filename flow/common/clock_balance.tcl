@@ -62,6 +62,18 @@ proc hht_clock::root_port {net} {
   return ""
 }
 
+# A net's register and SRAM clock pins: {count mean}, the mean 0 with none
+proc hht_clock::sink_mean {net} {
+  set total 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![hht_clock::is_sink $iterm]} continue
+    set total [expr {$total + [hht_clock::arrival $iterm]}]
+    incr count
+  }
+  return [list $count [expr {$count ? $total / $count : 0}]]
+}
+
 # Leaf nets under a clock port, each with the mean arrival of its register
 # clock pins
 proc hht_clock::leaves {port} {
@@ -69,17 +81,11 @@ proc hht_clock::leaves {port} {
   set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set total 0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {![hht_clock::is_sink $iterm]} continue
-      set total [expr {$total + [hht_clock::arrival $iterm]}]
-      incr count
-    }
+    lassign [hht_clock::sink_mean $net] count mean
     if {$count == 0 || [hht_clock::root_port $net] ne $port} continue
     set head [hht_clock::driver $net]
     if {$head eq ""} continue
-    lappend leaves [list $net [expr {$total / $count}] $count [$head getInst]]
+    lappend leaves [list $net $mean $count [$head getInst]]
   }
   return $leaves
 }

@@ -153,10 +153,19 @@ proc pin_mean {} {
   set times [pin_times]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+proc pin_by_instance {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "hht_stage"} continue
+    dict set times [$inst getName] [hht_clock::arrival [$inst findITerm clk]]
+  }
+  return $times
+}
 proc pin_spread {} {
   set times [pin_times]
   expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
 }
+if {$top_level} { set pins_at_start [pin_by_instance] }
 if {$top_level && [info exists ::env(BALANCE_TRUNK_SHIFT)] && $::env(BALANCE_TRUNK_SHIFT) ne ""} {
   set block [ord::get_db_block]
   set shift $::env(BALANCE_TRUNK_SHIFT)
@@ -193,11 +202,141 @@ if {$top_level && [info exists ::env(BALANCE_TRUNK_SHIFT)] && $::env(BALANCE_TRU
       }
     }
   }
+  # With BALANCE_TRUNK_TIGHT (ps), then bring the pins together: the cells
+  # that serve one partition alone (its branch and pads) take VT steps
+  # toward the pins' mean, the latest pin's sped up and the earliest's
+  # slowed, each kept where the spread falls by more than 0.3 ps and the
+  # mean stays within 1.5 ps of its target, until the spread is within
+  # BALANCE_TRUNK_TIGHT or no step helps.
+  set tight_swaps 0
+  if {[info exists ::env(BALANCE_TRUNK_TIGHT)] && $::env(BALANCE_TRUNK_TIGHT) ne ""} {
+    set own {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "hht_stage"} continue
+      set driver [hht_clock::driver [[$inst findITerm clk] getNet]]
+      for {set cell [$driver getInst]} {$cell ne ""} {set cell [hht_clock::parent $cell]} {
+        if {![regexp {^stage_clock_(branch|pad)_} [$cell getName]]} break
+        dict lappend own [$inst getName] $cell
+      }
+    }
+    for {set step 0} {$step < 24 && [pin_spread] > $::env(BALANCE_TRUNK_TIGHT)} {incr step} {
+      set pins [pin_by_instance]
+      set mean [pin_mean]
+      # partitions from the farthest from the mean
+      set order [lsort -real -decreasing -index 1 [lmap {name time} $pins { list $name [expr {abs($time - $mean)}] }]]
+      set kept 0
+      foreach entry $order {
+        set name [lindex $entry 0]
+        if {![dict exists $own $name]} continue
+        set faster [expr {[dict get $pins $name] > $mean}]
+        foreach inst [dict get $own $name] {
+          set next [twin $inst $faster]
+          if {$next eq ""} continue
+          set spread [pin_spread]
+          set old [$inst getMaster]
+          $inst swapMaster $next
+          if {[pin_spread] < $spread - 0.3 && abs([pin_mean] - $pins_target) <= 1.5} {
+            set kept 1
+            break
+          }
+          $inst swapMaster $old
+        }
+        if {$kept} break
+      }
+      if {!$kept} break
+      incr tight_swaps
+    }
+    utl::info FLW 818 [format "Trunk: partition pins brought within %.1f ps (asked %s), %d swaps" \
+      [pin_spread] $::env(BALANCE_TRUNK_TIGHT) $tight_swaps]
+  }
   foreach inst $trunk { dict set locked $inst 1 }
   set moved [expr {[pin_mean] - $pins_before}]
   utl::info FLW 809 [format "Trunk: partition pins' mean %.1f to %.1f ps (asked %.1f), spread %.1f ps, %d swaps; leaf target %.1f to %.1f ps" \
     $pins_before [pin_mean] $pins_target [pin_spread] $trunk_swaps $target [expr {$target + $moved}]]
   set target [expr {$target + $moved}]
+}
+
+# Hop windows at the top (BALANCE_HOPS = "lo1 hi1 lo6 hi6", ps: the flat
+# check's earliest and latest lane registers of u_stage1 and u_stage6 before
+# this step). The tight groups hold the ingress registers that feed
+# u_stage1's lane_in_ pins with that partition's lane registers, and the
+# export registers fed by u_stage6's lane_out_ pins with that one's, within
+# BALANCE_HOP_LIMIT (10) ps. Each partition's lanes have their own mean,
+# which follows its clock pin, so a leaf that clocks such a register is
+# balanced into its group's own window, moved by the trunk step's shift of
+# that partition's pin and narrowed by BALANCE_HOP_MARGIN (1.5) ps at each
+# end for the spread of a leaf's sinks, instead of to the common target.
+# The rounds below compare each leaf's mean plus its offset (the common
+# target less its window's middle) with the common target, and a hop leaf's
+# tolerance is at most half its window.
+set offsets {}
+set tolerances {}
+set hop_groups {}
+if {$top_level && [info exists ::env(BALANCE_HOPS)] && $::env(BALANCE_HOPS) ne ""} {
+  if {[llength $::env(BALANCE_HOPS)] != 4} {
+    utl::error FLW 811 "BALANCE_HOPS is \"$::env(BALANCE_HOPS)\", not four times"
+  }
+  lassign $::env(BALANCE_HOPS) low1 high1 low6 high6
+  set hop_limit [expr {[info exists ::env(BALANCE_HOP_LIMIT)] ? $::env(BALANCE_HOP_LIMIT) : 10.0}]
+  set hop_margin [expr {[info exists ::env(BALANCE_HOP_MARGIN)] ? $::env(BALANCE_HOP_MARGIN) : 1.5}]
+  set pins_now [pin_by_instance]
+  foreach {group stage low high search} [list \
+      ingress u_stage1 $low1 $high1 {get_fanin -to [get_pins u_stage1/lane_in_*] -startpoints_only -flat} \
+      export u_stage6 $low6 $high6 {get_fanout -from [get_pins u_stage6/lane_out_*] -endpoints_only -flat}] {
+    if {![dict exists $pins_now $stage]} { utl::error FLW 812 "No partition $stage for the $group hop" }
+    set moved [expr {[dict get $pins_now $stage] - [dict get $pins_at_start $stage]}]
+    set lower [expr {$high + $moved - $hop_limit + $hop_margin}]
+    set upper [expr {$low + $moved + $hop_limit - $hop_margin}]
+    if {$upper < $lower} { utl::error FLW 813 [format "The %s hop's window is empty (%.1f to %.1f ps)" $group $lower $upper] }
+    set cells {}
+    foreach pin [eval $search] {
+      if {[get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || ![hht_clock::is_sink $clock_pin]} continue
+      dict set cells [$inst getName] 1
+    }
+    if {![dict size $cells]} { utl::error FLW 814 "No register found on the $group hop" }
+    dict set hop_groups $group [list $lower $upper $cells]
+    set leaf_count 0
+    foreach leaf [hht_clock::leaves clk] {
+      set net [lindex $leaf 0]
+      foreach iterm [$net getITerms] {
+        if {![hht_clock::is_sink $iterm] || ![dict exists $cells [[$iterm getInst] getName]]} continue
+        dict set offsets [$net getName] [expr {$target - ($lower + $upper) / 2.0}]
+        dict set tolerances [$net getName] [expr {min($tolerance, ($upper - $lower) / 2.0)}]
+        incr leaf_count
+        break
+      }
+    }
+    utl::info FLW 815 [format "Hop %s: %d registers on %d leaves, window %.1f to %.1f ps (%s lanes %.1f to %.1f, pin moved %.1f ps)" \
+      $group [dict size $cells] $leaf_count $lower $upper $stage $low $high $moved]
+  }
+}
+# each hop group's registers, late arrivals at SS
+proc report_hops {label} {
+  dict for {group entry} $::hop_groups {
+    lassign $entry lower upper cells
+    set times {}
+    foreach name [dict keys $cells] {
+      set inst [[ord::get_db_block] findInst $name]
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL"} continue
+      lappend times [hht_clock::arrival $iterm]
+    }
+    set times [lsort -real $times]
+    utl::info FLW 816 [format "%s: hop %s, %d registers %.1f to %.1f ps, window %.1f to %.1f ps" \
+      $label $group [llength $times] [lindex $times 0] [lindex $times end] $lower $upper]
+  }
+}
+report_hops before
+proc leaf_offset {net} {
+  set name [$net getName]
+  expr {[dict exists $::offsets $name] ? [dict get $::offsets $name] : 0.0}
+}
+proc leaf_tolerance {net} {
+  set name [$net getName]
+  expr {[dict exists $::tolerances $name] ? [dict get $::tolerances $name] : $::tolerance}
 }
 
 # each cell's VT steps so far, at most BALANCE_MOVES (default 1)
@@ -209,7 +348,9 @@ proc moves {inst} {
 }
 for {set round 0} {$round < $rounds} {incr round} {
   set port [reference]
-  set leaves [lmap leaf [hht_clock::leaves clk] { lreplace $leaf 1 1 [expr {[lindex $leaf 1] - $port}] }]
+  set leaves [lmap leaf [hht_clock::leaves clk] {
+    lreplace $leaf 1 1 [expr {[lindex $leaf 1] - $port + [leaf_offset [lindex $leaf 0]]}]
+  }]
   # each clock cell's earliest and latest leaf, and each leaf's chain from
   # the top down
   lassign [hht_clock::leaf_chains $leaves] chains lowest highest
@@ -220,7 +361,8 @@ for {set round 0} {$round < $rounds} {incr round} {
   set picks {}
   foreach leaf $leaves {
     lassign $leaf net mean count head
-    if {$mean < $target - $tolerance} {
+    set leaf_tolerance [leaf_tolerance $net]
+    if {$mean < $target - $leaf_tolerance} {
       foreach inst [dict get $chains $net] {
         if {[moves $inst] >= $::move_limit || [dict exists $locked $inst]} continue
         if {[dict get $highest $inst] > $target} continue
@@ -228,7 +370,7 @@ for {set round 0} {$round < $rounds} {incr round} {
         dict set picks $inst 0
         break
       }
-    } elseif {$mean > $target + $tolerance} {
+    } elseif {$mean > $target + $leaf_tolerance} {
       foreach inst [dict get $chains $net] {
         if {[moves $inst] >= $::move_limit || [dict exists $locked $inst]} continue
         if {[dict get $lowest $inst] < $target} continue
@@ -245,9 +387,104 @@ for {set round 0} {$round < $rounds} {incr round} {
     dict incr slowed $inst [expr {$faster ? -1 : 1}]
   }
   set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  # (a hop leaf's mean counted with its offset)
   utl::info FLW 802 [format "Round %d: %d leaves %.1f to %.1f ps before it, %d cells swapped (%d slower, %d faster)" \
     $round [llength $leaves] [lindex $means 0] [lindex $means end] [dict size $picks] \
     [llength [lsearch -all [dict values $picks] 0]] [llength [lsearch -all [dict values $picks] 1]]]
+}
+
+# Hop trim: the rounds move the highest cell that serves only early (or only
+# late) leaves, a whole VT step at once, and a clock gate's step can carry
+# some of its leaves past the band while others stay short of it. While a
+# hop leaf lies outside its band (its window's middle plus or minus its
+# tolerance), try one step on each cell above it, from the leaf up to the
+# first cell left alone, in the direction it needs, time it, and keep the
+# step only where the leaves under that cell come nearer their bands in sum
+# (by BALANCE_TRIM_GAIN, 0.2 ps), the first such cell a leaf. Where a step
+# alone does not, it is tried once more with a step the other way on the
+# head cell of each other leaf that it carries past its band, where that
+# head serves that leaf alone. The sum falls with each kept step, so the
+# passes end.
+proc leaf_mean {net} {
+  expr {[lindex [hht_clock::sink_mean $net] 1] - [reference]}
+}
+proc leaf_error {net} {
+  set mean [expr {[leaf_mean $net] + [leaf_offset $net]}]
+  expr {max(0.0, abs($mean - $::target) - [leaf_tolerance $net])}
+}
+if {[dict size $offsets]} {
+  set trim_gain [expr {[info exists ::env(BALANCE_TRIM_GAIN)] ? $::env(BALANCE_TRIM_GAIN) : 0.2}]
+  set trim_steps 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set leaves [hht_clock::leaves clk]
+    # each cell's leaves, and each leaf's chain from its head up
+    set below {}
+    set chains {}
+    foreach leaf $leaves {
+      set net [lindex $leaf 0]
+      set chain {}
+      for {set inst [lindex $leaf 3]} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+        lappend chain $inst
+        dict lappend below $inst $net
+        if {[llength $chain] > 40} break
+      }
+      dict set chains $net $chain
+    }
+    set kept 0
+    foreach leaf $leaves {
+      set net [lindex $leaf 0]
+      if {![dict exists $offsets [$net getName]]} continue
+      set mean [expr {[leaf_mean $net] + [leaf_offset $net]}]
+      if {[leaf_error $net] <= 0} continue
+      set faster [expr {$mean > $target}]
+      foreach inst [dict get $chains $net] {
+        if {[dict exists $locked $inst]} break
+        set next [twin $inst $faster]
+        if {$next eq ""} continue
+        set nets [dict get $below $inst]
+        set before [tcl::mathop::+ 0.0 {*}[lmap other $nets { leaf_error $other }]]
+        set old [$inst getMaster]
+        $inst swapMaster $next
+        set after [tcl::mathop::+ 0.0 {*}[lmap other $nets { leaf_error $other }]]
+        # Where the step carries other leaves under that cell past their
+        # band the other way, try it with a step back on each such leaf's
+        # own head cell.
+        set compensated {}
+        if {$after >= $before - $trim_gain} {
+          foreach other $nets {
+            if {$other eq $net || [leaf_error $other] <= 0} continue
+            set other_mean [expr {[leaf_mean $other] + [leaf_offset $other]}]
+            if {($other_mean > $target) == $faster} continue
+            set head [lindex [dict get $chains $other] 0]
+            if {$head eq $inst || [llength [dict get $below $head]] != 1} continue
+            set back [twin $head [expr {!$faster}]]
+            if {$back eq ""} continue
+            lappend compensated [list $head [$head getMaster]]
+            $head swapMaster $back
+          }
+          if {[llength $compensated]} {
+            set after [tcl::mathop::+ 0.0 {*}[lmap other $nets { leaf_error $other }]]
+          }
+        }
+        if {$after < $before - $trim_gain} {
+          dict incr swapped $inst
+          dict incr slowed $inst [expr {$faster ? -1 : 1}]
+          foreach entry $compensated {
+            set head [lindex $entry 0]
+            dict incr swapped $head
+            dict incr slowed $head [expr {$faster ? 1 : -1}]
+          }
+          incr kept
+          break
+        }
+        foreach entry $compensated { [lindex $entry 0] swapMaster [lindex $entry 1] }
+        $inst swapMaster $old
+      }
+    }
+    incr trim_steps $kept
+    if {!$kept} break
+  }
+  utl::info FLW 817 "Hop trim: $trim_steps steps kept in $pass passes"
 }
 constraints
 # Setup guard: while a path misses setup and its launching register's clock
@@ -321,6 +558,7 @@ utl::info FLW 806 "Setup guard: $guard slowing steps taken back"
 
 constraints
 report after
+report_hops after
 report_checks -path_delay max -group_path_count 6 -format end
 report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3 -format end
