@@ -293,8 +293,17 @@ open unless a fix is named.
        global route step's databases. The partition's tree is not held;
        its balancing step meets its windows.
      - Fixed at the top in commit 72efb20: the tree's buffers
-       are kept from the repairs until global routing is done (t12 on a
-       copy: port groups met); no whole ``make signoff`` has run with it
+       are kept from the repairs until global routing is done; in release
+       build 6 the port groups are met in both revisions
+       (runs/release_6.rst)
+   * - The aging top's export registers come before their leaves' window.
+     - In release build 6 the aging top's balancing step put every export
+       leaf's mean inside its window (519.2 to 527.9 ps) yet read export
+       registers from 515.5 ps, so stage 6 with export spans 12.1 ps against
+       10 (runs/release_6.rst). Found by the run; whether a leaf's own
+       sinks spread that far or some registers hang on nets that the step
+       does not count as leaves is not traced.
+     - Open, in ``signoff/pending``
    * - Seven mutants survive.
      - Each changes nothing at the ports, by the reasoning in the run record
        of the bench and mutants.

@@ -68,9 +68,9 @@ die's south-west corner, and the LEF view gives every rectangle.
      - ``clk``
      - 425 ps
      - 490 ps
-     - met: the top's setup (+3.5 ps worst, base; +3.2 ps, aging) and hold
-       (+4.6 and +12.4 ps worst) cover every port (release build 5's whole
-       ``signoff run`` of ``hht``, runs/release_5.rst)
+     - met: the top's setup (+9.1 ps worst, base; +9.8 ps, aging) and hold
+       (+11.9 and +12.5 ps worst) cover every port (release build 6's whole
+       ``signoff run`` of ``hht``, runs/release_6.rst)
    * - ``exp_ready``
      - ``clk``
      - 470 ps
@@ -277,7 +277,7 @@ estimates:
 Clocks as measured
 ------------------
 
-Release build 5 at commit e8876d0 (runs/release_5.rst), ``make
+Release build 6 at commit 82a6160 (runs/release_6.rst), ``make
 clock-tree`` over the flattened design at SS with the constraints' 5%
 derate, from the ``clk`` pin. Each level's clock leaves are balanced on the
 routed database by the flow's balancing step:
@@ -289,49 +289,50 @@ routed database by the flow's balancing step:
      - Base
      - Aging
    * - insertion, latest register
-     - 535.9 ps
-     - 539.2 ps
+     - 535.8 ps
+     - 535.6 ps
    * - skew over every register of ``clk``
-     - 42.0 ps
-     - 36.5 ps
+     - 30.7 ps
+     - 27.8 ps
    * - partition clock pins
-     - 235.7 to 247.3 ps
-     - 238.9 to 251.7 ps
+     - 241.9 to 247.2 ps
+     - 243.9 to 248.3 ps
    * - each partition's sinks after its pin
-     - 263.2 to 288.6 ps
-     - 263.8 to 287.5 ps
+     - 263.2 to 288.8 ps
+     - 263.6 to 287.9 ps
    * - the top's own registers
-     - 493.9 to 527.2 ps
-     - 517.3 to 535.1 ps
+     - 512.1 to 526.8 ps
+     - 515.5 to 528.9 ps
    * - lane registers of a partition, ingress with stage 1 (at most 10 ps)
-     - within 8.4 ps, 12.7 ps (missed)
-     - within 8.3 ps, 10.0 ps
+     - within 8.4 ps, 8.8 ps
+     - within 8.4 ps, 8.0 ps
    * - stage 6 with export (at most 10 ps)
-     - 13.5 ps (missed)
-     - 17.4 ps (missed)
+     - 9.5 ps
+     - 12.1 ps (missed)
    * - port registers of ``desc_``, ``exp_``, ``scan_`` off their mean
        (at most 10 ps)
-     - 21.7, 24.0, 23.0 ps (missed)
-     - 5.9, 5.1, 9.5 ps
+     - 5.0, 5.3, 6.4 ps
+     - 3.3, 3.8, 4.5 ps
    * - ``reg_clk`` insertion, skew
      - 122.8 ps, 46.4 ps
      - 128.5 ps, 43.3 ps
 
 The sign-off runs of ``hht`` read the port skew as 34.1 ps (base) and
-29.9 ps (aging) and the clock slew at TT as 23.2 and 26.0 ps. Budget your
+29.9 ps (aging) and the clock slew at TT as 23.2 and 26.8 ps. Budget your
 clock source to the ``clk`` pin with the insertion above: the block's port
 budgets count from its registers' mean arrival.
 
 Status
 ------
 
-Release build 5 is commit e8876d0, one ``make signoff`` from an empty
-``build/`` (runs/release_5.rst). Every level of both revisions ends SIGNOFF
+Release build 6 is commit 82a6160, one ``make signoff`` from an empty
+``build/`` (runs/release_6.rst). Every level of both revisions ends SIGNOFF
 PASS. Over the flattened design the insertion, the skew, the partition-pin
 and sink windows, the top's register window and flat timing in both modes
-at SS and FF are met; the 10 ps groups above marked missed are not. Each
-miss is listed in ``signoff/pending`` with its figure and cause, and the
-README gives the figures with the runs that made them. The partition
-outline, the die and the pins are frozen (the specification, RTL freeze).
-Views are written with ``make views REVISION=base`` and ``make views
-REVISION=aging`` (24 files each in release build 5).
+at SS and FF are met in both revisions, and every 10 ps group in the base
+revision; the aging revision's stage 6 with export group, marked missed
+above, is not. That miss is listed in ``signoff/pending`` with its figure,
+and the README gives the figures with the runs that made them. The
+partition outline, the die and the pins are frozen (the specification, RTL
+freeze). Views are written with ``make views REVISION=base`` and ``make
+views REVISION=aging`` (24 files each in release build 6).

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a run that decided something. The README quotes the row of
-release build 3.
+release build 6.
 Figures are at placement, with
 ideal clocks and estimated parasitics, read at SS for setup and FF for hold,
 so they are estimates. The SRAM has a typical-only view, derated by 10%.
@@ -469,6 +469,26 @@ sign-off's, from its whole ``signoff run``, unless the row says the flow's.
        export 13.5 ps; t13: ports 3.8, 4.4 (met), 10.5 ps, ingress 16.6,
        export 12.4 ps
      - ``release_5.rst``
+   * - Hop windows and the trunk tightened on t12's base top (t14 to t17)
+     - 82a6160's balancing step in the copies (2 to 8 threads)
+     - the top's balancing step and ECO, flat checks
+     - flat ``func`` at SS +7.2 ps (t16b; -0.2 ps in t16 with the ECO's
+       2 ps margin)
+     - flat at FF met
+     - t16b: every group met (ingress 8.8, export 9.5 ps; ports 5.0, 5.3,
+       6.4 ps off), pins within 5.3 ps; t14 with hop windows alone: ingress
+       8.7, export 10.8, scan ports 10.1 ps off
+     - ``top_clock_5.rst``
+   * - Release build 6, both levels of both revisions
+     - 82a6160, one ``make signoff`` from an empty ``build/``
+     - GDS, whole ``signoff run`` with ``--record`` on each level, then the
+       release bars
+     - ``hht_stage`` +2.7 ps, ``hht`` +9.1 ps (aging +2.0, +9.8 ps)
+     - ``hht_stage`` +1.2 ps, ``hht`` +11.9 ps (aging +7.4, +12.5 ps)
+     - SIGNOFF PASS in all four ``--record`` runs; every own check of the
+       base revision passes; aging only stage 6 with export missed
+       (12.1 ps)
+     - ``release_6.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

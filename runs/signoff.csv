@@ -14,12 +14,12 @@ hht,core_area_um2,128715
 hht,die_area_um2,130380
 hht,excepted_endpoints,976
 hht,exceptions,16
-hht,hold_slack_ns,0.004639
+hht,hold_slack_ns,0.011874
 hht,latency_slack_cycles,2
 hht,max_delays_ns,4.943
 hht,period_ns,0.943
-hht,power_mw,415.04
-hht,setup_slack_ns,0.003492
+hht,power_mw,415.026
+hht,setup_slack_ns,0.009105
 hht,synth_cells,9879
 hht,timed_endpoints,12954
 hht,wire_length_um,193454
@@ -38,12 +38,12 @@ hht.aging,core_area_um2,128715
 hht.aging,die_area_um2,130380
 hht.aging,excepted_endpoints,1204
 hht.aging,exceptions,16
-hht.aging,hold_slack_ns,0.012413
+hht.aging,hold_slack_ns,0.012545
 hht.aging,latency_slack_cycles,2
 hht.aging,max_delays_ns,4.943
 hht.aging,period_ns,0.943
-hht.aging,power_mw,416.412
-hht.aging,setup_slack_ns,0.003228
+hht.aging,power_mw,416.385
+hht.aging,setup_slack_ns,0.009751
 hht.aging,synth_cells,10332
 hht.aging,timed_endpoints,13214
 hht.aging,wire_length_um,198240

@@ -2,11 +2,11 @@ Worst paths
 ===========
 
 Excerpts of the setup reports of the whole ``signoff run`` of each level of
-release build 5 (``timing/func/SS/setup.rpt``, runs/release_5.rst), at SS
+release build 6 (``timing/func/SS/setup.rpt``, runs/release_6.rst), at SS
 with the derates, times in ns: the path of least slack, with its data
 path's cells (the clock tree's cells left out), as
-``scripts/worst_path.py`` prints them. The base revision's are those of
-release build 4 too.
+``scripts/worst_path.py`` prints them. Both partitions' are those of
+release builds 4 and 5 too.
 
 ``hht_stage``, base::
 
@@ -24,22 +24,22 @@ release build 4 too.
   Startpoint: u_reg_core.cfg_wdata[9]$_DFF_P_
               (rising edge-triggered flip-flop clocked by clk)
   Endpoint: scan_out[25] (output port clocked by clk)
-       2    2.4653    0.0413    0.0729    0.5695 v u_reg_core.cfg_wdata[9]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-       1   13.1809    0.0154    0.0196    0.6158 v wire4090/Y (BUFx12f_ASAP7_75t_SL)
-       1   11.6835    0.0203    0.0433    0.6592 v detour_72/Y (BUFx8_ASAP7_75t_SL)
-       1   12.0999    0.0256    0.0550    0.7141 v detour_73/Y (BUFx8_ASAP7_75t_SL)
-       1    9.5454    0.0231    0.0504    0.7646 v detour_74/Y (BUFx8_ASAP7_75t_SL)
-       1    9.1557    0.0199    0.0435    0.8080 v detour_75/Y (BUFx8_ASAP7_75t_SL)
-       1    7.0707    0.0191    0.0469    0.8550 v detour_76/Y (BUFx8_ASAP7_75t_SL)
-       1    6.1778    0.0167    0.0349    0.8899 v detour_77/Y (BUFx8_ASAP7_75t_SL)
-       1    6.8701    0.0194    0.0428    0.9327 v detour_78/Y (BUFx8_ASAP7_75t_L)
-       1   10.2980    0.0260    0.0464    0.9791 v detour_79/Y (BUFx8_ASAP7_75t_L)
-       1   10.7446    0.0253    0.0521    1.0312 v detour_80/Y (BUFx8_ASAP7_75t_L)
-       1   12.2717    0.0272    0.0593    1.0905 v detour_81/Y (BUFx8_ASAP7_75t_L)
-       1    6.9509    0.0214    0.0578    1.1483 v detour_82/Y (BUFx8_ASAP7_75t_L)
-       1    4.1138    0.0122    0.0287    1.1770 v scan_out_buffer_25/Y (BUFx6f_ASAP7_75t_SL)
-                      0.0122    0.0004    1.1774 v scan_out[25] (out)
-                                          0.0035   slack (MET)
+       2    2.4653    0.0413    0.0729    0.5964 v u_reg_core.cfg_wdata[9]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       1   13.1809    0.0154    0.0196    0.6427 v wire4090/Y (BUFx12f_ASAP7_75t_SL)
+       1   11.6835    0.0203    0.0433    0.6861 v detour_72/Y (BUFx8_ASAP7_75t_SL)
+       1   12.0999    0.0256    0.0550    0.7410 v detour_73/Y (BUFx8_ASAP7_75t_SL)
+       1    9.5454    0.0231    0.0504    0.7915 v detour_74/Y (BUFx8_ASAP7_75t_SL)
+       1    9.1557    0.0199    0.0435    0.8349 v detour_75/Y (BUFx8_ASAP7_75t_SL)
+       1    7.0707    0.0191    0.0469    0.8819 v detour_76/Y (BUFx8_ASAP7_75t_SL)
+       1    6.2047    0.0167    0.0350    0.9168 v detour_77/Y (BUFx8_ASAP7_75t_SL)
+       1    6.8970    0.0176    0.0369    0.9537 v detour_78/Y (BUFx8_ASAP7_75t_SL)
+       1   10.3250    0.0232    0.0397    0.9934 v detour_79/Y (BUFx8_ASAP7_75t_SL)
+       1   10.7716    0.0218    0.0449    1.0383 v detour_80/Y (BUFx8_ASAP7_75t_SL)
+       1   12.2717    0.0243    0.0512    1.0896 v detour_81/Y (BUFx8_ASAP7_75t_SL)
+       1    6.9509    0.0213    0.0573    1.1468 v detour_82/Y (BUFx8_ASAP7_75t_L)
+       1    4.1138    0.0122    0.0286    1.1755 v scan_out_buffer_25/Y (BUFx6f_ASAP7_75t_SL)
+                      0.0122    0.0004    1.1759 v scan_out[25] (out)
+                                          0.0091   slack (MET)
 
 ``hht_stage``, aging::
 
@@ -75,17 +75,16 @@ release build 4 too.
   Startpoint: desc_valid[3] (input port clocked by clk)
   Endpoint: u_ingress.desc_refused[1]$_SDFF_PN0_
             (rising edge-triggered flip-flop clocked by clk)
-                                0.4250    0.9496 v input external delay
-       1    0.8874    0.0133    0.0015    0.9511 v desc_valid[3] (in)
-       2    5.4942    0.0263    0.0282    0.9793 v input519/Y (BUFx2_ASAP7_75t_SL)
-       1   10.9042    0.0210    0.0241    1.0034 v place4073/Y (BUFx6f_ASAP7_75t_SL)
-       4   16.8474    0.0135    0.0355    1.0390 v place4072/Y (BUFx12f_ASAP7_75t_SL)
-       2    1.9835    0.0230    0.0596    1.0985 v _16378_/Y (AND4x1_ASAP7_75t_SL)
-       1    0.6020    0.0140    0.0104    1.1089 ^ _16379_/Y (INVx1_ASAP7_75t_SL)
-       1    0.7356    0.0204    0.0278    1.1367 ^ _16380_/Y (AND4x1_ASAP7_75t_SL)
-       1    1.9492    0.0197    0.0240    1.1607 ^ _16381_/Y (OA21x2_ASAP7_75t_SL)
-       1   28.4508    0.0254    0.0186    1.1793 ^ place3438/Y (BUFx6f_ASAP7_75t_SL)
-       1   24.1522    0.0271    0.1133    1.2926 ^ place3437/Y (BUFx12f_ASAP7_75t_SL)
-                      0.1264    0.0406    1.3332 ^ u_ingress.desc_refused[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
-                                          0.0032   slack (MET)
-
+                                0.4250    0.9483 v input external delay
+       1    0.8874    0.0133    0.0015    0.9498 v desc_valid[3] (in)
+       2    5.4942    0.0263    0.0282    0.9780 v input519/Y (BUFx2_ASAP7_75t_SL)
+       1   10.9042    0.0210    0.0241    1.0022 v place4073/Y (BUFx6f_ASAP7_75t_SL)
+       4   16.8474    0.0135    0.0355    1.0377 v place4072/Y (BUFx12f_ASAP7_75t_SL)
+       2    1.9835    0.0230    0.0596    1.0973 v _16378_/Y (AND4x1_ASAP7_75t_SL)
+       1    0.6020    0.0140    0.0104    1.1076 ^ _16379_/Y (INVx1_ASAP7_75t_SL)
+       1    0.7356    0.0204    0.0278    1.1355 ^ _16380_/Y (AND4x1_ASAP7_75t_SL)
+       1    1.9492    0.0197    0.0240    1.1594 ^ _16381_/Y (OA21x2_ASAP7_75t_SL)
+       1   28.4508    0.0254    0.0186    1.1781 ^ place3438/Y (BUFx6f_ASAP7_75t_SL)
+       1   24.1522    0.0271    0.1133    1.2914 ^ place3437/Y (BUFx12f_ASAP7_75t_SL)
+                      0.1264    0.0406    1.3319 ^ u_ingress.desc_refused[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+                                          0.0098   slack (MET)
