@@ -300,9 +300,9 @@ open unless a fix is named.
      - In release build 6 the aging top's balancing step put every export
        leaf's mean inside its window (519.2 to 527.9 ps) yet read export
        registers from 515.5 ps, so stage 6 with export spans 12.1 ps against
-       10 (runs/release_6.rst). Found by the run; whether a leaf's own
-       sinks spread that far or some registers hang on nets that the step
-       does not count as leaves is not traced.
+       10 (runs/release_6.rst). Found by the run: the step judges a leaf
+       by its mean, and leaves near the window's low end have sinks up to
+       4.5 ps below their mean.
      - Open, in ``signoff/pending``
    * - Seven mutants survive.
      - Each changes nothing at the ports, by the reasoning in the run record

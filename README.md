@@ -15,11 +15,14 @@ built from the same sources with the patches in `eco/`, in the same outline.
 
 ## Status
 
-**Release build 5 is commit e8876d0, built from an empty `build/` with that
-commit's files alone by one `make signoff`** (runs/release_5.rst; base on 8
+**Release build 6 is commit 82a6160, built from an empty `build/` with that
+commit's files alone by one `make signoff`** (runs/release_6.rst; base on 8
 flow threads, aging on 6, sign-off on 8). Every level of both revisions
-ends SIGNOFF PASS, and every own check passes but the flat clock check's
-tight groups.
+ends SIGNOFF PASS. **In the base revision every own check passes**, the
+flat clock check's tight groups included. In the aging revision every own
+check passes but one tight group of the flat clock check (stage 6 with
+export, 12.1 ps against 10). Commits on main after 82a6160 change records
+and documents only.
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
@@ -28,60 +31,56 @@ tight groups.
 | `hht_stage`, aging | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
 | `hht`, aging | SIGNOFF PASS, 29 checks (`frozen` among them) | SIGNOFF PASS, 30 checks (`frozen` and `record` among them) |
 
-- **Met in release build 5:** sign-off at both levels of both revisions;
+- **Met in release build 6:** sign-off at both levels of both revisions;
   flat timing in `func` and `shift` at SS and FF in both revisions; scan
   shift on both routed netlists, the four-state run and both layout
-  checks; the partition clock pins (base 235.7 to 247.3 ps, within 11.7
-  ps), the partition sinks, the top's registers, flat insertion and skew,
-  and each partition's lane registers (within 8.2 to 8.4 ps); the base
-  bank loop (100.9 ps from the SRAM read, against the specification's 100
-  ps). The base revision repeats release build 4's figures exactly, and
-  the aging top, which missed in release build 4, passes.
-- **Open** (`signoff/pending`): **the flat clock check's groups of 10 ps.**
-  Base: ingress with stage 1 12.7 ps, stage 6 with export 13.5 ps, and the
-  `desc_`, `exp_` and `scan_` port registers 21.7, 24.0 and 23.0 ps off
-  their means; aging: stage 6 with export 17.4 ps.
-  - The port groups' cause was traced in this build: global routing's
-    repair swapped the twelve LVT delay pads above the top's north strip
-    to SLVT, clocking that strip's registers about 45 ps early.
-  - **Commit 72efb20**, on main after release build 5, keeps the top's
-    clock buffers from the repairs until global routing is done. The base top rebuilt
-    so on a copy of this build's databases met the three port groups (6.2,
-    2.8 and 9.8 ps off their means), passed flat timing, and ended its whole `signoff run` SIGNOFF PASS (29
-    checks; setup +4.4 ps, hold +9.2 ps; not recorded);
-    the hop groups stayed at 12.7 and 13.5 ps. No whole `make signoff` has
-    run at that commit, so the tables below are release build 5's.
-  - The hop groups follow from the partition pins' spread (11.7 ps, within
-    the specification's 20): each partition's lanes have their own mean,
-    and the top's registers aim at the mean of all six. A routed leaf pad
-    step (`TOP_LEAF_PAD = 1`, off) was tried on the same copies and did
-    not close them.
+  checks; in the base revision the whole flat clock check: partition pins
+  241.9 to 247.2 ps (within 5.3 ps), partition sinks, the top's registers,
+  insertion 535.8 ps, skew 30.7 ps, each partition's lane registers within
+  7.7 to 8.4 ps, ingress with stage 1 within 8.8 ps, stage 6 with export
+  9.5 ps, and the `desc_`, `exp_` and `scan_` port registers 5.0, 5.3 and
+  6.4 ps off their means; the base bank loop (100.9 ps from the SRAM read,
+  against the specification's 100 ps; the partition is release build 5's).
+- What closed the base groups: the top's clock tree kept from the flow's
+  repairs until global routing is done (the repairs had swapped the north
+  strip's delay pads to SLVT), and in the top's balancing step the hop
+  leaves aimed at their own partition's lane registers, the partition pins
+  brought within 4 to 5 ps by the trunk's own cells, and 5 ps of setup kept
+  by the ECO after it (runs/release_5.rst, runs/top_clock_5.rst).
+- **Open** (`signoff/pending`): **the aging revision's stage 6 with export
+  group**, 12.1 ps against 10 (17.4 ps in release build 5). The aging
+  top's balancing step put every export leaf's mean inside its window,
+  but it judges a leaf by its mean, and 20 export registers on leaves near
+  the window's low end, whose own sinks spread up to 4.5 ps below their
+  mean, come up to 3.7 ps before it. Every other group of the aging revision is met (ingress with
+  stage 1 8.0 ps, lanes 8.3 to 8.4 ps, port registers 3.3, 3.8 and 4.5 ps
+  off their means, partition pins within 4.4 ps).
 - **Views:** `make views` wrote both revisions' files with their
   manifests (24 files each).
-- **Rebuild:** `make rebuild-compare` did not run: no earlier build folder
-  was on this machine. The base revision's figures equal release build
-  4's, built on another machine.
+- **Rebuild:** `make rebuild-compare` did not run. Both partitions' final
+  netlists and DEFs are byte for byte release build 5's (compared with
+  `cmp` on this machine).
 
 ## Targets and results
 
-Release build 5 at commit e8876d0 (runs/release_5.rst). "Whole `signoff
+Release build 6 at commit 82a6160 (runs/release_6.rst). "Whole `signoff
 run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 
 | Target | Specification | Base | Aging | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | `hht_stage` PASS (27 checks); `hht` PASS (28) | `hht_stage` PASS (28); `hht` PASS (29) | whole `signoff run` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +2.7 ps; `hht` +3.5 ps | `hht_stage` +2.0 ps; `hht` +3.2 ps | whole `signoff run` |
-| Hold at FF | no violation | `hht_stage` +1.2 ps; `hht` +4.6 ps | `hht_stage` +7.4 ps; `hht` +12.4 ps | whole `signoff run` |
-| Bank loop slack at SS | base at least 100 ps, aging closes | 100.9 ps (SRAM read), 132.5 ps (forwarding) | 2.6 ps, 17.9 ps | `make stage-timing` on the routed partition |
-| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF; `func` at SS setup +0.8 ps, hold at FF +1.2 ps | met in `func` and `shift` at SS and FF; `func` at SS setup +4.5 ps, hold at FF +7.4 ps | `make flat-timing` |
-| Clock insertion, flat, SS with derate | at most 595 ps | 535.9 ps | 539.2 ps | `make clock-tree` |
-| Clock skew, flat | at most 100 ps | 42.0 ps | 36.5 ps | `make clock-tree` |
-| Partition clock pins | 220 to 260 ps, within 20 ps | 235.7 to 247.3 ps, within 11.7 ps | 238.9 to 251.7 ps, within 12.7 ps | `make clock-tree` |
-| Partition sinks after the pin | 250 to 300 ps | 263.2 to 288.6 ps | 263.8 to 287.5 ps | `make clock-tree` |
-| Top's own registers | 470 to 560 ps | 493.9 to 527.2 ps | 517.3 to 535.1 ps | `make clock-tree` |
-| Lane and port register groups | within 10 ps | lane registers within 8.2 to 8.4 ps in each partition; ingress with stage 1 12.7 ps, stage 6 with export 13.5 ps, port registers 21.7 to 24.0 ps off their means (missed) | lane registers within 8.3 ps; ingress with stage 1 10.0 ps; port registers 5.9, 5.1 and 9.5 ps off their means; stage 6 with export 17.4 ps (missed) | `make clock-tree` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, 943 ps | no violation | `hht_stage` +2.7 ps; `hht` +9.1 ps | `hht_stage` +2.0 ps; `hht` +9.8 ps | whole `signoff run` |
+| Hold at FF | no violation | `hht_stage` +1.2 ps; `hht` +11.9 ps | `hht_stage` +7.4 ps; `hht` +12.5 ps | whole `signoff run` |
+| Bank loop slack at SS | base at least 100 ps, aging closes | 100.9 ps (SRAM read), 132.5 ps (forwarding) | 2.6 ps, 17.9 ps | `make stage-timing` on the routed partition of release build 5, which release build 6 repeats byte for byte |
+| Flat timing, lane hops included | no violation | met in `func` and `shift` at SS and FF; `func` at SS setup +7.2 ps, hold at FF +1.2 ps | met in `func` and `shift` at SS and FF; `func` at SS setup +4.5 ps, hold at FF +7.4 ps | `make flat-timing` |
+| Clock insertion, flat, SS with derate | at most 595 ps | 535.8 ps | 535.6 ps | `make clock-tree` |
+| Clock skew, flat | at most 100 ps | 30.7 ps | 27.8 ps | `make clock-tree` |
+| Partition clock pins | 220 to 260 ps, within 20 ps | 241.9 to 247.2 ps, within 5.3 ps | 243.9 to 248.3 ps, within 4.4 ps | `make clock-tree` |
+| Partition sinks after the pin | 250 to 300 ps | 263.2 to 288.8 ps | 263.6 to 287.9 ps | `make clock-tree` |
+| Top's own registers | 470 to 560 ps | 512.1 to 526.8 ps | 515.5 to 528.9 ps | `make clock-tree` |
+| Lane and port register groups | within 10 ps | lane registers within 7.7 to 8.4 ps in each partition; ingress with stage 1 8.8 ps, stage 6 with export 9.5 ps; port registers 5.0, 5.3 and 6.4 ps off their means (all met) | lane registers within 8.3 to 8.4 ps; ingress with stage 1 8.0 ps; port registers 3.3, 3.8 and 4.5 ps off their means; stage 6 with export 12.1 ps (missed) | `make clock-tree` |
 | Port skew (signoff) | within 47.2 ps of the mean | `hht_stage` 11.5 ps, `hht` 34.1 ps | `hht_stage` 12.1 ps, `hht` 29.9 ps | whole `signoff run` |
-| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 23.2 ps | `hht_stage` 31.5 ps, `hht` 26.0 ps | whole `signoff run` |
+| Clock slew at TT | at most 60 ps | `hht_stage` 49.6 ps, `hht` 23.2 ps | `hht_stage` 31.5 ps, `hht` 26.8 ps | whole `signoff run` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | met at both levels | whole `signoff run` |
 | Static IR drop | 1.5% at each level | `hht_stage` 1.05% at 68.6 mW; `hht` 0.56% at 415.0 mW | `hht_stage` 1.11% at 68.8 mW; `hht` 0.57% at 416.4 mW | whole `signoff run` |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean at both levels | whole `signoff run` |
@@ -94,7 +93,7 @@ run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 | Coverage | 90% of lines and branches | lines 100%, branches 98.2% (`hht_stage`), lines 100%, branches 99.4% (`hht`) | lines 100%, branches 98.4% (`hht_stage`), 99.4% (`hht`) | whole `signoff run` |
 | Utilization | about 44% sized, aging near 47% placed | 50.5% of the partition's core routed | 53.3% routed | whole `signoff run` |
 | Outline | frozen at RTL freeze | 70.416 × 216 um partition, 524.88 × 248.4 um die | same, `frozen` passes at both levels | whole `signoff run` |
-| SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.4%, `hht` 5.8% | `make check-layout-stage`, `make check-layout-top` |
+| SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.4%, `hht` 5.3% | `make check-layout-stage`, `make check-layout-top` |
 | Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
 | Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
 
@@ -119,8 +118,8 @@ PASS is signed off. No kit file is kept here.
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
 | `make stage-eco`, `make top-vt-eco` | each level's ECO step on its routed database, part of `make stage` and `make top`: drivers of pins near the slew limit, cells of paths short of setup and the clock gate of a short enable (top), and clock pads above registers short of hold (top) swapped to their SLVT twins, and clock cells above a still-short endpoint swapped back to LVT (top), which moves no cell and no wire |
 | `make top-eco` | an earlier ECO on the routed top (clock leaves padded on the extracted parasitics, touched nets rerouted), not part of `make top`: its detailed routing did not converge |
-| `make stage-balance`, `make top-balance` | each level's clock balancing step, part of `make stage` and `make top` after the ECO step: sign-off's extraction of the routed level (`signoff run --only parasitics`), its clock leaves (the partition's, and the top's own registers) brought toward their windows by SLVT, LVT and RVT swaps of clock cells (the partition to `STAGE_BALANCE_TARGET`, 278 ps; the top to the mean of the partitions' lane registers that the flat clock check reads), the ECO step again, and the final report and GDS written again |
-| `make top-balance-target`, `make top-leaf-pad`, `make top-balance-vt` | the parts of `make top-balance`: the flat clock check's target for the top's leaves (and the trunk shift), the routed leaf pad step (`flow/hht/leaf_pad.tcl`: early leaves padded on the routed top and their nets rerouted; part of `make top-balance` only with `TOP_LEAF_PAD=1`, which is off), and the VT swaps with the ECO step again |
+| `make stage-balance`, `make top-balance` | each level's clock balancing step, part of `make stage` and `make top` after the ECO step: sign-off's extraction of the routed level (`signoff run --only parasitics`), its clock leaves (the partition's, and the top's own registers) brought toward their windows by SLVT, LVT and RVT swaps of clock cells (the partition to `STAGE_BALANCE_TARGET`, 278 ps; the top to the mean of the partitions' lane registers that the flat clock check reads, its partition pins first shifted and brought within 4 to 5 ps by the trunk's own cells, and the leaves of the ingress registers on the stage 1 hop and the export registers on the stage 6 hop into windows from those partitions' own lane registers), the ECO step again (the top's with 5 ps of setup margin), and the final report and GDS written again |
+| `make top-balance-target`, `make top-leaf-pad`, `make top-balance-vt` | the parts of `make top-balance`: the flat clock check's target for the top's leaves (with the trunk shift and the two hop partitions' lanes), the routed leaf pad step (`flow/hht/leaf_pad.tcl`: early leaves padded on the routed top and their nets rerouted; part of `make top-balance` only with `TOP_LEAF_PAD=1`, which is off), and the VT swaps with the ECO step again |
 | `make top-clock-leaves` | the top's clock leaves and partition clock pins on the tree step's wire estimate and routed, side by side by strip |
 | `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
