@@ -1,5 +1,15 @@
 # Repair after the clock tree
 
+# The scan chains stitched again along the built tree's leaves, before hold
+# repair (scan_restitch.tcl); at the top before the long nets are buffered
+# around the partition row.
+proc hht_restitch {} {
+  if {[info exists ::env(HHT_SCAN_LOOP)] && $::env(HHT_SCAN_LOOP) ne ""} {
+    source $::env(HHT_ROOT)/flow/common/scan_restitch.tcl
+    hht_scan::restitch
+  }
+}
+
 # Take out the builder's balancing delays, hang the SRAMs on the register
 # tree, and pad or strengthen each leaf until its registers arrive at the
 # partition's clock target.
@@ -9,6 +19,7 @@ if {[info exists ::env(HHT_CLOCK_TARGET)]} {
   hht_clock::remove_delay_buffers
   hang_macro_clocks
   hht_clock::balance clk $::env(HHT_CLOCK_TARGET) 6 BUFx2_ASAP7_75t_SL 20 8 {BUFx4_ASAP7_75t_L 32}
+  hht_restitch
 }
 
 # Hang the partitions' clock trunk on clk at its target, then delay and
@@ -20,6 +31,7 @@ if {[info commands hht_trunk::attach] ne ""} {
   hht_clock::remove_delay_buffers
   hht_trunk::attach
   hht_trunk::attach_strips
+  hht_restitch
   hht_detour::run
   # The tree stays as balanced until global routing's repair is done
   # (released in flow/hht/post_grt.tcl): in release build 5 that repair

@@ -63,6 +63,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HHT_ROOT)/flow/common/dont_use.tcl
 # scan: stitch the chains by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(HHT_ROOT)/flow/common/scan_stitch.tcl
 export HHT_SCAN_CHAINS = {clk 24 3} {reg_clk 27 1}
+# and stitched again in the clock tree step along the built tree's leaves,
+# ordered by the angle round the die's centre from the scan pins, since the
+# top's flops lie in the strips round the partition row
+# (flow/common/scan_restitch.tcl); empty keeps the chains by location
+export HHT_SCAN_LOOP ?= ring
 
 # clock tree
 # The partition pins are driven by a trunk of our own, padded to 240 ps, the

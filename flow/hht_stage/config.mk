@@ -58,6 +58,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HHT_ROOT)/flow/common/dont_use.tcl
 # scan: stitch the chains by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(HHT_ROOT)/flow/common/scan_stitch.tcl
 export HHT_SCAN_CHAINS = {clk 0 4}
+# and stitched again in the clock tree step along the built tree's leaves,
+# ordered along a closed Hilbert curve from the middle of the south edge,
+# where the scan pins are (flow/common/scan_restitch.tcl); empty keeps the
+# chains by location
+export HHT_SCAN_LOOP ?= moore
 
 # clock tree
 # The builder's LVT buffers gave 291 to 392 ps of insertion at SS. With SLVT
