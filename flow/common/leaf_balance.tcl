@@ -338,6 +338,53 @@ proc leaf_tolerance {net} {
   set name [$net getName]
   expr {[dict exists $::tolerances $name] ? [dict get $::tolerances $name] : $::tolerance}
 }
+# A hop leaf is judged by its earliest and latest hop register, not by its
+# mean: in release build 6's aging top every export leaf's mean lay in its
+# window, while 20 export registers on leaves near the window's low end,
+# whose sinks spread up to 4.5 ps below their leaf's mean, came up to 3.7 ps
+# before it (runs/release_6.rst). Its value in the rounds is the common
+# target when both lie in the window, and otherwise lies past the target's
+# band by as much as the earliest register is before the window (or the
+# latest after it); a leaf whose registers spread wider than its window
+# stays where it is.
+set hop_windows {}
+dict for {group entry} $hop_groups {
+  lassign $entry lower upper cells
+  foreach leaf [hht_clock::leaves clk] {
+    set net [lindex $leaf 0]
+    set members {}
+    foreach iterm [$net getITerms] {
+      if {[hht_clock::is_sink $iterm] && [dict exists $cells [[$iterm getInst] getName]]} {
+        lappend members $iterm
+      }
+    }
+    if {[llength $members]} {
+      dict set hop_windows [$net getName] [list $lower $upper $members]
+    }
+  }
+}
+proc hop_extent {net} {
+  lassign [dict get $::hop_windows [$net getName]] lower upper members
+  set port [reference]
+  set times [lmap iterm $members { expr {[hht_clock::arrival $iterm] - $port} }]
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lower $upper
+}
+# a leaf's value against the common target: its mean (less the reference
+# register) plus its offset, or a hop leaf's value from its extent
+proc leaf_value {net mean} {
+  if {![dict exists $::hop_windows [$net getName]]} {
+    return [expr {$mean + [leaf_offset $net]}]
+  }
+  lassign [hop_extent $net] early late lower upper
+  set band [leaf_tolerance $net]
+  if {$early < $lower && $late <= $upper} {
+    return [expr {$::target - $band - ($lower - $early)}]
+  }
+  if {$late > $upper && $early >= $lower} {
+    return [expr {$::target + $band + ($late - $upper)}]
+  }
+  return $::target
+}
 
 # each cell's VT steps so far, at most BALANCE_MOVES (default 1)
 set swapped {}
@@ -349,7 +396,7 @@ proc moves {inst} {
 for {set round 0} {$round < $rounds} {incr round} {
   set port [reference]
   set leaves [lmap leaf [hht_clock::leaves clk] {
-    lreplace $leaf 1 1 [expr {[lindex $leaf 1] - $port + [leaf_offset [lindex $leaf 0]]}]
+    lreplace $leaf 1 1 [leaf_value [lindex $leaf 0] [expr {[lindex $leaf 1] - $port}]]
   }]
   # each clock cell's earliest and latest leaf, and each leaf's chain from
   # the top down
@@ -409,6 +456,10 @@ proc leaf_mean {net} {
   expr {[lindex [hht_clock::sink_mean $net] 1] - [reference]}
 }
 proc leaf_error {net} {
+  if {[dict exists $::hop_windows [$net getName]]} {
+    lassign [hop_extent $net] early late lower upper
+    return [expr {max(0.0, $lower - $early) + max(0.0, $late - $upper)}]
+  }
   set mean [expr {[leaf_mean $net] + [leaf_offset $net]}]
   expr {max(0.0, abs($mean - $::target) - [leaf_tolerance $net])}
 }
@@ -434,8 +485,8 @@ if {[dict size $offsets]} {
     foreach leaf $leaves {
       set net [lindex $leaf 0]
       if {![dict exists $offsets [$net getName]]} continue
-      set mean [expr {[leaf_mean $net] + [leaf_offset $net]}]
-      if {[leaf_error $net] <= 0} continue
+      set mean [leaf_value $net [leaf_mean $net]]
+      if {[leaf_error $net] <= 0 || $mean == $target} continue
       set faster [expr {$mean > $target}]
       foreach inst [dict get $chains $net] {
         if {[dict exists $locked $inst]} break
@@ -453,7 +504,7 @@ if {[dict size $offsets]} {
         if {$after >= $before - $trim_gain} {
           foreach other $nets {
             if {$other eq $net || [leaf_error $other] <= 0} continue
-            set other_mean [expr {[leaf_mean $other] + [leaf_offset $other]}]
+            set other_mean [leaf_value $other [leaf_mean $other]]
             if {($other_mean > $target) == $faster} continue
             set head [lindex [dict get $chains $other] 0]
             if {$head eq $inst || [llength [dict get $below $head]] != 1} continue
