@@ -318,7 +318,7 @@ CI_JOBS ?= 8
 
 ci: ci-cases ci-function ci-aging
 	$(MAKE) xprop-sim xprop-case
-	$(MAKE) rebuild-compare-case lane-mean-case
+	$(MAKE) rebuild-compare-case lane-mean-case hold-gap-case
 	$(MAKE) bench-preload bench-preload-case
 	$(MAKE) NUM_CORES=$(CI_JOBS) ci-flow
 	NUM_CORES=$(CI_JOBS) $(MAKE) flow-cases

@@ -1,0 +1,36 @@
+# Hold margin measurement on a routed level (make hold-gap LEVEL=hht_stage)
+#
+# The flow repairs hold with HOLD_SLACK_MARGIN over its own estimate of the
+# wires, in the clock tree step on placement and in the global routing step
+# on the global routes. This target times every register and SRAM data pin
+# of a routed, balanced level at FF three times, with the global routing
+# estimate (grt), the flow's extraction (rcx) and sign-off's extraction of
+# the balancing step (signoff), and scripts/hold_gap.py lists, endpoint by
+# endpoint and for shift (SI), functional (D), scan enable (SE) and SRAM
+# pins apart, how far each flow source's slack lies above sign-off's.
+LEVEL ?= hht_stage
+HOLD_GAP_DIR = $(CURDIR)/build/checks/$(REVISION)/hold_gap/$(LEVEL)
+HOLD_GAP_FLOW = $(if $(filter hht,$(LEVEL)),$(TOP_FLOW),$(STAGE_FLOW))
+HOLD_GAP_SOURCES = grt rcx signoff
+.PHONY: hold-gap hold-gap-case
+
+hold-gap:
+	@mkdir -p $(HOLD_GAP_DIR)
+	test -s $(BALANCE_SIGNOFF)/$(LEVEL)/parasitics/FF.spef \
+	  || { echo "hold-gap: FAIL: no sign-off extraction of $(LEVEL) in $(BALANCE_SIGNOFF)"; exit 1; }
+	for source in $(HOLD_GAP_SOURCES); do \
+	  $(HOLD_GAP_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) CORNERS=fast HOLD_GAP_SOURCE=$$source \
+	    HOLD_GAP_SPEF=$(BALANCE_SIGNOFF)/$(LEVEL)/parasitics/FF.spef HOLD_GAP_OUT=$(HOLD_GAP_DIR)/$$source.txt \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_$$source run || exit 1; \
+	done
+	python3 scripts/hold_gap.py --signoff $(HOLD_GAP_DIR)/signoff.txt \
+	  $(foreach source,$(filter-out signoff,$(HOLD_GAP_SOURCES)),--flow $(source)=$(HOLD_GAP_DIR)/$(source).txt) \
+	  | tee $(HOLD_GAP_DIR)/hold_gap.rpt
+
+# the reader fails on a listing with an unreadable line
+hold-gap-case:
+	@mkdir -p build/checks/cases
+	@python3 scripts/expect_failure.py --name hold_gap_unread --expect 'cannot read' \
+	  --log build/checks/cases/hold_gap_unread.log -- python3 scripts/hold_gap.py \
+	  --signoff tests/cases/hold_gap_signoff.txt --flow rcx=tests/cases/hold_gap_unread.txt
+	@echo "PASS: hold_gap.py failed on an unreadable listing as expected"
