@@ -92,3 +92,14 @@ reason = "Read data is held from before the acknowledge rises until the request 
 start = "build/flow/results/asap7/hht/base/6_final.odb"
 keep = ["outline", "pins", "pin_order"]
 reason = "the aging revision is an RTL ECO in the frozen outline and pins of the base revision"
+
+# Release 1.1 recovers the hold and repair buffers: the cell area and the
+# power stay below release build 6's (2190.7 um2 and 416.39 mW at this level and
+# revision, runs/signoff.csv as recorded at commit 82a6160).
+[[goal]]
+figure = "cell_area_um2"
+max = 2190.6
+
+[[goal]]
+figure = "power_mw"
+max = 416.3

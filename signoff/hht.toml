@@ -86,3 +86,14 @@ reason = "The level acknowledge, the core's active and clearing flags and its re
 scheme = "qualified"
 from = ["u_reg_core.core_rdata*"]
 reason = "Read data is held from before the acknowledge rises until the request falls, and the front end captures it through a clock gate that the synchronized acknowledge opens."
+
+# Release 1.1 recovers the hold and repair buffers: the cell area and the
+# power stay below release build 6's (2133.0 um2 and 415.03 mW at this level and
+# revision, runs/signoff.csv as recorded at commit 82a6160).
+[[goal]]
+figure = "cell_area_um2"
+max = 2132.9
+
+[[goal]]
+figure = "power_mw"
+max = 415.0

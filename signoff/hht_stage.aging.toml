@@ -88,3 +88,14 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 start = "build/flow/results/asap7/hht_stage/base/6_final.odb"
 keep = ["outline", "pins", "pin_order"]
 reason = "the aging revision is an RTL ECO in the frozen outline and pins of the base revision"
+
+# Release 1.1 recovers the hold and repair buffers: the cell area and the
+# power stay below release build 6's (5452.0 um2 and 68.79 mW at this level and
+# revision, runs/signoff.csv as recorded at commit 82a6160).
+[[goal]]
+figure = "cell_area_um2"
+max = 5451.9
+
+[[goal]]
+figure = "power_mw"
+max = 68.78

@@ -89,3 +89,14 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 what = "unread_input"
 names = ["epoch"]
 reason = "epoch is the aging revision's input; the base revision ties it off at the top and leaves it unread in the partition"
+
+# Release 1.1 recovers the hold and repair buffers: the cell area and the
+# power stay below release build 6's (5041.5 um2 and 68.58 mW at this level and
+# revision, runs/signoff.csv as recorded at commit 82a6160).
+[[goal]]
+figure = "cell_area_um2"
+max = 5041.4
+
+[[goal]]
+figure = "power_mw"
+max = 68.57
