@@ -15,6 +15,13 @@ TOP_RESULTS = $(RESULTS)/hht/$(REVISION)
 # left to repair.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+# Global routing's hold repair may use the HB delay cells, which the clock
+# tree step already frees for hold repair: the step sets the dont-use list
+# again before its repair, and with *xp* it barred HB too, so it repaired
+# hold with BUFx2 at a fraction of the delay a cell. The list names every
+# other xp cell by its first letters instead.
+ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+	SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) \
@@ -55,7 +62,8 @@ stage-cts:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
 
 stage-route:
-	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE_FLOW) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-5_1_grt
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 stage-finish:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -111,7 +119,8 @@ top-cts:
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
 
 top-route:
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) DONT_USE_CELLS="$(ROUTE_DONT_USE)" do-5_1_grt
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish:
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

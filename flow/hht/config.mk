@@ -53,8 +53,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Margins over sign-off: the first routed partition missed setup by 8.7 ps,
 # hold by 2.9 ps and the slew limit on 7 pins, each after the flow had met it.
+# Hold takes that 2.9 ps and 2 ps more, one margin for the functional and the
+# shift paths, since repair has one. With 15 ps, release build 6's partition
+# carried 3,888 hold buffers, and on a copy of its placement with the chains
+# stitched on the tree 15 ps left about 2,870 and 5 ps about 1,530. The
+# endpoint-by-endpoint gap between the flow's estimates and sign-off's
+# extraction is measured by make hold-gap (runs/release_7.rst).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
