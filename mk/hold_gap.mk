@@ -1,4 +1,4 @@
-# Hold margin measurement on a routed level (make hold-gap LEVEL=hht_stage)
+# Hold margin measurement and buffer counts on the routed levels
 #
 # The flow repairs hold with HOLD_SLACK_MARGIN over its own estimate of the
 # wires, in the clock tree step on placement and in the global routing step
@@ -34,3 +34,16 @@ hold-gap-case:
 	  --log build/checks/cases/hold_gap_unread.log -- python3 scripts/hold_gap.py \
 	  --signoff tests/cases/hold_gap_signoff.txt --flow rcx=tests/cases/hold_gap_unread.txt
 	@echo "PASS: hold_gap.py failed on an unreadable listing as expected"
+
+# hold buffers by their load and repair buffers by cause, on both routed
+# levels (scripts/buffer_causes.tcl)
+BUFFER_LEVELS ?= hht_stage hht
+.PHONY: buffer-causes
+buffer-causes:
+	@mkdir -p build/checks/$(REVISION)/buffers
+	for level in $(BUFFER_LEVELS); do \
+	  BUFFER_ODB=$(RESULTS)/$$level/$(REVISION)/6_final.odb openroad -no_init -no_splash -exit scripts/buffer_causes.tcl \
+	    >build/checks/$(REVISION)/buffers/$$level.log 2>&1 || { cat build/checks/$(REVISION)/buffers/$$level.log; exit 1; }; \
+	  sed -n '/^buffers of/,$$p' build/checks/$(REVISION)/buffers/$$level.log | tee build/checks/$(REVISION)/buffers/$$level.rpt; \
+	  grep -q "repair and port buffers" build/checks/$(REVISION)/buffers/$$level.rpt || { echo "buffer-causes: FAIL: no table for $$level"; exit 1; }; \
+	done
