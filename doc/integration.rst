@@ -123,6 +123,13 @@ Every chain inverts at each flop, because the ASAP7 scan flop has only an
 inverted output. In RTL simulation ``scan_out`` is low, because the chains
 are stitched only in the netlist.
 
+The chains are stitched again in the clock tree step, so the flops of one
+clock leaf follow each other on a chain and every chain of the top starts
+and ends beside its scan pins. Each level's flop order, from ``scan_in`` to
+``scan_out``, is listed in ``scan_chains.txt`` beside its routed database
+(``build/flow/results/asap7/LEVEL/REVISION``). The chains within a level
+differ in length by at most one flop.
+
 Power
 -----
 

@@ -47,3 +47,16 @@ buffer-causes:
 	  sed -n '/^buffers of/,$$p' build/checks/$(REVISION)/buffers/$$level.log | tee build/checks/$(REVISION)/buffers/$$level.rpt; \
 	  grep -q "repair and port buffers" build/checks/$(REVISION)/buffers/$$level.rpt || { echo "buffer-causes: FAIL: no table for $$level"; exit 1; }; \
 	done
+
+# Routed hold ECO on the balanced partition (flow/common/hold_eco.tcl): delay
+# cells on every endpoint under 2 ps of hold on sign-off's extraction, the
+# new cells legalized and their nets rerouted. A trial, not part of make
+# stage: on release build 7's partition it added 29 cells and left the lane
+# input registers of lane 3 at -9.0 ps (runs/hold_recovery_1.rst).
+.PHONY: stage-hold-eco
+stage-hold-eco:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) BALANCE_RVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  HOLD_ECO_ODB=$(STAGE_RESULTS)/6_final.odb HOLD_ECO_SPEF_SLOW=$(BALANCE_SIGNOFF)/hht_stage/parasitics/SS.spef \
+	  HOLD_ECO_SPEF_FAST=$(BALANCE_SIGNOFF)/hht_stage/parasitics/FF.spef HOLD_ECO_MARGIN=2 \
+	  HOLD_ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_5_hold_eco run
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds

@@ -48,14 +48,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 # Margins over sign-off: the first routed partition missed setup by 8.7 ps,
 # hold by 2.9 ps and the slew limit on 7 pins, each after the flow had met it.
-# Hold takes that 2.9 ps and 2 ps more, one margin for the functional and the
-# shift paths, since repair has one. With 15 ps, release build 6's partition
-# carried 3,888 hold buffers, and on a copy of its placement with the chains
-# stitched on the tree 15 ps left about 2,870 and 5 ps about 1,530. The
-# endpoint-by-endpoint gap between the flow's estimates and sign-off's
-# extraction is measured by make hold-gap (runs/release_7.rst).
+# Repair has one hold margin for the functional and the shift paths. On two
+# routed partitions (make hold-gap, runs/hold_recovery_1.rst) the global
+# routing estimate, which the last hold repair sees, lay above sign-off's
+# extraction by at most 4.2 and 8.0 ps on SI pins that it put under 20 ps,
+# and by up to 11.5 and 15.4 ps on the lane input registers' D pins. With
+# 5 ps the partition missed hold at sign-off by 9.3 ps on those pins. With
+# 15 ps release build 6 signed off hold at every level, so the margin stays.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100

@@ -1,0 +1,60 @@
+# Routed hold ECO
+
+# Reads a routed, balanced level (HOLD_ECO_ODB) with sign-off's extraction at
+# SS and FF and the functional constraints with the shift paths timed, and
+# repairs every endpoint under HOLD_ECO_MARGIN ps of hold slack with delay
+# cells. Only the new cells are legalized, with every other cell held in
+# place, and the nets on new cells and their neighbours are rerouted. The
+# result goes to HOLD_ECO_OUT.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(HHT_ROOT)/flow/common/eco_route.tcl
+read_db $::env(HOLD_ECO_ODB)
+if {[info exists ::env(BALANCE_RVT_LEF)] && $::env(BALANCE_RVT_LEF) ne ""} {
+  read_lef -library $::env(BALANCE_RVT_LEF)
+}
+read_spef -corner slow $::env(HOLD_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(HOLD_ECO_SPEF_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(HHT_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report {label} {
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set short [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::margin]]
+  utl::info FLW 871 [format "%s: hold %.1f ps, %d endpoints under %s ps, setup %.1f ps" $label $hold $short $::margin $setup]
+}
+
+set margin $::env(HOLD_ECO_MARGIN)
+set before [hht_eco::snapshot]
+report before
+
+# repair with the delay cells, setup kept
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -setup_margin 2 -verbose
+set added [llength [hht_eco::changed $before]]
+utl::info FLW 872 "$added cells added or changed"
+
+if {$added} {
+  # only the new cells move
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  hht_eco::reroute [hht_eco::touched_nets $before 2.0] $::env(REPORTS_DIR)/hold_eco_drc.rpt
+} else {
+  global_route -end_incremental
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(HOLD_ECO_OUT)
