@@ -21,8 +21,17 @@ flow threads, aging on 6, sign-off on 8). Every level of both revisions
 ends SIGNOFF PASS. **In the base revision every own check passes**, the
 flat clock check's tight groups included. In the aging revision every own
 check passes but one tight group of the flat clock check (stage 6 with
-export, 12.1 ps against 10). Commits on main after 82a6160 change records
-and documents only.
+export, 12.1 ps against 10). The figures below are release build 6's.
+
+Main has since changed the flow (last flow commit 32499c2): the scan chains
+are stitched again on the built clock tree, global routing repairs hold
+with the HB delay cells, and the top's balancing step judges each hop leaf
+by its earliest and latest register. No whole build of these commits has
+run. Release build 7 at d448f48, which also cut the hold margin to 5 ps,
+was stopped after its base partition ended SIGNOFF FAIL on hold (−9.3 ps)
+and clock slew (61.1 ps), with 1,529 hold buffers against release build
+6's 3,888. The margin is back at 15 ps, from a measurement of the flow's
+estimates against sign-off's extraction (runs/hold_recovery_1.rst).
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
@@ -61,6 +70,17 @@ and documents only.
   netlists and DEFs are byte for byte release build 5's (compared with
   `cmp` on this machine).
 
+## Releases
+
+| Release | Commit | Build record | Sign-off | Open at release |
+| --- | --- | --- | --- | --- |
+| 1.0 | 50dc34f | release build 2, runs/release_2.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release` | own flat checks missed (flat clock windows and groups, flat `func` setup at SS); `make signoff` stopped before the views, which were written by hand at the same commit |
+| 1.0.1 | 82a6160 | release build 6, runs/release_6.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release`; every own check of the base revision passes | aging revision's stage 6 with export group, 12.1 ps against 10 |
+| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst) | base partition SIGNOFF FAIL (hold, clock slew) | hold buffer recovery, see `signoff/pending` |
+
+Release 1.0.1 has release 1.0's RTL with the clock closure. Release 1.1 is
+to recover the hold and repair buffers of both revisions.
+
 ## Targets and results
 
 Release build 6 at commit 82a6160 (runs/release_6.rst). "Whole `signoff
@@ -96,6 +116,7 @@ run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 | SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.4%, `hht` 5.3% | `make check-layout-stage`, `make check-layout-top` |
 | Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
 | Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
+| Hold buffers, release 1.1 target | at most 1,550 (`hht_stage` base), 1,790 (aging), 850 (`hht`) | release build 6: `hht_stage` 3,888, `hht` 2,148; chains on the tree with the 15 ps margin 2,837 (`hht_stage`, global-routed copy); 1,529 at 5 ps in release build 7, whose hold missed (open) | release build 6: 4,484, 2,148; 1,786 at 5 ps (release build 7, global routed) | `make buffer-causes`, runs/hold_recovery_1.rst |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
@@ -111,7 +132,7 @@ PASS is signed off. No kit file is kept here.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, the top balancing target's lane-mean reader and its failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
+| `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, the top balancing target's lane-mean reader and its failing case, the hold-gap reader's failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
 | `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step and its clock balancing step), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
 | `make release` | `signoff run --release` on the four configurations, after `make signoff` |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
@@ -120,6 +141,9 @@ PASS is signed off. No kit file is kept here.
 | `make top-eco` | an earlier ECO on the routed top (clock leaves padded on the extracted parasitics, touched nets rerouted), not part of `make top`: its detailed routing did not converge |
 | `make stage-balance`, `make top-balance` | each level's clock balancing step, part of `make stage` and `make top` after the ECO step: sign-off's extraction of the routed level (`signoff run --only parasitics`), its clock leaves (the partition's, and the top's own registers) brought toward their windows by SLVT, LVT and RVT swaps of clock cells (the partition to `STAGE_BALANCE_TARGET`, 278 ps; the top to the mean of the partitions' lane registers that the flat clock check reads, its partition pins first shifted and brought within 4 to 5 ps by the trunk's own cells, and the leaves of the ingress registers on the stage 1 hop and the export registers on the stage 6 hop into windows from those partitions' own lane registers), the ECO step again (the top's with 5 ps of setup margin), and the final report and GDS written again |
 | `make top-balance-target`, `make top-leaf-pad`, `make top-balance-vt` | the parts of `make top-balance`: the flat clock check's target for the top's leaves (with the trunk shift and the two hop partitions' lanes), the routed leaf pad step (`flow/hht/leaf_pad.tcl`: early leaves padded on the routed top and their nets rerouted; part of `make top-balance` only with `TOP_LEAF_PAD=1`, which is off), and the VT swaps with the ECO step again |
+| `make hold-gap LEVEL=...` | FF hold slack of every register and SRAM data pin of a routed, balanced level with the global routing estimate, the flow's extraction and sign-off's, compared endpoint by endpoint by pin class (`hold-gap-case` fails its reader on a bad listing) |
+| `make buffer-causes` | each routed level's hold buffers by their load and its repair and port buffers by cause |
+| `make stage-hold-eco` | a routed hold ECO on the balanced partition (delay cells, rerouted nets), not part of `make stage`; a trial that left lane 3's input registers unrepaired |
 | `make top-clock-leaves` | the top's clock leaves and partition clock pins on the tree step's wire estimate and routed, side by side by strip |
 | `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
