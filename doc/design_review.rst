@@ -303,6 +303,22 @@ open unless a fix is named.
        10 (runs/release_6.rst). Found by the run: the step judges a leaf
        by its mean, and leaves near the window's low end have sinks up to
        4.5 ps below their mean.
+     - Open, in ``signoff/pending``; each hop leaf is now judged by its
+       earliest and latest register (commit ff7c14e), not yet built
+   * - The flow's last hold repair trusts an estimate that is optimistic
+       on the lane inputs.
+     - On two routed partitions the global routing estimate put the lane 3
+       input registers' hold up to 11.5 and 15.4 ps above sign-off's
+       extraction, and a partition built with a 5 ps hold margin missed
+       hold at sign-off by 9.3 ps there (runs/hold_recovery_1.rst). Found by
+       ``make hold-gap``.
+     - Open: the margin stays at 15 ps for every path, and most hold
+       buffers remain (``signoff/pending``)
+   * - The top's own scan chains cannot end beside their pins.
+     - The scan pins sit at the middle of the south edge, under the
+       partition row, and the top's registers nearest them lie 250 to
+       357 um away, so each chain's first and last hops are long
+       (runs/hold_recovery_1.rst). Found by reading the stitched chains.
      - Open, in ``signoff/pending``
    * - Seven mutants survive.
      - Each changes nothing at the ports, by the reasoning in the run record

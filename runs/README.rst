@@ -592,6 +592,43 @@ read" a figure that the run's record does not give.
      - ``hht`` 13,908 (aging 14,356)
      - ``release_6.rst``
 
+   * - Release build 6's base partition built again, and trials with the
+       chains on the tree (trA to trD)
+     - 6ed86dc, trials at 4542871 and d448f48's flow on copies
+     - global routing of the copies, release build 6's partition to GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not read
+     - hold buffers 3,888 (release build 6), 2,837 (trA, 15 ps), 1,620
+       (trB, 5 ps), 1,681 (trC, 3 ps), 1,529 (trD, 5 ps with HB cells)
+     - ``hold_recovery_1.rst``
+   * - Release build 7, stopped after the base partition's sign-off
+     - d448f48, one ``make signoff`` from an empty ``build/``
+     - base ``hht_stage`` to GDS, SIGNOFF FAIL on hold and clock slew;
+       stopped in the base top's global routing
+     - ``hht_stage`` +6.4 ps
+     - not read
+     - ``hht_stage`` −9.3 ps (``func`` FF), −6.2 ps (``shift`` FF)
+     - not read
+     - passed
+     - cell area 4,813.6 um²
+     - ``hht_stage`` 32,492, 1,529 hold buffers
+     - ``hold_recovery_1.rst``
+   * - Routed hold ECO on release build 7's base partition
+     - 32499c2's ``flow/common/hold_eco.tcl`` on a copy
+     - ECO repair and rerouting, stopped in detailed routing
+     - not read
+     - not read
+     - −9.0 ps before and after the repair, on sign-off's extraction
+     - not read
+     - not read
+     - not read
+     - 29 cells added
+     - ``hold_recovery_1.rst``
+
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays
 at 6, the lowest that the requirements allow and the nearest to 170,000.
