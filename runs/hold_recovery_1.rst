@@ -345,4 +345,8 @@ Open
 - The top's chain ends lie 250 to 357 um from its scan pins.
 - The hop leaves judged by their extent (the aging revision's stage 6 with
   export group) ran in no build.
-- No whole build of the current flow has run.
+- No whole build of the current flow has run. Two of release build 7's
+  results bear on the next one: its base partition's power was 68.554 mW
+  against the goal's 68.57, with 1,300 fewer hold buffers than the 15 ps
+  margin leaves, and one leaf's clock slew at TT reached 61.1 ps after the
+  balancing step's slowing swaps, against 60 ps.

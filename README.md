@@ -31,7 +31,11 @@ run. Release build 7 at d448f48, which also cut the hold margin to 5 ps,
 was stopped after its base partition ended SIGNOFF FAIL on hold (−9.3 ps)
 and clock slew (61.1 ps), with 1,529 hold buffers against release build
 6's 3,888. The margin is back at 15 ps, from a measurement of the flow's
-estimates against sign-off's extraction (runs/hold_recovery_1.rst).
+estimates against sign-off's extraction (runs/hold_recovery_1.rst). The
+next whole build may miss the new power goal, which release build 7's
+partition met by 0.02 mW with fewer hold buffers than the 15 ps margin
+leaves, and the clock slew limit that its balancing step passed on one
+leaf.
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
