@@ -594,7 +594,7 @@ read" a figure that the run's record does not give.
 
    * - Release build 6's base partition built again, and trials with the
        chains on the tree (trA to trD)
-     - 6ed86dc, trials at 4542871 and d448f48's flow on copies
+     - 6ed86dc, trials with 4542871's to 32499c2's flow on copies
      - global routing of the copies, release build 6's partition to GDS
      - not read
      - not read
@@ -603,7 +603,8 @@ read" a figure that the run's record does not give.
      - n/a
      - not read
      - hold buffers 3,888 (release build 6), 2,837 (trA, 15 ps), 1,620
-       (trB, 5 ps), 1,681 (trC, 3 ps), 1,529 (trD, 5 ps with HB cells)
+       (trB, 5 ps), 1,681 (trC, 3 ps), 1,529 (trD, 5 ps with HB cells),
+       2,459 (trF, 15 ps with HB cells)
      - ``hold_recovery_1.rst``
    * - Release build 7, stopped after the base partition's sign-off
      - d448f48, one ``make signoff`` from an empty ``build/``

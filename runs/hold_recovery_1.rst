@@ -80,6 +80,11 @@ script; routing and the later steps add none.
      - HB4xp67
      - 1,529
      - 122
+   * - trF, the flow from commit 32499c2
+     - 15 ps
+     - HB4xp67
+     - 2,459
+     - 241
 
 On the copy, the chains changed leaf 815 to 979 times each before and 149
 to 160 times after, for 2,148 to 2,535 um of hops before and 4,829 to
@@ -339,8 +344,8 @@ Open
 ----
 
 - Hold buffers: with the 15 ps margin that hold at sign-off needs, the copy
-  with the chains on the tree kept 2,837 in the base partition against the
-  target of 1,550. The functional paths hold most of them (the SRAM write
+  with the chains on the tree and HB cells at global routing (trF) kept
+  2,459 in the base partition against the target of 1,550. The functional paths hold most of them (the SRAM write
   ports and the lane inputs).
 - The top's chain ends lie 250 to 357 um from its scan pins.
 - The hop leaves judged by their extent (the aging revision's stage 6 with

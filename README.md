@@ -120,7 +120,7 @@ run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 | SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.4%, `hht` 5.3% | `make check-layout-stage`, `make check-layout-top` |
 | Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
 | Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
-| Hold buffers, release 1.1 target | at most 1,550 (`hht_stage` base), 1,790 (aging), 850 (`hht`) | release build 6: `hht_stage` 3,888, `hht` 2,148; chains on the tree with the 15 ps margin 2,837 (`hht_stage`, global-routed copy); 1,529 at 5 ps in release build 7, whose hold missed (open) | release build 6: 4,484, 2,148; 1,786 at 5 ps (release build 7, global routed) | `make buffer-causes`, runs/hold_recovery_1.rst |
+| Hold buffers, release 1.1 target | at most 1,550 (`hht_stage` base), 1,790 (aging), 850 (`hht`) | release build 6: `hht_stage` 3,888, `hht` 2,148; the flow as committed (chains on the tree, 15 ps margin, HB cells at global routing) 2,459 (`hht_stage`, global-routed copy); 1,529 at 5 ps in release build 7, whose hold missed (open) | release build 6: 4,484, 2,148; 1,786 at 5 ps (release build 7, global routed) | `make buffer-causes`, runs/hold_recovery_1.rst |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
