@@ -112,3 +112,25 @@ proc hht_eco::reroute {nets drc_report {retries 4}} {
     utl::error FLW 834 "The ECO left unrouted nets"
   }
 }
+
+# Legalize the cells added since the snapshot with every other cell held in
+# place, reroute around them, and fill the rows again; with nothing added,
+# only end the incremental global route.
+proc hht_eco::finish {before added drc_report} {
+  if {$added} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    hht_eco::reroute [hht_eco::touched_nets $before 2.0] $drc_report
+  } else {
+    global_route -end_incremental
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}

@@ -18,7 +18,6 @@ read_spef -corner fast $::env(HOLD_ECO_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(HHT_SDC)
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 proc report {label} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -40,21 +39,6 @@ repair_timing -hold -hold_margin $margin -setup_margin 2 -verbose
 set added [llength [hht_eco::changed $before]]
 utl::info FLW 872 "$added cells added or changed"
 
-if {$added} {
-  # only the new cells move
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  hht_eco::reroute [hht_eco::touched_nets $before 2.0] $::env(REPORTS_DIR)/hold_eco_drc.rpt
-} else {
-  global_route -end_incremental
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+# only the new cells move
+hht_eco::finish $before $added $::env(REPORTS_DIR)/hold_eco_drc.rpt
 write_db $::env(HOLD_ECO_OUT)

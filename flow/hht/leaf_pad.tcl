@@ -30,7 +30,6 @@ read_spef -corner fast $::env(PAD_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(HHT_SDC)
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 set target $::env(PAD_TARGET)
 set threshold [expr {[info exists ::env(PAD_THRESHOLD)] ? $::env(PAD_THRESHOLD) : 8.0}]
@@ -142,21 +141,6 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 utl::info FLW 824 "$total pads added"
 
-if {$total} {
-  # Only the pads move: every other cell is locked while they are legalized.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  hht_eco::reroute [hht_eco::touched_nets $before 2.0] $::env(REPORTS_DIR)/leaf_pad_drc.rpt
-} else {
-  global_route -end_incremental
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+# only the new cells move
+hht_eco::finish $before $total $::env(REPORTS_DIR)/leaf_pad_drc.rpt
 write_db $::env(PAD_OUT)
