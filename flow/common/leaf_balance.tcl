@@ -133,6 +133,35 @@ proc twin {inst faster} {
 
 report before
 
+# Clock slew guard, first part: each leaf's slowest clock pin before any
+# swap. Sign-off reads clock-pin slew at the typical corner (at most 60 ps
+# on ASAP7); this session loads SS and FF only. In the kit's Liberty the
+# output transition at TT of the cells that the flow's trees are built of
+# (BUFx2, BUFx4, BUFx8, BUFx12f and ICGx1 to ICGx5, at SLVT, LVT and RVT)
+# is at most 0.795 of that at SS over their whole tables, so a pin at most
+# BALANCE_SLEW_LIMIT (default 70 ps) at SS reads at most 55.7 ps at TT from
+# its driver, leaving about 4 ps for the leaf's wire. Release build 7's
+# partition read 61.1 ps at TT on one leaf after this step's slowing swaps.
+set slew_limit [expr {[info exists ::env(BALANCE_SLEW_LIMIT)] && $::env(BALANCE_SLEW_LIMIT) ne "" ? $::env(BALANCE_SLEW_LIMIT) : 70.0}]
+# the slowest slew (ps, SS) at a leaf's clock input pins
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set slew_before {}
+foreach leaf [hht_clock::leaves clk] {
+  dict set slew_before [[lindex $leaf 0] getName] [leaf_slew [lindex $leaf 0]]
+}
+set values [lsort -real [dict values $slew_before]]
+utl::info FLW 881 [format "Clock slew before the swaps: %d leaves, slowest pin %.1f ps at SS, %d leaves over %.1f ps" \
+  [llength $values] [lindex $values end] [llength [lmap v $values { if {$v > $slew_limit} { set v } else continue }]] $slew_limit]
+
 # With BALANCE_TRUNK_SHIFT (ps) at the top, first move the partitions' clock
 # pins by that much with the trunk's own cells: the cells from the clk port
 # to the trunk's root, which feed all six pins alike, then the spine and the
@@ -537,6 +566,48 @@ if {[dict size $offsets]} {
   }
   utl::info FLW 817 "Hop trim: $trim_steps steps kept in $pass passes"
 }
+# Clock slew guard, second part: while a leaf's slowest clock pin lies
+# over BALANCE_SLEW_LIMIT and more than 0.5 ps over its reading before the
+# swaps, take back the slowing step nearest the leaf and keep that cell from
+# moving again. A leaf that was over the limit before the step is held to
+# its own reading. Each pass takes back one step on each such leaf.
+set slew_taken 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set over {}
+  foreach leaf [hht_clock::leaves clk] {
+    lassign $leaf net mean count head
+    set slew [leaf_slew $net]
+    set before [expr {[dict exists $slew_before [$net getName]] ? [dict get $slew_before [$net getName]] : 0.0}]
+    if {$slew > max($slew_limit, $before + 0.5)} { lappend over [list $net $head $slew $before] }
+  }
+  if {![llength $over]} break
+  set taken 0
+  foreach entry $over {
+    lassign $entry net head slew before
+    for {set inst $head} {$inst ne ""} {set inst [hht_clock::parent $inst]} {
+      if {![dict exists $slowed $inst] || [dict get $slowed $inst] <= 0} continue
+      $inst swapMaster [twin $inst 1]
+      dict incr slowed $inst -1
+      dict set locked $inst 1
+      incr taken
+      break
+    }
+  }
+  incr slew_taken $taken
+  if {!$taken} break
+}
+foreach leaf [hht_clock::leaves clk] {
+  set net [lindex $leaf 0]
+  set slew [leaf_slew $net]
+  set before [expr {[dict exists $slew_before [$net getName]] ? [dict get $slew_before [$net getName]] : 0.0}]
+  if {$slew > max($slew_limit, $before + 0.5)} {
+    utl::warn FLW 883 [format "leaf %s stays at %.1f ps of clock slew at SS (%.1f before the swaps, limit %.1f): no slowing step above it to take back" \
+      [$net getName] $slew $before $slew_limit]
+  }
+}
+set values [lsort -real [lmap leaf [hht_clock::leaves clk] { leaf_slew [lindex $leaf 0] }]]
+utl::info FLW 882 [format "Clock slew guard: %d slowing steps taken back; slowest leaf pin %.1f ps at SS" $slew_taken [lindex $values end]]
+
 constraints
 # Setup guard: while a path misses setup and its launching register's clock
 # was slowed, take back the slowing step nearest that register, and keep
