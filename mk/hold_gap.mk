@@ -48,11 +48,15 @@ buffer-causes:
 	  grep -q "repair and port buffers" build/checks/$(REVISION)/buffers/$$level.rpt || { echo "buffer-causes: FAIL: no table for $$level"; exit 1; }; \
 	done
 
-# Routed hold ECO on the balanced partition (flow/common/hold_eco.tcl): delay
-# cells on every endpoint under 2 ps of hold on sign-off's extraction, the
-# new cells legalized and their nets rerouted. A trial, not part of make
-# stage: on release build 7's partition it added 29 cells and left the lane
-# input registers of lane 3 at -9.0 ps (runs/hold_recovery_1.rst).
+# Routed hold ECO on the balanced partition (flow/common/hold_eco.tcl), in
+# make stage after the balancing step: repair_timing's hold repair, then a
+# delay cell in front of each endpoint still under 2 ps of hold on sign-off's
+# extraction, the new cells legalized and their nets rerouted. On release
+# build 7's partition repair_timing alone added 29 cells and left the lane
+# input registers of lane 3 at -9.0 ps (runs/hold_recovery_1.rst); on a copy
+# of release build 8's balanced base partition it added none for 76
+# endpoints (worst -21.1 ps, the lane input port paths), and the delay cells
+# (100, in three rounds) brought the flow's reading to +1.6 ps.
 .PHONY: stage-hold-eco
 stage-hold-eco:
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) BALANCE_RVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \

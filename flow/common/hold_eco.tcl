@@ -36,6 +36,66 @@ unset_dont_use [get_lib_cells HB*]
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -setup_margin 2 -verbose
+# repair_timing leaves the lane input registers' port paths alone (release
+# build 8's base partition: 0 cells for 76 endpoints, the worst at -21.1 ps
+# from lane_in_digest[122]). Each endpoint still under the margin gets a
+# delay cell in front of its own pin: the smallest HB cell whose delay at FF
+# covers its shortfall plus 1 ps, where the pin's setup slack exceeds that
+# cell's delay at SS by HOLD_ECO_SETUP_ROOM ps (default 10), for up to three
+# rounds. Delays in ps at FF and SS, LVT, 1.5 fF load, 10 ps input slew, read
+# from the kit's Liberty with OpenSTA.
+set hold_cells {
+  HB1xp67_ASAP7_75t_L 15.6 28.5
+  HB2xp67_ASAP7_75t_L 23.0 44.1
+  HB3xp67_ASAP7_75t_L 31.3 61.8
+  HB4xp67_ASAP7_75t_L 40.7 81.3
+}
+foreach {cell fast slow} $hold_cells {
+  if {[get_lib_cells -quiet */$cell] eq ""} { utl::error FLW 873 "No $cell in the loaded libraries" }
+}
+set room [expr {[info exists ::env(HOLD_ECO_SETUP_ROOM)] ? $::env(HOLD_ECO_SETUP_ROOM) : 10.0}]
+set inserted 0
+set no_room 0
+for {set round 0} {$round < 3} {incr round} {
+  # Path objects do not outlive the next timing query: names first.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    dict set ends [get_full_name $endpoint] [get_property $path slack]
+  }
+  if {![dict size $ends]} break
+  set placed 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name slack} $ends {
+    set pin [get_pins $name]
+    set need [expr {$margin - $slack + 1.0}]
+    set setup [get_property $pin slack_max]
+    set choice ""
+    foreach {cell fast slow} $hold_cells {
+      if {$setup < $slow + $room} break
+      set choice $cell
+      if {$fast >= $need} break
+    }
+    if {$choice eq ""} {
+      incr no_room
+      utl::info FLW 876 [format "%s: %.1f ps of hold, setup slack %.1f ps leaves no room" $name $slack $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco_[incr inserted] -net_name hold_eco_net_$inserted
+    incr placed
+  }
+  utl::info FLW 874 [format "Delay cell round %d: %d endpoints under %s ps, %d cells placed, hold %.1f ps, setup %.1f ps" \
+    $round [dict size $ends] $margin $placed \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {!$placed} break
+}
+if {$no_room} { utl::warn FLW 875 "$no_room endpoint checks left alone for want of setup slack" }
+report after
 set added [llength [hht_eco::changed $before]]
 utl::info FLW 872 "$added cells added or changed"
 

@@ -63,6 +63,115 @@ proc eco_slew_over {limit margin} {
   return $over
 }
 
+# Power recovery (ECO_POWER_SLACK, ps): at the typical corner, where
+# sign-off reads power, an RVT cell's internal energy is 0.80 to 0.85 of its
+# LVT twin's (BUFx2, BUFx8, SDFHx1 in the kit's Liberty), and release build
+# 8's base partition missed its power goal by 0.028 mW with 3.26 mW in LVT
+# data cells. Each LVT cell off the clock network whose every signal pin has
+# at least ECO_POWER_SLACK ps of setup slack is swapped to its RVT twin
+# (same footprint and pins: no cell moves, no wire changes); a register also
+# needs 10 ps of hold slack at its inputs, since an RVT register's hold time
+# differs. Then, while setup lies under ECO_SETUP_MARGIN (or its reading
+# before the swaps, where that was lower), the swapped cells on the worst
+# paths are swapped back, and so are the swapped registers on any hold path
+# that fell under zero (or its reading before). The slew ECO below runs
+# after this.
+proc eco_r_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  }
+  return NULL
+}
+proc eco_on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK" && ![string match CLK [[$iterm getMTerm] getName]]} { return 1 }
+  }
+  return 0
+}
+proc eco_pin_slack {inst side} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    if {$side eq "min" && ![$iterm isInputSignal]} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc eco_wns {side} {
+  expr {[sta::time_sta_ui [sta::worst_slack_cmd $side]]}
+}
+set power_slack [expr {[info exists ::env(ECO_POWER_SLACK)] ? $::env(ECO_POWER_SLACK) : ""}]
+if {$power_slack ne ""} {
+  set setup_floor [expr {min([eco_wns max], [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0)}]
+  set hold_floor [expr {min([eco_wns min], 0.0)}]
+  set power_swapped {}
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {[string match ICG* [$master getName]]} continue
+    set twin [eco_r_twin $inst]
+    if {$twin eq "NULL" || $twin eq ""} continue
+    if {[eco_on_clock $inst]} continue
+    if {[eco_pin_slack $inst max] < $power_slack} continue
+    if {[$master isSequential] && [eco_pin_slack $inst min] < 10.0} continue
+    lappend candidates [list $inst [$inst getMaster] $twin]
+  }
+  foreach entry $candidates {
+    lassign $entry inst old twin
+    $inst swapMaster $twin
+    dict set power_swapped [$inst getName] [list $inst $old]
+  }
+  utl::info FLW 891 [format "Power recovery: %d LVT cells with %s ps of setup slack swapped to RVT; setup %.1f ps (floor %.1f), hold %.1f ps" \
+    [dict size $power_swapped] $power_slack [eco_wns max] $setup_floor [eco_wns min]]
+  # take back the swaps on the worst paths while setup or hold lies under its floor
+  set taken 0
+  # Path objects do not outlive the next timing query: each kind's cells
+  # are read out before the next query.
+  proc eco_path_cells {paths} {
+    set names {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [$point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        lappend names [[sta::sta_to_db_inst $cell] getName]
+      }
+    }
+    return $names
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    set names {}
+    if {[eco_wns max] < $setup_floor} {
+      set names [eco_path_cells [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_floor]]
+    }
+    if {[eco_wns min] < $hold_floor} {
+      lappend names {*}[eco_path_cells [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_floor]]
+    }
+    if {![llength $names]} break
+    set back 0
+    foreach name [lsort -unique $names] {
+      if {![dict exists $power_swapped $name]} continue
+      lassign [dict get $power_swapped $name] inst old
+      $inst swapMaster $old
+      dict unset power_swapped $name
+      incr back
+    }
+    incr taken $back
+    if {!$back} break
+  }
+  utl::info FLW 892 [format "Power recovery: %d swaps taken back, %d kept; setup %.1f ps, hold %.1f ps" \
+    $taken [dict size $power_swapped] [eco_wns max] [eco_wns min]]
+}
+
 set limit $::env(ECO_SLEW_LIMIT)
 set swaps 0
 set unmended {}
