@@ -193,6 +193,14 @@ proc hht_detour::chain {net driver sinks far box from step master} {
   set path [hht_detour::path $box $from $to]
   set stops [hht_detour::stops $path $step]
   if {![llength $stops]} { return 0 }
+  # The chain starts with a repeater beside a driving cell, so that the
+  # driver's own net stays short. With the first repeater a step away, global
+  # routing's repair_design tried to buffer that net ahead of the marked
+  # repeater and stopped with RSZ-3006 (release build 8's top: a scan hop
+  # from a register's QN, 58 um to the repeater, with a near functional load).
+  if {![string match *dbBTerm* $driver]} {
+    set stops [linsert $stops 0 $from]
+  }
   set repeaters 0
   # The chain starts on the net and drives the far pins from its end. A far
   # port keeps its own net: the driver and the near pins then move to a new
