@@ -93,20 +93,39 @@ proc hht_eco::reroute {nets drc_report {retries 4}} {
   utl::info FLW 592 "Rerouting [dict size $nets] nets"
   global_route -end_incremental
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}[hht_eco::route_args $drc_report]} message]} break
-    if {$attempt >= $retries || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    # The router names the pin in its log, not in the error it raises
+    # (release build 8's base partition: the message was "DRT-1231" alone,
+    # so the retry never ran): its output is read back as well.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}[hht_eco::route_args $drc_report]} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= $retries || ![regexp {Pin (\S+) does not have access point} "$message\n$output" -> pin_name]} {
       utl::error FLW 831 "Detailed routing of the ECO stopped: $message"
     }
-    set pin_name [string map {\\ {}} $pin_name]
+    # the router prints the database's name, escapes included
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 832 "Detailed routing of the ECO stopped on $pin_name, which has no net: $message"
     }
+    # that pin's net and the nets of every cell within 2 um of its cell
     set net [$iterm getNet]
-    utl::warn FLW 833 "Detailed routing stopped on $pin_name; rerouting its net [$net getName] too"
-    hht_eco::drop_wires [dict create [$net getName] $net]
+    set more [dict create [$net getName] $net]
+    set box [$inst getBBox]
+    set grow [ord::microns_to_dbu 2.0]
+    foreach other [$block getInsts] {
+      set b [$other getBBox]
+      if {[$b xMax] < [$box xMin] - $grow || [$b xMin] > [$box xMax] + $grow ||
+          [$b yMax] < [$box yMin] - $grow || [$b yMin] > [$box yMax] + $grow} continue
+      hht_eco::add_nets more $other
+    }
+    utl::warn FLW 833 "Detailed routing stopped on $pin_name; rerouting its net [$net getName] and [expr {[dict size $more] - 1}] nets around it too"
+    hht_eco::drop_wires $more
   }
   if {![design_is_routed]} {
     utl::error FLW 834 "The ECO left unrouted nets"
