@@ -49,18 +49,24 @@ buffer-causes:
 	done
 
 # Routed hold ECO on the balanced partition (flow/common/hold_eco.tcl), in
-# make stage after the balancing step: repair_timing's hold repair, then a
-# delay cell in front of each endpoint still under 2 ps of hold on sign-off's
-# extraction, the new cells legalized and their nets rerouted. On release
-# build 7's partition repair_timing alone added 29 cells and left the lane
-# input registers of lane 3 at -9.0 ps (runs/hold_recovery_1.rst); on a copy
-# of release build 8's balanced base partition it added none for 76
-# endpoints (worst -21.1 ps, the lane input port paths), and the delay cells
-# (100, in three rounds) brought the flow's reading to +1.6 ps.
+# make stage after the balancing step, on sign-off's extraction of the
+# balanced database: repair_timing's hold repair, then a delay cell in front
+# of each endpoint still under HOLD_ECO_MARGIN ps of hold, the new cells
+# legalized and their nets rerouted. On release build 7's partition
+# repair_timing alone added 29 cells and left the lane input registers of
+# lane 3 at -9.0 ps (runs/hold_recovery_1.rst). In release build 8 it added
+# none; the delay cells (100 in the base partition, 41 in the aging one)
+# brought the flow's reading to +2.0 ps with a 2 ps margin, and the aging
+# partition then signed off at -7.85 ps on three lane 3 input registers
+# (runs/release_8.rst): its reroute had moved neighbouring clock wires, and
+# the new cells' wires are estimated. Neighbouring clock nets now keep their
+# wires, and the margin is 5 ps.
+HOLD_ECO_MARGIN ?= 5
 .PHONY: stage-hold-eco
 stage-hold-eco:
+	$(call balance_extract,$(STAGE_RESULTS),hht_stage,hold_eco)
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) BALANCE_RVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  HOLD_ECO_ODB=$(STAGE_RESULTS)/6_final.odb HOLD_ECO_SPEF_SLOW=$(BALANCE_SIGNOFF)/hht_stage/parasitics/SS.spef \
-	  HOLD_ECO_SPEF_FAST=$(BALANCE_SIGNOFF)/hht_stage/parasitics/FF.spef HOLD_ECO_MARGIN=2 \
+	  HOLD_ECO_ODB=$(STAGE_RESULTS)/6_final.odb HOLD_ECO_SPEF_SLOW=$(BALANCE_SIGNOFF)/hold_eco/parasitics/SS.spef \
+	  HOLD_ECO_SPEF_FAST=$(BALANCE_SIGNOFF)/hold_eco/parasitics/FF.spef HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
 	  HOLD_ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_5_hold_eco run
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds

@@ -24,11 +24,11 @@ proc hht_eco::changed {before} {
   return $cells
 }
 
-proc hht_eco::add_nets {dict_name inst} {
+proc hht_eco::add_nets {dict_name inst {kinds {SIGNAL CLOCK}}} {
   upvar $dict_name nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    if {$net ne "NULL" && [$net getSigType] in $kinds} {
       dict set nets [$net getName] $net
     }
   }
@@ -54,7 +54,10 @@ proc hht_eco::touched_nets {before margin} {
     foreach area $boxes {
       lassign $area x0 y0 x1 y1
       if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      hht_eco::add_nets nets $inst
+      # A neighbour's clock net keeps its wires: rerouted, it moved the
+      # balanced leaves (release build 8's aging partition read 10 ps less
+      # hold at sign-off than the ECO had left).
+      hht_eco::add_nets nets $inst SIGNAL
       break
     }
   }
@@ -122,7 +125,7 @@ proc hht_eco::reroute {nets drc_report {retries 4}} {
       set b [$other getBBox]
       if {[$b xMax] < [$box xMin] - $grow || [$b xMin] > [$box xMax] + $grow ||
           [$b yMax] < [$box yMin] - $grow || [$b yMin] > [$box yMax] + $grow} continue
-      hht_eco::add_nets more $other
+      hht_eco::add_nets more $other SIGNAL
     }
     utl::warn FLW 833 "Detailed routing stopped on $pin_name; rerouting its net [$net getName] and [expr {[dict size $more] - 1}] nets around it too"
     hht_eco::drop_wires $more
@@ -144,6 +147,15 @@ proc hht_eco::finish {before added drc_report} {
         lappend held $inst
       }
     }
+    # New cells keep a site free on each side, so that none covers a
+    # neighbour's pin access: release build 8's base partition, with 100
+    # delay cells legalized against its registers, stopped detailed routing
+    # with DRT-1231 on a register's SE pin, twice.
+    set new_cells [get_cells -quiet [lmap inst [hht_eco::changed $before] {
+      if {[dict exists $before [$inst getName]]} continue
+      $inst getName
+    }]]
+    if {[llength $new_cells]} { set_placement_padding -instances $new_cells -left 1 -right 1 }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
     hht_eco::reroute [hht_eco::touched_nets $before 2.0] $drc_report
