@@ -71,14 +71,8 @@ define level_balance
 	$(1) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds
 endef
 
-# The partition's ECO step after balancing also swaps LVT cells with at least
-# STAGE_POWER_SLACK ps of setup slack to RVT (flow/common/vt_eco.tcl, power
-# recovery): on a copy of release build 8's balanced base partition it swapped
-# 25,402 cells, kept setup at +4.6 ps in the flow's view, and sign-off's power
-# check read 68.43 mW against 68.598 before (the goal: under 68.57).
-STAGE_POWER_SLACK ?= 150
 stage-balance:
-	$(call level_balance,$(STAGE_FLOW),$(STAGE_RESULTS),hht_stage,BALANCE_TARGET=$(STAGE_BALANCE_TARGET) BALANCE_TOLERANCE=3 $(STAGE_LOOP_SETTINGS),ECO_POWER_SLACK=$(STAGE_POWER_SLACK))
+	$(call level_balance,$(STAGE_FLOW),$(STAGE_RESULTS),hht_stage,BALANCE_TARGET=$(STAGE_BALANCE_TARGET) BALANCE_TOLERANCE=3 $(STAGE_LOOP_SETTINGS))
 
 # The top's target comes from the flat clock check on the balanced
 # partition and the top before its step. That check misses other limits

@@ -70,3 +70,21 @@ stage-hold-eco:
 	  HOLD_ECO_SPEF_FAST=$(BALANCE_SIGNOFF)/hold_eco/parasitics/FF.spef HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
 	  HOLD_ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_5_hold_eco run
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds
+
+# Power recovery on the partition's final database, after the hold ECO
+# (flow/common/vt_eco.tcl with ECO_POWER_SLACK): every LVT cell off the clock
+# network with at least STAGE_POWER_SLACK ps of setup slack goes to its RVT
+# twin, then the swaps on the worst paths come back while setup lies under
+# 2 ps, and the slew, setup and hold mending of the ECO step follows. On a
+# copy of release build 8's balanced base partition it kept 25,402 swaps
+# with setup at +4.6 ps in the flow's view, and sign-off's power check read
+# 68.43 mW against 68.598 before (the goal: under 68.57). It runs last: a
+# later reroute stopped with DRT-1231 on a swapped RVT register's pin
+# (release build 8's base partition, runs/release_8.rst).
+STAGE_POWER_SLACK ?= 150
+.PHONY: stage-power-eco
+stage-power-eco:
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) ECO_ODB=$(STAGE_RESULTS)/6_final.odb ECO_SPEF=$(STAGE_RESULTS)/6_final.spef \
+	  ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb $(BALANCE_ECO) ECO_POWER_SLACK=$(STAGE_POWER_SLACK) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_6_power_eco run
+	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds
