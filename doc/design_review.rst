@@ -324,3 +324,40 @@ open unless a fix is named.
      - Each changes nothing at the ports, by the reasoning in the run record
        of the bench and mutants.
      - Open
+   * - The partition's tree step pads its leaves on an estimate that misses
+       the routed arrival by branch.
+     - On release build 8's base partition the placement estimate of each
+       leaf's arrival lay from 9.4 ps before to 37.5 ps after the routed
+       one at SS, the same within a branch and different between branches,
+       so whole branches came out early or late. The balancing step cannot
+       make a late all-SLVT branch earlier: the lane registers stayed 29.2
+       ps apart (release build 6: 8.9 ps), and lane 3's input registers,
+       clocked 41 ps after the port budgets' reference register at FF,
+       missed hold by 21.1 ps while the tightest of them kept only 28 to
+       37 ps of setup slack (runs/release_8.rst). Found by comparing the estimate and the
+       routed arrival leaf by leaf.
+     - Open: the hold ECO puts delay cells on those port paths; the
+       spread stays
+   * - The ECO reroute's retry on a pin without access point never ran.
+     - The router raises DRT-1231 with its code alone and names the pin
+       in its output, and the database keeps escaped names, so
+       ``hht_eco::reroute`` matched nothing and stopped (release build 8's
+       base partition). Found by the run.
+     - Open: since commit 7071f93 the retry runs, rerouting the pin's net
+       and its neighbours', and the router stopped on the same pin again
+       (``g_bank[4].u_bank.address_count[11]``'s SE, no new cell within
+       3 um, LVT or RVT alike), so the base partition's hold ECO did not
+       finish in release build 8
+   * - The ECO reroute moved balanced clock wires.
+     - It rerouted the nets of every cell within 2 um of a new cell, clock
+       leaves included; release build 8's aging partition then signed off
+       at −7.85 ps of hold where the ECO had left +2.0 ps
+       (runs/release_8.rst). Found by the run.
+     - Fixed in commit fdbc043: neighbouring clock nets keep their wires,
+       and the ECO times on sign-off's extraction of its own input
+   * - A detour chain left a weak driver a whole step of wire.
+     - The first repeater stood 60 um along the path, and global routing's
+       repair_design stopped with RSZ-3006 trying to buffer ahead of it
+       (release build 8's base top). Found by the run.
+     - Fixed in commit 1731394: a repeater beside the driver; the top's
+       global routing passed on a copy

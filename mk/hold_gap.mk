@@ -78,9 +78,8 @@ stage-hold-eco:
 # 2 ps, and the slew, setup and hold mending of the ECO step follows. On a
 # copy of release build 8's balanced base partition it kept 25,402 swaps
 # with setup at +4.6 ps in the flow's view, and sign-off's power check read
-# 68.43 mW against 68.598 before (the goal: under 68.57). It runs last: a
-# later reroute stopped with DRT-1231 on a swapped RVT register's pin
-# (release build 8's base partition, runs/release_8.rst).
+# 68.43 mW against 68.598 before (the goal: under 68.57). It runs after the
+# last reroute, so that the swapped cells need no new wire.
 STAGE_POWER_SLACK ?= 150
 .PHONY: stage-power-eco
 stage-power-eco:

@@ -629,6 +629,57 @@ read" a figure that the run's record does not give.
      - not read
      - 29 cells added
      - ``hold_recovery_1.rst``
+   * - Release build 8, first sign-off of the base partition
+     - 64da162, one ``make signoff`` from an empty ``build/``, the balancing
+       step at e673b8d
+     - base and aging ``hht_stage`` to their views; base ``hht_stage``
+       SIGNOFF FAIL (slack, goals); base top stopped in global routing
+       (RSZ-3006)
+     - ``hht_stage`` +4.0 ps
+     - not read
+     - ``hht_stage`` −21.1 ps (``func`` FF, 73 endpoints, lane input
+       ports)
+     - not read
+     - 0
+     - cell area 4,907.9 um², 49.6%; power 68.598 mW (goal at most 68.57)
+     - ``hht_stage`` 33,419, 2,459 hold buffers (aging 2,727 at global
+       routing)
+     - ``release_8.rst``
+   * - Power recovery and delay cells on copies of release build 8's
+       balanced base partition
+     - b3acc39's ``vt_eco.tcl`` and ``hold_eco.tcl`` on copies
+     - ECO steps without rerouting; ``signoff run --only power``
+     - flow's view +4.6 ps
+     - not read
+     - flow's view +1.6 ps after 100 delay cells
+     - n/a
+     - n/a
+     - power 68.43 mW (sign-off's power check)
+     - 25,402 cells to RVT
+     - ``release_8.rst``
+   * - Detour head repeaters on a copy of release build 8's base top
+     - 1731394's ``detour.tcl`` on a copy
+     - the top's tree step and global routing, passed
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not read
+     - 1,049 hold buffers at global routing
+     - ``release_8.rst``
+   * - Release build 8's partitions resumed from the balancing step
+     - b3acc39 to 316e1b0, in the build's clone
+     - aging ``hht_stage`` SIGNOFF FAIL on hold alone (b3acc39); the base
+       hold ECO's reroute stopped with DRT-1231 (7071f93 to 316e1b0)
+     - aging ``hht_stage`` +1.3 ps
+     - not read
+     - aging ``hht_stage`` −7.85 ps (``func`` FF, 3 endpoints)
+     - not read
+     - 0 (aging)
+     - aging cell area 5,287.9 um², 52.2%; power 68.638 mW
+     - aging ``hht_stage`` 37,408
+     - ``release_8.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

@@ -23,19 +23,24 @@ flat clock check's tight groups included. In the aging revision every own
 check passes but one tight group of the flat clock check (stage 6 with
 export, 12.1 ps against 10). The figures below are release build 6's.
 
-Main has since changed the flow (last flow commit 32499c2): the scan chains
-are stitched again on the built clock tree, global routing repairs hold
-with the HB delay cells, and the top's balancing step judges each hop leaf
-by its earliest and latest register. No whole build of these commits has
-run. Release build 7 at d448f48, which also cut the hold margin to 5 ps,
-was stopped after its base partition ended SIGNOFF FAIL on hold (−9.3 ps)
-and clock slew (61.1 ps), with 1,529 hold buffers against release build
-6's 3,888. The margin is back at 15 ps, from a measurement of the flow's
-estimates against sign-off's extraction (runs/hold_recovery_1.rst). The
-next whole build may miss the new power goal, which release build 7's
-partition met by 0.02 mW with fewer hold buffers than the 15 ps margin
-leaves, and the clock slew limit that its balancing step passed on one
-leaf.
+**Release build 8 (runs/release_8.rst) is the first whole build of the
+flow that stitches the scan chains on the built clock tree**, started by
+one `make signoff` at commit 64da162 on an empty `build/`. It did not end
+in a release. Its base partition's sign-off ended SIGNOFF FAIL on hold (−21.1 ps on lane
+3's input port paths, whose registers are clocked 41 ps after the port
+budgets' reference at FF) and on the new power goal (68.598 mW against
+68.57), and its base top stopped in global routing (RSZ-3006 on a detour
+chain). The fixes since: power recovery by VT swaps in a step of its own
+(`stage-power-eco`), a routed hold ECO with delay cells in `make stage`
+(`stage-hold-eco`), detour chains that start beside their drivers, and an
+ECO reroute whose pin-access retry runs. Resumed on the build's routed
+partitions from the balancing step, the aging partition's sign-off at
+b3acc39 passed every check but hold (−7.85 ps on three lane 3 input
+registers, after an ECO that had read +2.0 ps), both goals met; at
+316e1b0 its run had not finished when this was written. The base
+partition's hold ECO could not be rerouted (DRT-1231 on one register's pin
+in every attempt). No whole build of the current commit has run, so **release 1.1 is not made**; release 1.0.1
+(release build 6) stays the signed-off release.
 
 | Level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
@@ -80,10 +85,10 @@ leaf.
 | --- | --- | --- | --- | --- |
 | 1.0 | 50dc34f | release build 2, runs/release_2.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release` | own flat checks missed (flat clock windows and groups, flat `func` setup at SS); `make signoff` stopped before the views, which were written by hand at the same commit |
 | 1.0.1 | 82a6160 | release build 6, runs/release_6.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release`; every own check of the base revision passes | aging revision's stage 6 with export group, 12.1 ps against 10 |
-| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst) | base partition SIGNOFF FAIL (hold, clock slew) | hold buffer recovery, see `signoff/pending` |
+| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst); release build 8 at 64da162, partitions resumed at 316e1b0 (runs/release_8.rst) | release build 7: base partition SIGNOFF FAIL (hold, clock slew); release build 8: base partition SIGNOFF FAIL (hold, power goal) at e673b8d, aging partition SIGNOFF FAIL (hold alone) resumed at b3acc39, neither top signed off | no whole build of the current commit; the tops not signed off; hold buffer target, see `signoff/pending` |
 
 Release 1.0.1 has release 1.0's RTL with the clock closure. Release 1.1 is
-to recover the hold and repair buffers of both revisions.
+to recover the hold and repair buffers and the power of both revisions.
 
 ## Targets and results
 
@@ -120,7 +125,8 @@ run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 | SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.4%, `hht` 5.3% | `make check-layout-stage`, `make check-layout-top` |
 | Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
 | Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
-| Hold buffers, release 1.1 target | at most 1,550 (`hht_stage` base), 1,790 (aging), 850 (`hht`) | release build 6: `hht_stage` 3,888, `hht` 2,148; the flow as committed (chains on the tree, 15 ps margin, HB cells at global routing) 2,459 (`hht_stage`, global-routed copy); 1,529 at 5 ps in release build 7, whose hold missed (open) | release build 6: 4,484, 2,148; 1,786 at 5 ps (release build 7, global routed) | `make buffer-causes`, runs/hold_recovery_1.rst |
+| Hold buffers, release 1.1 target | at most 1,550 (`hht_stage` base), 1,790 (aging), 850 (`hht`) | release build 6: `hht_stage` 3,888, `hht` 2,148; release build 8 (chains on the tree, 15 ps margin, HB cells at global routing): `hht_stage` 2,459 at global routing, and 102 delay cells in its unfinished hold ECO; `hht` 1,049 at global routing on a copy of its top (missed, open) | release build 6: 4,484, 2,148; release build 8: 2,727 at global routing, and 64 delay cells in the hold ECO of the resumed partition (missed, open) | `make buffer-causes`, runs/hold_recovery_1.rst, runs/release_8.rst |
+| Cell area and power, release 1.1 goals | below release build 6's at each level | `hht_stage`: release build 8 4,907.9 um² (at most 5,041.4, met) and 68.598 mW (at most 68.57, missed); 68.43 mW with the power recovery on a copy; `hht` not built | `hht_stage` resumed at b3acc39: 5,287.9 um² (at most 5,451.9, met) and 68.638 mW (at most 68.78, met); `hht` not built | `signoff run` goals, runs/release_8.rst |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
@@ -137,7 +143,7 @@ PASS is signed off. No kit file is kept here.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, the top balancing target's lane-mean reader and its failing case, the hold-gap reader's failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
-| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step and its clock balancing step), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
+| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step and its clock balancing step, the partition also with its hold and power ECO steps), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
 | `make release` | `signoff run --release` on the four configurations, after `make signoff` |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
@@ -147,7 +153,7 @@ PASS is signed off. No kit file is kept here.
 | `make top-balance-target`, `make top-leaf-pad`, `make top-balance-vt` | the parts of `make top-balance`: the flat clock check's target for the top's leaves (with the trunk shift and the two hop partitions' lanes), the routed leaf pad step (`flow/hht/leaf_pad.tcl`: early leaves padded on the routed top and their nets rerouted; part of `make top-balance` only with `TOP_LEAF_PAD=1`, which is off), and the VT swaps with the ECO step again |
 | `make hold-gap LEVEL=...` | FF hold slack of every register and SRAM data pin of a routed, balanced level with the global routing estimate, the flow's extraction and sign-off's, compared endpoint by endpoint by pin class (`hold-gap-case` fails its reader on a bad listing) |
 | `make buffer-causes` | each routed level's hold buffers by their load and its repair and port buffers by cause |
-| `make stage-hold-eco` | a routed hold ECO on the balanced partition (delay cells, rerouted nets), not part of `make stage`; a trial that left lane 3's input registers unrepaired |
+| `make stage-hold-eco`, `make stage-power-eco` | steps of `make stage` after the balancing step: the routed hold ECO on sign-off's extraction of the balanced partition (repair_timing, then a delay cell in front of each endpoint under 5 ps, new cells legalized and their nets rerouted), then power recovery (LVT cells with 150 ps of setup slack to RVT, no cell moved) |
 | `make top-clock-leaves` | the top's clock leaves and partition clock pins on the tree step's wire estimate and routed, side by side by strip |
 | `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
