@@ -354,7 +354,8 @@ open unless a fix is named.
        at −7.85 ps of hold where the ECO had left +2.0 ps
        (runs/release_8.rst). Found by the run.
      - Fixed in commit fdbc043: neighbouring clock nets keep their wires,
-       and the ECO times on sign-off's extraction of its own input
+       and the ECO times on sign-off's extraction of its own input; the
+       aging partition then signed off with hold at +0.9 ps (316e1b0)
    * - A detour chain left a weak driver a whole step of wire.
      - The first repeater stood 60 um along the path, and global routing's
        repair_design stopped with RSZ-3006 trying to buffer ahead of it

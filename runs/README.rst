@@ -670,15 +670,16 @@ read" a figure that the run's record does not give.
      - ``release_8.rst``
    * - Release build 8's partitions resumed from the balancing step
      - b3acc39 to 316e1b0, in the build's clone
-     - aging ``hht_stage`` SIGNOFF FAIL on hold alone (b3acc39); the base
-       hold ECO's reroute stopped with DRT-1231 (7071f93 to 316e1b0)
-     - aging ``hht_stage`` +1.3 ps
+     - aging ``hht_stage`` SIGNOFF FAIL on hold alone (b3acc39), SIGNOFF
+       PASS at 316e1b0; the base hold ECO's reroute stopped with DRT-1231
+       (7071f93 to 316e1b0)
+     - aging ``hht_stage`` +1.8 ps (316e1b0)
      - not read
-     - aging ``hht_stage`` −7.85 ps (``func`` FF, 3 endpoints)
+     - aging ``hht_stage`` +0.9 ps (316e1b0; −7.85 ps at b3acc39)
      - not read
      - 0 (aging)
-     - aging cell area 5,287.9 um², 52.2%; power 68.638 mW
-     - aging ``hht_stage`` 37,408
+     - aging cell area 5,289.2 um², 52.2%; power 68.638 mW
+     - aging ``hht_stage`` 37,431, 2,791 hold buffers
      - ``release_8.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =

@@ -212,9 +212,16 @@ the same at every commit below.
        DRT-1231 on the same pin at the router's third pass, with every
        register LVT, so the RVT swap was not the cause. The retry
        (1,344 nets) was stopped to free the machine
-     - 64 delay cells in two rounds, hold +5.4 ps and setup +2.1 ps in
-       the flow's view; its run had not finished when this record was
-       written
+     - 64 delay cells in two rounds (hold +5.4 ps and setup +2.1 ps in
+       the flow's view), a clean reroute, and power recovery (21,727 cells
+       to RVT, setup +2.1 ps after the ECO's setup swaps). **SIGNOFF PASS**,
+       28 checks: setup at SS +1.8 ps (``lane_in_digest[124]`` to lane 3's
+       input register), hold at FF +0.9 ps (``lane_in_digest[153]``), shift
+       hold +12.7 ps, clock slew at TT 44.3 ps, power 68.638 mW (at most
+       68.78), cell area 5,289.2 um² (at most 5,451.9), 52.2%, 37,431
+       cells; by ``scripts/cell_classes.py`` 23,341 logic, 5,170 scan
+       flops, 1,586 clock cells and gates, 2,791 hold buffers (release
+       build 6: 4,484) and 4,015 repair buffers (4,023)
 
 The aging top, built on the partition of the b3acc39 row, passed its tree
 step (28 nets detoured with 98 repeaters) and global routing
@@ -236,6 +243,8 @@ Open
   ``g_bank[4].u_bank.address_count[11]``'s SE pin in every reroute of the
   base partition's hold ECO, its retry included. Next: a retry that drops
   every wire and keeps the guides, which served once on another block.
+- **The aging partition passes, but on a thin margin**: setup +1.8 ps and
+  hold +0.9 ps, both on lane 3's input port paths.
 - **No whole build of the current commit**, so release 1.1 is not made.
   Neither top was signed off; the own checks, the views, the rebuild
   comparison and the release bars did not run on this build. The aging

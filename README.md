@@ -36,8 +36,10 @@ chain). The fixes since: power recovery by VT swaps in a step of its own
 ECO reroute whose pin-access retry runs. Resumed on the build's routed
 partitions from the balancing step, the aging partition's sign-off at
 b3acc39 passed every check but hold (−7.85 ps on three lane 3 input
-registers, after an ECO that had read +2.0 ps), both goals met; at
-316e1b0 its run had not finished when this was written. The base
+registers, after an ECO that had read +2.0 ps), both goals met; **at
+316e1b0 it ends SIGNOFF PASS** (28 checks; setup +1.8 ps, hold +0.9 ps,
+68.638 mW, 5,289.2 um², 37,431 cells, 2,791 hold buffers against release
+build 6's 4,484). The base
 partition's hold ECO could not be rerouted (DRT-1231 on one register's pin
 in every attempt). No whole build of the current commit has run, so **release 1.1 is not made**; release 1.0.1
 (release build 6) stays the signed-off release.
@@ -85,7 +87,7 @@ in every attempt). No whole build of the current commit has run, so **release 1.
 | --- | --- | --- | --- | --- |
 | 1.0 | 50dc34f | release build 2, runs/release_2.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release` | own flat checks missed (flat clock windows and groups, flat `func` setup at SS); `make signoff` stopped before the views, which were written by hand at the same commit |
 | 1.0.1 | 82a6160 | release build 6, runs/release_6.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release`; every own check of the base revision passes | aging revision's stage 6 with export group, 12.1 ps against 10 |
-| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst); release build 8 at 64da162, partitions resumed at 316e1b0 (runs/release_8.rst) | release build 7: base partition SIGNOFF FAIL (hold, clock slew); release build 8: base partition SIGNOFF FAIL (hold, power goal) at e673b8d, aging partition SIGNOFF FAIL (hold alone) resumed at b3acc39, neither top signed off | no whole build of the current commit; the tops not signed off; hold buffer target, see `signoff/pending` |
+| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst); release build 8 at 64da162, partitions resumed at 316e1b0 (runs/release_8.rst) | release build 7: base partition SIGNOFF FAIL (hold, clock slew); release build 8: base partition SIGNOFF FAIL (hold, power goal) at e673b8d, aging partition SIGNOFF FAIL (hold alone) resumed at b3acc39 and SIGNOFF PASS resumed at 316e1b0, neither top signed off | no whole build of the current commit; the tops not signed off; hold buffer target, see `signoff/pending` |
 
 Release 1.0.1 has release 1.0's RTL with the clock closure. Release 1.1 is
 to recover the hold and repair buffers and the power of both revisions.
@@ -125,8 +127,8 @@ run`" is each level's `--record` run in `build/signoff/REVISION/LEVEL`.
 | SLVT share | at most 28% | `hht_stage` 3.8%, `hht` 6.1% | `hht_stage` 8.4%, `hht` 5.3% | `make check-layout-stage`, `make check-layout-top` |
 | Cells | about 170,000 planned | 6 × 34,828 + 13,908 = 222,876 routed without fill (corrected plan about 192,000 as placed) | 6 × 39,132 + 14,356 = 249,148 | whole `signoff run` |
 | Cells by class | logic, scan, clock, hold, repair | `hht_stage` 20,886 logic, 5,123 scan flops, 1,583 clock tree and gates, 3,888 hold buffers, 2,836 repair buffers; `hht` 7,040, 2,271, 648, 2,148, 1,694 | `hht_stage` 23,341, 5,170, 1,586, 4,484, 4,023; `hht` 7,368, 2,330, 639, 2,148, 1,776 | `scripts/cell_classes.py` on the routed netlists |
-| Hold buffers, release 1.1 target | at most 1,550 (`hht_stage` base), 1,790 (aging), 850 (`hht`) | release build 6: `hht_stage` 3,888, `hht` 2,148; release build 8 (chains on the tree, 15 ps margin, HB cells at global routing): `hht_stage` 2,459 at global routing, and 102 delay cells in its unfinished hold ECO; `hht` 1,049 at global routing on a copy of its top (missed, open) | release build 6: 4,484, 2,148; release build 8: 2,727 at global routing, and 64 delay cells in the hold ECO of the resumed partition (missed, open) | `make buffer-causes`, runs/hold_recovery_1.rst, runs/release_8.rst |
-| Cell area and power, release 1.1 goals | below release build 6's at each level | `hht_stage`: release build 8 4,907.9 um² (at most 5,041.4, met) and 68.598 mW (at most 68.57, missed); 68.43 mW with the power recovery on a copy; `hht` not built | `hht_stage` resumed at b3acc39: 5,287.9 um² (at most 5,451.9, met) and 68.638 mW (at most 68.78, met); `hht` not built | `signoff run` goals, runs/release_8.rst |
+| Hold buffers, release 1.1 target | at most 1,550 (`hht_stage` base), 1,790 (aging), 850 (`hht`) | release build 6: `hht_stage` 3,888, `hht` 2,148; release build 8 (chains on the tree, 15 ps margin, HB cells at global routing): `hht_stage` 2,459 at global routing, and 102 delay cells in its unfinished hold ECO; `hht` 1,049 at global routing on a copy of its top (missed, open) | release build 6: 4,484, 2,148; release build 8 resumed at 316e1b0: 2,791 (2,727 at global routing and 64 delay cells of the hold ECO; missed, open) | `make buffer-causes`, runs/hold_recovery_1.rst, runs/release_8.rst |
+| Cell area and power, release 1.1 goals | below release build 6's at each level | `hht_stage`: release build 8 4,907.9 um² (at most 5,041.4, met) and 68.598 mW (at most 68.57, missed); 68.43 mW with the power recovery on a copy; `hht` not built | `hht_stage` resumed at 316e1b0: 5,289.2 um² (at most 5,451.9, met) and 68.638 mW (at most 68.78, met); `hht` not built | `signoff run` goals, runs/release_8.rst |
 
 ![Routed partition by unit, with its eight SRAMs](runs/hht_stage_units.png)
 
