@@ -37,8 +37,9 @@ record are kept in ``runs/``.
        reset alone made the core act on reset-valued fields.
      - Serious
      - Four-phase level handshake, each reset state synchronized into the
-       other domain, both sides idle when either is reset, ``reg_ack`` low
-       while the core is in reset or clearing.
+       other domain, both sides idle when either is reset, an access held
+       with ``reg_ack`` low while the core is in reset or clearing (the
+       interface document, Resets, gives the exception).
      - ``+test=core_reset``, ``+test=reg_reset`` (reset mid-access and
        mid-traffic, access in the first cycle after the reset)
    * - R3. The SRAM hold time has no room on the one-cycle loop.

@@ -209,9 +209,12 @@ way whether or not they name the same row.
 Export
 ------
 
-Each valid lane that leaves the last stage with a count above ``THRESHOLD``
-goes into a 16-entry FIFO, lowest lane first, as long as there is room at the
-start of the cycle. The others find the FIFO full, are dropped and are
+Each valid lane of the descriptors presented in cycle ``t`` that leaves the
+last stage with a count above ``THRESHOLD`` goes into a 16-entry FIFO at the
+end of cycle ``t + 6·STAGES + 2``, lowest lane first, as long as there was
+room at the start of that cycle. The record offered on ``exp_valid`` is one of
+the 16, and a record that the collector takes at the end of that cycle makes
+room only for later lanes. The others find the FIFO full, are dropped and are
 counted in ``EXPORT_DROPPED``. The FIFO head is offered on ``exp_valid`` and
 ``exp_data``, which stay unchanged until ``exp_ready`` is high at a rising
 edge. Lanes at or below the threshold leave the table without a record.
@@ -229,13 +232,15 @@ The register port is a four-phase handshake on ``reg_clk``. The master
 drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. It
 holds all four until ``reg_ack`` is high, then lowers ``reg_req``, and raises
 it again only after ``reg_ack`` is low. ``reg_ack`` rises when a write has been
-performed or when ``reg_rdata`` holds the read data, and falls in the
-``reg_clk`` cycle after ``reg_req`` is seen low. An access takes about ten
-``reg_clk`` cycles. It is held, with ``reg_ack`` low, while the core is in
-reset or clearing.
+performed or when ``reg_rdata`` holds the read data. ``reg_ack`` falls at
+the first rising edge of ``reg_clk`` that samples ``reg_req`` low. An access
+takes about ten ``reg_clk`` cycles. It is held, with ``reg_ack`` low, while
+the core is in reset or clearing; Resets, row "``rst_n`` during an access",
+gives the one exception.
 
 Addresses are word addresses. An unmapped address reads zero and ignores
-writes. Counters are 32 bits, wrap, and are cleared by a core reset only.
+writes. Bits outside the named fields read zero and ignore writes. Counters
+are 32 bits, wrap, and are cleared by a core reset only.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +324,8 @@ writes. Counters are 32 bits, wrap, and are cleared by a core reset only.
      - ``EXPORT_FLUSHED``
      - R
      - 0
-     - entries and records dropped by a clear
+     - lanes above ``THRESHOLD`` that leave the last stage during a clear,
+       and records that a clear empties from the FIFO
    * - ``0x100 + 0x40(s-1) + w``
      - ``KEY`` word ``w`` of stage ``s``
      - RW
@@ -391,25 +397,26 @@ Where accesses meet
 Clear
 -----
 
-A write of 1 to ``CTRL.CLEAR`` starts a clear. The same clear runs after
-every core reset. While it runs, the ingress refuses descriptors, each stage
-drops and counts the valid lanes that reach its input (``CLEAR_DROPS``), the
-export unit drops what leaves the last stage (``EXPORT_FLUSHED``) and the FIFO
-is emptied except for a record already offered on ``exp_valid``, which waits
-for ``exp_ready`` as the stream requires. Each stage first lets its own
-pipeline drain for eight cycles, then writes zero to row ``r`` of all eight
-banks in cycle ``r`` of a 128-cycle walk. The write of ``CLEAR`` is
-acknowledged when the walk has ended, and every row then reads zero.
-``ENABLE`` keeps its value, so an enabled table takes descriptors again as soon
-as the clear ends.
+A write of 1 to ``CTRL.CLEAR`` starts a clear. The same clear runs after every
+core reset. While it runs, the ingress refuses descriptors, each stage drops
+and counts the valid lanes that reach its input (``CLEAR_DROPS``), the export
+unit drops what leaves the last stage and counts the lanes above ``THRESHOLD``
+in ``EXPORT_FLUSHED``, and the FIFO is emptied except for a record already
+offered on ``exp_valid``, which waits for ``exp_ready`` as the stream
+requires. Each stage first lets its own pipeline drain for eight cycles, then
+writes zero to row ``r`` of all eight banks in cycle ``r`` of a 128-cycle
+walk. The write of ``CLEAR`` is acknowledged when the walk has ended, and
+every row then reads zero. ``ENABLE`` keeps its value, so an enabled table
+takes descriptors again as soon as the clear ends.
 
 Resets
 ------
 
 Each reset is taken into its own domain by a two-flop synchronizer. A domain
-is in reset from the third rising edge of its clock after its reset pin
-falls until the third rising edge after it rises. Clocks must run during a
-reset. While a domain is in reset, no port of that domain accepts a
+is in reset from the third rising edge of its clock after its reset pin falls
+until the third rising edge after it rises. The third rising edge after the
+pin rises is the first that samples the domain's inputs. Clocks must run
+during a reset. While a domain is in reset, no port of that domain accepts a
 transfer.
 
 Hold each reset low for at least three rising edges of its clock. The
@@ -430,9 +437,12 @@ counts it in ``EXPORT_FLUSHED``.
        low. The front end keeps working, and an access started meanwhile
        waits with ``reg_ack`` low.
    * - ``rst_n`` during an access
-     - If ``reg_ack`` has not risen, the access is performed once after the
-       reset and the clear, against the reset state, and acknowledged once.
-       A write of ``ENABLE`` = 1 is then refused (``CORE_RESET`` is set).
+     - If the core has not performed the access when it enters reset, the
+       access is performed once after the reset and the clear, against the
+       reset state, and acknowledged once. A write of ``ENABLE`` = 1 is then
+       refused (``CORE_RESET`` is set). An access that the core performed
+       before it entered reset can still be acknowledged up to two
+       ``reg_clk`` cycles after, and its effect is lost with the reset.
    * - ``reg_rst_n`` alone
      - The front end resets and ``reg_ack`` is low. The core, the table and
        the traffic carry on unchanged.
@@ -442,9 +452,10 @@ counts it in ``EXPORT_FLUSHED``.
        change while it acts on them, because the crossing registers have no
        reset and change only while the handshake is idle.
    * - First cycle after either reset ends
-     - An access is taken and completes normally. A descriptor in the first
-       core cycle after ``rst_n`` ends is refused and counted, since
-       ``ENABLE`` is 0.
+     - An access is taken and completes normally. A descriptor sampled at
+       the third rising edge of ``clk`` after ``rst_n`` rises, the first that
+       samples the core's inputs, is refused and counted, since ``ENABLE``
+       is 0.
 
 A ``CORE_RESET`` write of 1 that a core reset interrupts is performed after
 that reset, and so clears the bit that the reset set. Software that must
@@ -749,8 +760,8 @@ Resets in mid-epoch
        writes every row to zero. The table does not age until software
        writes ``PERIOD`` again.
    * - ``rst_n`` during an ``EPOCH_PERIOD`` write
-     - If ``reg_ack`` has not risen, the write is performed once after the
-       reset and the clear, and the timer starts from it.
+     - As for any access (Resets, row "``rst_n`` during an access"). A
+       write performed after the reset and the clear starts the timer.
    * - ``reg_rst_n`` alone
      - The timer, ``EPOCH``, ``PERIOD`` and any walk carry on unchanged.
    * - ``reg_rst_n`` during an ``EPOCH_PERIOD`` write

@@ -225,8 +225,10 @@ no asynchronous reset. Clocks must therefore run during a reset.
 registers before it fans out.
 
 Each domain's reset state is synchronized into the other. The handshake of
-both sides returns to idle when either is reset, and ``reg_ack`` stays low
-while the core is in reset or clearing. Each reset can be asserted alone, in
+both sides returns to idle when either is reset, and an access waits with
+``reg_ack`` low while the core is in reset or clearing, except for one
+performed just before a core reset (interface document, Resets, row
+"``rst_n`` during an access"). Each reset can be asserted alone, in
 mid-traffic or mid-access, and the outcome of every case is given in the
 interface document, Resets. An ``ENABLE`` write that is held over a core
 reset is refused while ``STATUS.CORE_RESET`` is set, so the table cannot
