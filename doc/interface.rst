@@ -453,9 +453,8 @@ counts it in ``EXPORT_FLUSHED``.
        reset and change only while the handshake is idle.
    * - First cycle after either reset ends
      - An access is taken and completes normally. A descriptor sampled at
-       the third rising edge of ``clk`` after ``rst_n`` rises, the first that
-       samples the core's inputs, is refused and counted, since ``ENABLE``
-       is 0.
+       the edge that ends the core reset is refused and counted, since
+       ``ENABLE`` is 0.
 
 A ``CORE_RESET`` write of 1 that a core reset interrupts is performed after
 that reset, and so clears the bit that the reset set. Software that must
