@@ -36,7 +36,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hht/config.mk
 
 # stage partition, from synthesis to GDS and its views
 stage:
-	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-eco stage-balance stage-hold-eco stage-power-eco stage-abstract
+	$(MAKE) stage-synth stage-floorplan stage-global-place stage-place stage-cts stage-route stage-finish stage-eco stage-balance stage-hold-eco stage-power-eco stage-hold-eco-final stage-abstract
 
 stage-synth:
 	$(if $(filter aging,$(REVISION)),$(MAKE) aging-cases)

@@ -52,24 +52,30 @@ buffer-causes:
 # make stage after the balancing step, on sign-off's extraction of the
 # balanced database: repair_timing's hold repair, then a delay cell in front
 # of each endpoint still under HOLD_ECO_MARGIN ps of hold, the new cells
-# legalized and their nets rerouted. On release build 7's partition
-# repair_timing alone added 29 cells and left the lane input registers of
-# lane 3 at -9.0 ps (runs/hold_recovery_1.rst). In release build 8 it added
-# none; the delay cells (100 in the base partition, 41 in the aging one)
-# brought the flow's reading to +2.0 ps with a 2 ps margin, and the aging
-# partition then signed off at -7.85 ps on three lane 3 input registers
-# (runs/release_8.rst): its reroute had moved neighbouring clock wires, and
-# the new cells' wires are estimated. Neighbouring clock nets now keep their
-# wires, and the margin is 5 ps.
+# legalized and their nets rerouted, neighbouring clock nets left with their
+# wires. repair_timing leaves the lane input port paths alone, so the delay
+# cells carry the repair of the lane registers that the clock tree leaves
+# late (runs/release_8.rst).
 HOLD_ECO_MARGIN ?= 5
-.PHONY: stage-hold-eco
-stage-hold-eco:
-	$(call balance_extract,$(STAGE_RESULTS),hht_stage,hold_eco)
+# $(1) the extraction's folder under BALANCE_SIGNOFF, $(2) the log's stem
+define stage_hold_eco
+	$(call balance_extract,$(STAGE_RESULTS),hht_stage,$(1))
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) BALANCE_RVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  HOLD_ECO_ODB=$(STAGE_RESULTS)/6_final.odb HOLD_ECO_SPEF_SLOW=$(BALANCE_SIGNOFF)/hold_eco/parasitics/SS.spef \
-	  HOLD_ECO_SPEF_FAST=$(BALANCE_SIGNOFF)/hold_eco/parasitics/FF.spef HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
-	  HOLD_ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_5_hold_eco run
+	  HOLD_ECO_ODB=$(STAGE_RESULTS)/6_final.odb HOLD_ECO_SPEF_SLOW=$(BALANCE_SIGNOFF)/$(1)/parasitics/SS.spef \
+	  HOLD_ECO_SPEF_FAST=$(BALANCE_SIGNOFF)/$(1)/parasitics/FF.spef HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
+	  HOLD_ECO_OUT=$(STAGE_RESULTS)/6_1_fill.odb RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=$(2) run
 	$(STAGE_FLOW) DONT_USE_CELLS="$(DONT_USE)" $(FINAL_VT) do-6_final.sdc do-6_report do-gds
+endef
+.PHONY: stage-hold-eco stage-hold-eco-final
+stage-hold-eco:
+	$(call stage_hold_eco,hold_eco,6_5_hold_eco)
+
+# The same ECO once more on the final database, after the power recovery,
+# on sign-off's extraction of it: the first round judges its new cells on
+# estimated wires, and its reroute moves other wires, so the endpoints that
+# it brought over the margin can lie under it once routed.
+stage-hold-eco-final:
+	$(call stage_hold_eco,hold_eco_final,6_7_hold_eco)
 
 # Power recovery on the partition's final database, after the hold ECO
 # (flow/common/vt_eco.tcl with ECO_POWER_SLACK): every LVT cell off the clock
@@ -78,8 +84,8 @@ stage-hold-eco:
 # 2 ps, and the slew, setup and hold mending of the ECO step follows. On a
 # copy of release build 8's balanced base partition it kept 25,402 swaps
 # with setup at +4.6 ps in the flow's view, and sign-off's power check read
-# 68.43 mW against 68.598 before (the goal: under 68.57). It runs after the
-# last reroute, so that the swapped cells need no new wire.
+# 68.43 mW against 68.598 before (the goal: under 68.57). The swapped cells
+# need no new wire.
 STAGE_POWER_SLACK ?= 150
 .PHONY: stage-power-eco
 stage-power-eco:
