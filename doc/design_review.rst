@@ -339,6 +339,33 @@ open unless a fix is named.
        routed arrival leaf by leaf.
      - Open: the hold ECO puts delay cells on those port paths; the
        spread stays
+   * - The partition's hold ECO left lane input registers under its
+       margin, and judged its repairs before its own reroute.
+     - In release build 9 (eec18a4) the smallest HB cell needed 38.5 ps of
+       setup slack (28.5 ps at SS and 10 ps of room), and 11 lane 3 input
+       registers had 28.7 to 38.1 ps, so they kept +2.6 to +4.6 ps of hold
+       in the ECO's view, against its 5 ps margin; the ECO also judges its
+       new cells' wires, and the wires that its reroute moves, by estimate
+       (runs/release_9.rst). A whole ``make signoff`` of eec18a4 signs the
+       base partition off at −4.8 ps of hold on lane 3's input port paths.
+       Found by the run.
+     - Fixed in commit a87bc1f for the aging partition: BUFx2 cells ahead
+       of the HB cells, a setup step-down, and a final round on sign-off's
+       extraction of the finished partition; release build 9's aging
+       partition resumed with it signs off with hold at +4.6 ps. Open for
+       the base partition, whose resumed run with the fix read −4.1 ps
+       before the final round and +5.1 ps after it in the round's view,
+       and has not reached sign-off
+   * - The power recovery swaps the scan enable tree to RVT.
+     - The power recovery times with ``scan_en`` held low, where the scan
+       enable tree carries no timed path, so its cells go to RVT. With
+       ``scan_en`` free, the path from the pin to
+       ``g_bank[7].u_bank.u_address_gate.u_icg``'s SE pin then takes
+       1,166.6 ps at SS against 1,068.2 ps required on release build 9's
+       aging partition (runs/release_9.rst). Sign-off holds ``scan_en`` by
+       case analysis in both modes and times no path from it. Found by an
+       OpenSTA session on the database.
+     - Open
    * - The ECO reroute's retry on a pin without access point never ran.
      - The router raises DRT-1231 with its code alone and names the pin
        in its output, and the database keeps escaped names, so

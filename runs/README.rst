@@ -681,6 +681,33 @@ read" a figure that the run's record does not give.
      - aging cell area 5,289.2 um², 52.2%; power 68.638 mW
      - aging ``hht_stage`` 37,431, 2,791 hold buffers
      - ``release_8.rst``
+   * - Release build 9: one ``make signoff`` from an empty ``build/``
+     - eec18a4
+     - both partitions' hold ECO; the base run stopped in its reroute
+     - base flow's view −1.5 ps after the hold ECO
+     - not read
+     - base flow's view +2.6 ps after the hold ECO, 11 lane 3 endpoints
+       under its 5 ps margin for want of setup slack; aging +5.6 ps in
+       the ECO's view, −0.3 ps on the flow's extraction after the power
+       recovery
+     - not read
+     - n/a
+     - not read
+     - base 102 delay cells, aging 66
+     - ``release_9.rst``
+   * - The final hold round on release build 9's partitions
+     - a87bc1f, in the build's clone (aging) and on a copy (base)
+     - aging: final round, views and ``signoff run --record``, SIGNOFF
+       PASS; base: the final round's reroute, not ended
+     - aging ``hht_stage`` +2.3 ps
+     - not read
+     - final round on sign-off's extraction: base −4.1 ps before it and
+       +5.1 ps in its view after; aging +0.5 and +5.2 ps. Aging ``hht_stage`` +4.6 ps at sign-off.
+     - not read
+     - 0 (aging)
+     - not read
+     - base 121 + 14 delay cells, aging 66 + 1
+     - ``release_9.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =
 192,400 cells, taps aside. Seven stages would give about 222,000, so the stage count stays

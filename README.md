@@ -40,8 +40,29 @@ registers, after an ECO that had read +2.0 ps), both goals met; **at
 316e1b0 it ends SIGNOFF PASS** (28 checks; setup +1.8 ps, hold +0.9 ps,
 68.638 mW, 5,289.2 um², 37,431 cells, 2,791 hold buffers against release
 build 6's 4,484). The base
-partition's hold ECO could not be rerouted (DRT-1231 on one register's pin
-in every attempt). No whole build of the current commit has run, so **release 1.1 is not made**; release 1.0.1
+partition's hold ECO could not be rerouted in that build (DRT-1231 on one
+register's pin in every attempt).
+
+**Release build 9 (runs/release_9.rst) is one `make signoff` at commit
+eec18a4**, stopped in the base partition's hold ECO. There the ECO left 11
+lane 3 input registers at +2.6 to +4.6 ps of hold, under its 5 ps margin:
+their setup slack (28.7 to 38.1 ps) was too small for the smallest HB
+cell, and the ECO judges the endpoints that it repairs on estimated wires,
+before its own reroute. A whole `make signoff` of eec18a4 signs the base
+partition off at SIGNOFF FAIL on hold at FF (−4.8 ps, 4 endpoints, lane 3's
+input port paths). The hold ECO now starts its delay cell list with SLVT
+and LVT BUFx2 cells, steps a new cell down while its endpoint is short of
+setup, and runs a final round on sign-off's extraction of the finished
+partition (`stage-hold-eco-final`, a87bc1f). On release build 9's aging
+partition, resumed at a87bc1f after its power recovery, the final round
+read +0.5 ps on sign-off's extraction and placed one cell, and **its
+`signoff run --record` ends SIGNOFF PASS** (28 checks; setup +2.3 ps, hold
++4.6 ps, 68.644 mW). On a copy of the base partition, resumed from the hold
+ECO at a87bc1f, the first round left +5.0 ps in its view, the final round
+read −4.1 ps on sign-off's extraction (14 endpoints under 5 ps) and left
++5.1 ps in its view; that run's last reroute had not ended at the commit
+that records it, so **the base partition is not signed off at a87bc1f**. No whole build of
+the current commit has run, so **release 1.1 is not made**; release 1.0.1
 (release build 6) stays the signed-off release.
 
 | Level | `signoff run --record` | `signoff run --release` |
@@ -87,7 +108,7 @@ in every attempt). No whole build of the current commit has run, so **release 1.
 | --- | --- | --- | --- | --- |
 | 1.0 | 50dc34f | release build 2, runs/release_2.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release` | own flat checks missed (flat clock windows and groups, flat `func` setup at SS); `make signoff` stopped before the views, which were written by hand at the same commit |
 | 1.0.1 | 82a6160 | release build 6, runs/release_6.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release`; every own check of the base revision passes | aging revision's stage 6 with export group, 12.1 ps against 10 |
-| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst); release build 8 at 64da162, partitions resumed at 316e1b0 (runs/release_8.rst) | release build 7: base partition SIGNOFF FAIL (hold, clock slew); release build 8: base partition SIGNOFF FAIL (hold, power goal) at e673b8d, aging partition SIGNOFF FAIL (hold alone) resumed at b3acc39 and SIGNOFF PASS resumed at 316e1b0, neither top signed off | no whole build of the current commit; the tops not signed off; hold buffer target, see `signoff/pending` |
+| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst); release build 8 at 64da162, partitions resumed at 316e1b0 (runs/release_8.rst); release build 9 at eec18a4, stopped in the base partition's hold ECO, partitions resumed at a87bc1f (runs/release_9.rst) | release build 7: base partition SIGNOFF FAIL (hold, clock slew); release build 8: base partition SIGNOFF FAIL (hold, power goal) at e673b8d, aging partition SIGNOFF FAIL (hold alone) resumed at b3acc39 and SIGNOFF PASS resumed at 316e1b0, neither top signed off; release build 9: aging partition SIGNOFF PASS resumed at a87bc1f, base partition not signed off | no whole build of the current commit; the tops not signed off; hold buffer target, see `signoff/pending` |
 
 Release 1.0.1 has release 1.0's RTL with the clock closure. Release 1.1 is
 to recover the hold and repair buffers and the power of both revisions.
@@ -145,7 +166,7 @@ PASS is signed off. No kit file is kept here.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: generated cases up to date, the rebuild comparison's failing case, the top balancing target's lane-mean reader and its failing case, the hold-gap reader's failing case, `signoff` lock, design, bench, coverage (90% of lines and branches) and mutants at both levels of both revisions, the aging sources and their bad inputs, the preload runs (count saturation) and their failing cases, the four-state RTL run and its failing cases, `hht_stage` through global placement with the flow checks and the floorplan check, and `signoff --early` on each level |
-| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step and its clock balancing step, the partition also with its hold and power ECO steps), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
+| `make signoff` | both revisions side by side (base with 8 flow threads, aging with 6), each with both levels from a clean checkout to GDS (each level with its VT-swap ECO step and its clock balancing step, the partition also with its hold ECO, power recovery and final hold ECO steps), the partition's views, a whole `signoff run --record` of `hht_stage` and then of `hht`, the own checks below and the hand-off views; it ends with an error naming each revision whose own checks missed, after the views; `make signoff-revision REVISION=...` builds one revision |
 | `make release` | `signoff run --release` on the four configurations, after `make signoff` |
 | `make all` | `make signoff`, then the routed levels' timing reports and pictures |
 | `make stage`, `make top` | one level from synthesis to GDS (the partition with its views) |
@@ -155,7 +176,7 @@ PASS is signed off. No kit file is kept here.
 | `make top-balance-target`, `make top-leaf-pad`, `make top-balance-vt` | the parts of `make top-balance`: the flat clock check's target for the top's leaves (with the trunk shift and the two hop partitions' lanes), the routed leaf pad step (`flow/hht/leaf_pad.tcl`: early leaves padded on the routed top and their nets rerouted; part of `make top-balance` only with `TOP_LEAF_PAD=1`, which is off), and the VT swaps with the ECO step again |
 | `make hold-gap LEVEL=...` | FF hold slack of every register and SRAM data pin of a routed, balanced level with the global routing estimate, the flow's extraction and sign-off's, compared endpoint by endpoint by pin class (`hold-gap-case` fails its reader on a bad listing) |
 | `make buffer-causes` | each routed level's hold buffers by their load and its repair and port buffers by cause |
-| `make stage-hold-eco`, `make stage-power-eco` | steps of `make stage` after the balancing step: the routed hold ECO on sign-off's extraction of the balanced partition (repair_timing, then a delay cell in front of each endpoint under 5 ps, new cells legalized and their nets rerouted), then power recovery (LVT cells with 150 ps of setup slack to RVT, no cell moved) |
+| `make stage-hold-eco`, `make stage-power-eco`, `make stage-hold-eco-final` | steps of `make stage` after the balancing step: the routed hold ECO on sign-off's extraction of the balanced partition (repair_timing, then a delay cell in front of each endpoint under 5 ps, from SLVT and LVT BUFx2 up to HB4 as its setup slack allows, new cells legalized and their nets rerouted), then power recovery (LVT cells with 150 ps of setup slack to RVT, no cell moved), then the hold ECO again on sign-off's extraction of the finished partition |
 | `make top-clock-leaves` | the top's clock leaves and partition clock pins on the tree step's wire estimate and routed, side by side by strip |
 | `make rebuild-compare REBUILD_BEFORE=folder` | a build's netlists, layout and sign-off figures against an earlier build folder (`make rebuild-compare-case` fails it on a moved cell) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode of each level, with a manifest, into `build/views/REVISION` |
