@@ -90,9 +90,9 @@ Runs of the fix
        down for setup) and left no endpoint under 5 ps: hold +5.0 ps and
        setup +4.3 ps in its view. Its reroute of 1,670 nets stopped with
        DRT-1231 on the same SE pin after the router's second pass; the
-       retry (that net and 164 around it) ran 64 passes and ended with 676
-       violations in the router's own check, the count that its fourth pass
-       had reached. The power recovery's ECO then read
+       retry (that net and 164 around it) ran to the router's 64th pass and
+       ended with 676 violations in the router's own check, the count that
+       its fourth pass had reached. The power recovery's ECO then read
        ``g_lane_in[3].input_digest[26]`` at −2.6 ps of hold on the flow's
        extraction, and swapped one lane 3 hold buffer to SLVT for setup
        (``input_digest[28]``, −5.5 to +10.6 ps). The final round read hold
