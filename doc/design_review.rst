@@ -349,13 +349,12 @@ open unless a fix is named.
        (runs/release_9.rst). A whole ``make signoff`` of eec18a4 signs the
        base partition off at −4.8 ps of hold on lane 3's input port paths.
        Found by the run.
-     - Fixed in commit a87bc1f for the aging partition: BUFx2 cells ahead
-       of the HB cells, a setup step-down, and a final round on sign-off's
-       extraction of the finished partition; release build 9's aging
-       partition resumed with it signs off with hold at +4.6 ps. Open for
-       the base partition, whose resumed run with the fix read −4.1 ps
-       before the final round and +5.1 ps after it in the round's view,
-       and has not reached sign-off
+     - Fixed in commit a87bc1f: BUFx2 cells ahead of the HB cells, a
+       setup step-down, and a final round on sign-off's extraction of the
+       finished partition. Release build 9's partitions resumed with it
+       sign off with hold at +4.3 ps (base, from the hold ECO; −4.1 ps
+       before the final round) and +4.6 ps (aging, from the final round).
+       No whole build of a87bc1f has run
    * - The power recovery swaps the scan enable tree to RVT.
      - The power recovery times with ``scan_en`` held low, where the scan
        enable tree carries no timed path, so its cells go to RVT. With

@@ -695,18 +695,20 @@ read" a figure that the run's record does not give.
      - not read
      - base 102 delay cells, aging 66
      - ``release_9.rst``
-   * - The final hold round on release build 9's partitions
+   * - Release build 9's partitions resumed at a87bc1f (base from the
+       hold ECO, aging from the final round)
      - a87bc1f, in the build's clone (aging) and on a copy (base)
-     - aging: final round, views and ``signoff run --record``, SIGNOFF
-       PASS; base: the final round's reroute, not ended
-     - aging ``hht_stage`` +2.3 ps
+     - ``signoff run --record`` of each partition: SIGNOFF PASS
+     - ``hht_stage`` +2.7 ps (aging +2.3 ps)
      - not read
      - final round on sign-off's extraction: base −4.1 ps before it and
-       +5.1 ps in its view after; aging +0.5 and +5.2 ps. Aging ``hht_stage`` +4.6 ps at sign-off.
+       +5.1 ps in its view after; aging +0.5 and +5.2 ps. At sign-off ``hht_stage`` +4.3 ps (aging +4.6 ps).
      - not read
-     - 0 (aging)
-     - not read
-     - base 121 + 14 delay cells, aging 66 + 1
+     - 0
+     - 4,917.6 um², 49.7% (aging 5,289.5 um², 52.2%); power 68.438 mW
+       (aging 68.644)
+     - ``hht_stage`` 33,554 with 121 + 14 delay cells (aging 37,434, 66 +
+       1)
      - ``release_9.rst``
 
 The whole design as placed at fb9f6bc is about 6 × 30,265 + 10,798 =

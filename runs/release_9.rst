@@ -98,8 +98,11 @@ Runs of the fix
        (``input_digest[28]``, −5.5 to +10.6 ps). The final round read hold
        −4.1 ps on sign-off's extraction, 14 endpoints under 5 ps, placed 14
        cells and left hold at +5.1 ps in its view; its reroute covered 598
-       nets. That reroute had not ended when this record was committed, so the
-       base partition has no sign-off at a87bc1f.
+       nets and ended clean. ``signoff run --record``: **SIGNOFF PASS**, 27
+       checks; setup at SS +2.7 ps, hold at FF +4.3 ps (``func``), shift
+       hold +12.9 ps, clock slew at TT 46.7 ps, power 68.438 mW (goal at
+       most 68.57), cell area 4,917.6 um² (at most 5,041.4), 49.7%, 33,554
+       cells, IR drop 1.05%
 
 In the final round's session, which times the shift paths with ``scan_en``
 free, setup read −98.5 ps (aging) and −166.8 ps (base). An OpenSTA session
@@ -113,4 +116,12 @@ none of these paths either.
 
 So one hold ECO before its reroute reads 9.1 ps (base) and 5.1 ps (aging)
 more hold than sign-off's extraction gives after the reroute and the power
-recovery.
+recovery; after the final round, whose reroute covers a few hundred nets,
+sign-off reads 0.6 ps (aging) and 0.8 ps (base) less than the round's
+view.
+
+The aging partition's first round here was eec18a4's (HB cells only); at
+a87bc1f the first round prefers a BUFx2 wherever it covers the shortfall,
+so a build of a87bc1f does not repeat this aging run exactly. The base run
+is the flow of a87bc1f from the hold ECO on, on the same balanced
+partition. Neither top was built.

@@ -59,9 +59,11 @@ read +0.5 ps on sign-off's extraction and placed one cell, and **its
 `signoff run --record` ends SIGNOFF PASS** (28 checks; setup +2.3 ps, hold
 +4.6 ps, 68.644 mW). On a copy of the base partition, resumed from the hold
 ECO at a87bc1f, the first round left +5.0 ps in its view, the final round
-read −4.1 ps on sign-off's extraction (14 endpoints under 5 ps) and left
-+5.1 ps in its view; that run's last reroute had not ended at the commit
-that records it, so **the base partition is not signed off at a87bc1f**. No whole build of
+read −4.1 ps on sign-off's extraction (14 endpoints under 5 ps) and placed
+14 cells, and **its `signoff run --record` ends SIGNOFF PASS** (27 checks;
+setup +2.7 ps, hold +4.3 ps, 68.438 mW against at most 68.57, 4,917.6 um²).
+The aging run's first round was eec18a4's, so a build of a87bc1f repeats
+neither run's aging partition exactly. No whole build of
 the current commit has run, so **release 1.1 is not made**; release 1.0.1
 (release build 6) stays the signed-off release.
 
@@ -108,7 +110,7 @@ the current commit has run, so **release 1.1 is not made**; release 1.0.1
 | --- | --- | --- | --- | --- |
 | 1.0 | 50dc34f | release build 2, runs/release_2.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release` | own flat checks missed (flat clock windows and groups, flat `func` setup at SS); `make signoff` stopped before the views, which were written by hand at the same commit |
 | 1.0.1 | 82a6160 | release build 6, runs/release_6.rst | SIGNOFF PASS at both levels of both revisions with `--record` and `--release`; every own check of the base revision passes | aging revision's stage 6 with export group, 12.1 ps against 10 |
-| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst); release build 8 at 64da162, partitions resumed at 316e1b0 (runs/release_8.rst); release build 9 at eec18a4, stopped in the base partition's hold ECO, partitions resumed at a87bc1f (runs/release_9.rst) | release build 7: base partition SIGNOFF FAIL (hold, clock slew); release build 8: base partition SIGNOFF FAIL (hold, power goal) at e673b8d, aging partition SIGNOFF FAIL (hold alone) resumed at b3acc39 and SIGNOFF PASS resumed at 316e1b0, neither top signed off; release build 9: aging partition SIGNOFF PASS resumed at a87bc1f, base partition not signed off | no whole build of the current commit; the tops not signed off; hold buffer target, see `signoff/pending` |
+| 1.1 | not made | release build 7 at d448f48 stopped (runs/hold_recovery_1.rst); release build 8 at 64da162, partitions resumed at 316e1b0 (runs/release_8.rst); release build 9 at eec18a4, stopped in the base partition's hold ECO, partitions resumed at a87bc1f (runs/release_9.rst) | release build 7: base partition SIGNOFF FAIL (hold, clock slew); release build 8: base partition SIGNOFF FAIL (hold, power goal) at e673b8d, aging partition SIGNOFF FAIL (hold alone) resumed at b3acc39 and SIGNOFF PASS resumed at 316e1b0, neither top signed off; release build 9: both partitions SIGNOFF PASS resumed at a87bc1f (base from the hold ECO, aging from its final round), no top built | no whole build of the current commit; the tops not signed off; hold buffer target, see `signoff/pending` |
 
 Release 1.0.1 has release 1.0's RTL with the clock closure. Release 1.1 is
 to recover the hold and repair buffers and the power of both revisions.
